@@ -12,7 +12,7 @@ repair_design
 # setup repair before the clock tree, so that the tree starts from near-met paths; LVT and
 # SLVT come in here, and the SLVT share is checked against its limit after placement
 repair_timing -setup -setup_margin 10 -max_passes 10 -repair_tns 50
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 

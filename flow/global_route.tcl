@@ -14,7 +14,7 @@ estimate_parasitics -global_routing
 # Each repair is followed by legalization and an incremental route of the nets it touched.
 repair_design
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 
@@ -23,7 +23,7 @@ estimate_parasitics -global_routing
 # stage left it until a repair on the routed database takes over.
 repair_timing -setup -setup_margin 5 -repair_tns 50 -max_passes 4
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
 estimate_parasitics -global_routing
 
