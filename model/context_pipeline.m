@@ -7,9 +7,9 @@ const
   ORDERS: 2;
 
   -- line events that can be switched off to cut the state space
-  MIDDLE_FRAGMENTS: false;
-  LONG_FRAGMENTS: false;
-  HEADER_LOSS: false;
+  MIDDLE_FRAGMENTS: true;
+  LONG_FRAGMENTS: true;
+  HEADER_LOSS: true;
   SYNC_LOSS: false;
   IDLE_CYCLES: true;
 
