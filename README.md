@@ -180,9 +180,11 @@ every item.
   filter gate. The lost reset of the context states may be visible: a core
   reset while a context is stale could let a FREE queued before it free that
   context again after it. No test covers that case yet.
-- The protocol models were run against the one-stage admission of the plan,
-  not against the two-stage admission and the later stages of the RTL
-  (`doc/model.rst`).
+- The pipeline model now follows the RTL's reassembly stages (match stage,
+  admission, queue write, output slots) and found no counterexample, but
+  `make model` runs it with sync loss switched off and two FS frames of
+  traffic. Sync loss was checked only in runs by hand that take 15 and 28
+  minutes, and neither model covers a core reset (`doc/model.rst`).
 - `make ci` took 44 minutes in its last measured run (31 with the machine to
   itself), over the 20 aimed at.
 
