@@ -168,7 +168,11 @@ the constants changed in a copy of the model and ``--threads 1``, because they
 run past five minutes. The last one cannot reach the leak checks, because no
 frame ends after its traffic stops, so it checks ownership, port, data and
 order only. With sync loss the two-frame model takes 288 s with two threads
-on a shared machine, too close to the limit to be part of ``make model``.
+on a shared machine, too close to the limit to be part of ``make model``. A run
+of the committed model with three FS frames of traffic and no idle cycles
+was stopped after 1,125 s with two threads, at more than 2,840,000 states
+and 845,000 still queued and no error so far. It did not finish, so it is no
+result, and three frames of traffic have not been checked.
 
 Cases found
 -----------
