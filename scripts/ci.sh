@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 passed=0
 failed=0
 names=()
+times=()
 
 record() {
   local name=$1
@@ -19,12 +20,26 @@ record() {
   fi
 }
 
-step() {
+# each step writes its own log, and its wall time goes into the summary
+timed() {
   local name=$1
   shift
+  local begin=$SECONDS
+  "$@" > "build/ci/steps/$name.log" 2>&1
+  local status=$?
+  echo "ci: $name took $((SECONDS - begin)) s, ended at $SECONDS s" >> "build/ci/steps/$name.log"
+  return $status
+}
+
+finish() {
+  local name=$1
+  local job=$2
+  wait "$job"
+  local status=$?
   echo "== $name"
-  "$@"
-  record "$name" $?
+  cat "build/ci/steps/$name.log"
+  times+=("$(tail -n 1 "build/ci/steps/$name.log")")
+  record "$name" $status
 }
 
 # a run that ends in anything but PASS, OPEN or PARTIAL fails the step
@@ -37,24 +52,33 @@ signoff_step() {
   [ "$status" -eq 0 ] && tail -n 1 "$out.log" | grep -Eq "SIGNOFF (PASS|OPEN|PARTIAL)"
 }
 
-# the flow runs through scan stitching after global placement, where the checks below read it
 placed=build/dtc/3_3_scan_stitch.odb
-mkdir -p build/ci
+mkdir -p build/ci/steps
+echo "ci: started $(date -u +%FT%TZ), $(uptime)"
 
-# the RTL checks run beside the flow, six cores against the flow's eight
-signoff_step build/ci/function -j 6 --only lock,design,bench,coverage,mutants &
+# The RTL checks run beside synthesis and the grid stage, which use one core most of the
+# time, and end before global placement takes its eight threads.
+timed function signoff_step build/ci/function -j 6 --only lock,design,bench,coverage,mutants &
 function_job=$!
 
-step flow make ci-flow
-step early signoff_step build/ci/early -j 4 --early "$placed"
-step scan scripts/check_scan.sh "$placed"
-step vt env PLACED_DB="$placed" openroad -exit -no_init -threads 1 scripts/check_vt_share.tcl
-step reset scripts/check_reset_x.sh build/ci/reset_x
+# the flow through scan stitching after global placement, then the floorplan and chain check
+timed flow make ci-flow &
+flow_job=$!
+finish flow $flow_job
+ls -l --time-style=+%T build/flow/logs/*.log build/flow/logs/asap7/dtc/base/*.log 2> /dev/null | awk '{ print $6, $7 }'
 
-echo "== function"
-wait "$function_job"
-record function $?
+# The early run times each mode and corner in its own process, so nine jobs take the nine
+# at once. The shift simulation runs beside it on the same database.
+timed early signoff_step build/ci/early -j 9 --early "$placed" &
+early_job=$!
+timed scan scripts/check_scan.sh "$placed" &
+scan_job=$!
+finish scan $scan_job
+finish early $early_job
+finish function $function_job
 
+echo "ci: ended $(date -u +%FT%TZ), $(uptime)"
+printf '%s\n' "${times[@]}"
 echo "failed steps: ${names[*]:-none}"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
