@@ -2,7 +2,7 @@
 SIGNOFF_CONFIG = signoff/dtc.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all ci bench function signoff check-vt check-vt-fault
+.PHONY: all ci bench function signoff check-vt check-vt-fault size-table
 
 all: bench
 
@@ -34,3 +34,11 @@ check-vt-fault: $(DTC_BUILD)/3_place.odb
 	if PLACED_DB=$(FLOW_BUILD)/fault/slvt.odb openroad -exit -no_init -threads 1 scripts/check_vt_share.tcl; then \
 	  echo "check_vt_share passed a database over its limit"; exit 1; \
 	fi
+
+# cells, flops and area of each unit in the synthesized database, as a table for the specification
+SIZE_DB ?= $(DTC_BUILD)/1_synth.odb
+size-table: $(SIZE_DB)
+	mkdir -p $(FLOW_BUILD)/reports $(FLOW_LOGS)
+	SIZE_DB=$(SIZE_DB) SIZE_TABLE=$(FLOW_BUILD)/reports/size_table.rst \
+	  openroad -exit -no_init -threads 1 -log $(FLOW_LOGS)/size_table.log scripts/size_table.tcl > /dev/null
+	cat $(FLOW_BUILD)/reports/size_table.rst

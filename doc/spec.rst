@@ -666,6 +666,170 @@ Every macro is single-port, and a read returns the old word one cycle later.
 The SRAM views are abstract fakeram models with a typical-only timing view,
 so every timing, power and drop figure that rests on them is an estimate.
 
+Size
+----
+
+The synthesized netlist of commit 3805b95 holds 108,242 standard cells with
+14,540 um2 of cell area, and 20 macros. Synthesis keeps hierarchical names
+only on flops, clock gates and macros, so the table charges every other cell
+to the unit whose flops, clock gates, macros or output ports it feeds, or to
+the unit with most of them where it feeds several. The rows of the ring banks
+and fragment-store macros therefore hold only the cells in front of the macro
+pins. An inverter behind a flop is one whose input is a flop output. Scan
+flops replace the flops after the floorplan, so there are no scan cells at
+this point. The table is the output of ``make size-table`` on the database of
+``make synth`` at that commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+     - inverters behind flops
+     - buffers
+     - clock gates
+     - cell area (um2)
+     - macros
+   * - ``u_frame_sync``
+     - 5,126
+     - 1,400
+     - 731
+     - 121
+     - 5
+     - 798
+     - 0
+   * - ``u_bwmap``
+     - 14,322
+     - 2,748
+     - 412
+     - 1,442
+     - 39
+     - 1,958
+     - 1
+   * - ``u_ploam``
+     - 7,364
+     - 2,247
+     - 594
+     - 553
+     - 27
+     - 1,154
+     - 1
+   * - ``u_delineate``
+     - 13,483
+     - 3,271
+     - 2,215
+     - 693
+     - 5
+     - 1,918
+     - 0
+   * - ``u_port_filter``
+     - 8,997
+     - 2,237
+     - 2,097
+     - 469
+     - 24
+     - 1,158
+     - 4
+   * - ``u_reassembly.u_context_table``
+     - 5,198
+     - 642
+     - 120
+     - 503
+     - 12
+     - 642
+     - 0
+   * - ``u_reassembly.u_desc_queue``
+     - 19,170
+     - 3,800
+     - 1,985
+     - 1,517
+     - 42
+     - 2,476
+     - 0
+   * - ``u_reassembly.g_ring_bank``
+     - 342
+     - 0
+     - 261
+     - 4
+     - 0
+     - 19
+     - 8
+   * - ``u_reassembly.g_frag``
+     - 149
+     - 0
+     - 140
+     - 0
+     - 0
+     - 7
+     - 6
+   * - ``u_reassembly``, the rest
+     - 9,196
+     - 1,868
+     - 1,263
+     - 527
+     - 6
+     - 1,246
+     - 0
+   * - ``u_egress``
+     - 16,874
+     - 3,354
+     - 2,258
+     - 1,552
+     - 28
+     - 2,153
+     - 0
+   * - ``u_regs``
+     - 7,837
+     - 1,424
+     - 561
+     - 768
+     - 50
+     - 999
+     - 0
+   * - reset synchronizers
+     - 12
+     - 6
+     - 4
+     - 0
+     - 0
+     - 2
+     - 0
+   * - top level and ports
+     - 111
+     - 0
+     - 95
+     - 16
+     - 0
+     - 5
+     - 0
+   * - driving nothing
+     - 61
+     - 0
+     - 10
+     - 18
+     - 0
+     - 5
+     - 0
+   * - total
+     - 108,242
+     - 22,997
+     - 12,746
+     - 8,183
+     - 238
+     - 14,540
+     - 20
+
+The count is about twice the estimate of 50,000 cells given with the
+requirements. Flops, the inverters behind them and synthesis buffers make up
+43,926 cells (41%). The library's flops have a QN output only, which puts
+12,746 inverters behind them, and the 8,183 buffers are removed before global
+placement, which buffers the nets again. Most other cells load the flops: the
+32-entry descriptor queue alone takes 19,170 cells with 3,800 flops, and the
+grant and PLOAM staging buffers (32 and 24 entries of 64 bits) and the
+register stages on the long ``core_clk`` paths add their own multiplexers.
+The 61 cells that drive nothing are left as synthesis wrote them.
+
 Floorplan
 ---------
 

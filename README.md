@@ -44,7 +44,7 @@ routing; these have reached global routing in a trial but not sign-off.
 | static IR drop | at most 2% per rail | met, sign-off `ir` passes its items | `runs/signoff-second.rst` |
 | power | the locked macro powers with the workload's activity | 96.885 mW | `runs/signoff.csv` |
 | DRC, LVS | clean | clean | `runs/signoff-second.rst` |
-| cells | about 50,000 (limit 100,000) | 105,616 at synthesis of the frozen RTL, 136,163 instances after its tree and hold buffers; 107,552 at synthesis with the register stages of a9a6bda | `runs/signoff-second.rst`, `runs/pipeline-tree-grt.rst` |
+| cells | about 50,000 (limit 100,000) | 105,616 at synthesis of the frozen RTL, 136,163 instances after its tree and hold buffers; 108,242 at synthesis of 3805b95, by unit in the specification's Size section | `runs/signoff-second.rst`, `make size-table` |
 
 Every figure that involves an SRAM rests on the abstract fakeram views with a
 typical-only timing model and is an estimate.
@@ -80,6 +80,7 @@ Debian package `rumur`, and the picture targets need `xvfb`.
 | `make check-floorplan`, `make check-vt` | floorplan, pin, chain and SLVT targets on the placed database |
 | `make placed-image`, `make routed-image` | the layout pictures in `runs/` (need `xvfb`) |
 | `make model` | the Murphi models of the context protocol |
+| `make size-table` | cells, flops and area per unit of the synthesized database, for the specification's size table |
 | `scripts/check_reset_x.sh` | four-state reset simulation |
 | `scripts/check_scan.sh DB` | scan shift through every chain of a database |
 
