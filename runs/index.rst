@@ -2,9 +2,9 @@ Runs
 ====
 
 One row for each run that decided something. A run of ``.ci/run`` from a
-clean clone of commit 0f6ab17 passed every step (``ci: 6 passed, 0 failed``)
-in 44 minutes, 34 of them in the flow through scan stitching, while other
-flow runs shared the machine.
+clean clone of commit 7404cb2 passed every step (``ci: 4 passed, 0 failed``)
+in 2589 s, 2276 of them in the flow through scan stitching, while other
+flow runs shared the machine (``ci-time.rst``).
 
 Timing is at the slow corner for setup and the fast corner for hold, with the flow's constraints
 (``constraints/flow.sdc``) and placement parasitics, unless the row says
@@ -234,3 +234,13 @@ fakeram views and are estimates.
      - not routed
      - 134,162 instances after the tree
      - ``pipeline-tree-grt.rst``
+   * - CI run, timed
+     - 7404cb2
+     - scan stitching after global placement
+     - -2.5
+     - -0.028
+     -
+     - 0.18
+     - not routed
+     - 108,242 cells synthesized
+     - ``ci-time.rst``

@@ -53,15 +53,14 @@ typical-only timing model and is an estimate.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command on the RTL (`lock`, `design`, `bench`, `coverage`, `mutants`) beside
-the flow through scan stitching after global placement, then
-`signoff run --early` on that database, the floorplan check, the scan shift
-check, the SLVT share and the four-state reset check. A run of `.ci/run`
-from a clean clone of commit 0f6ab17 with an empty HOME passed
-(`ci: 6 passed, 0 failed`) in 44 minutes, of which the flow through scan
-stitching took 34, while other flow runs shared the machine. An earlier run
-with the machine to itself took 31 minutes. Both are longer than the 20 aimed
-at, because synthesis and global placement of the full block take most of
-the time.
+the flow through scan stitching after global placement and the floorplan and
+chain check, then `signoff run --early` on that database beside the scan
+shift check. A run of `.ci/run` from a clean clone of commit 7404cb2 with an
+empty HOME passed (`ci: 4 passed, 0 failed`) in 43 minutes (2589 s), of
+which the flow took 38, on a machine with a load average of 16 to 24 from
+other runs (`runs/ci-time.rst`). That is over the 20 aimed at, because
+synthesis, the grid stage and global placement of the full block take most
+of the time.
 
 Tools needed: the installed `signoff` command (the project's sign-off),
 OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys with
@@ -184,8 +183,8 @@ every item.
 - The protocol models were run against the one-stage admission of the plan,
   not against the two-stage admission and the later stages of the RTL
   (`doc/model.rst`).
-- `make ci` took 44 minutes in its last measured run (31 with the machine to
-  itself), over the 20 aimed at.
+- `make ci` took 43 minutes in its last measured run, under load, over the 20
+  aimed at (`runs/ci-time.rst`).
 
 ## Documents
 
