@@ -171,8 +171,8 @@ Registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x0D7C0001
-     - block identifier
+     - 0x0D7C0001, ECO revision 0x0D7C0002
+     - block identifier, revision in bits 7:0
    * - 0x004
      - ``CTRL``
      - RW
@@ -228,6 +228,11 @@ Registers
      - RW
      - 0x0
      - bits 7:0 row, bit 8 writes the row from ``BITMAP_DATA``, bit 9 reads the row into ``BITMAP_DATA`` (with both set, the write is made); bits 8 and 9 read as 0
+   * - 0x0C4
+     - ``KEY_VALID`` (ECO revision)
+     - RW
+     - 0x6
+     - bit 1 key index 1 valid, bit 2 key index 2 valid; the other bits read as 0
    * - 0x100 + 4c
      - counters
      - RO, write clears
@@ -235,7 +240,10 @@ Registers
      - 32-bit event counters, listed below
 
 A counter counts every event, up to four in one cycle, and wraps at 2^32.
-A write of any value clears it.
+A write of any value clears it. The frozen revision has no register at 0x0C4
+or 0x154, and an access to either completes there with ``apb_pslverr``.
+A core reset returns ``KEY_VALID`` to 0x6 and clears ``KEY_DROP``, and an APB
+reset alone leaves both unchanged.
 
 .. list-table:: Counters
    :header-rows: 1
@@ -306,6 +314,9 @@ A write of any value clears it.
    * - 0x150
      - ``JOINED``
      - joined SDUs sent
+   * - 0x154
+     - ``KEY_DROP`` (ECO revision)
+     - XGEM frames dropped by the key check (port bit set, key index 1 or 2 not marked in ``KEY_VALID``)
 
 Requests that meet
 ------------------
@@ -339,5 +350,11 @@ Requests that meet
      - structures compared in or after the cycle of the write see the new value; which structure of a running BWmap is first to see it is free
    * - ``ONU_ID`` write during a PLOAM message
      - the value at the message's first entry decides
+   * - ``KEY_VALID`` write and frames in the pipeline
+     - frames checked in the cycle after the write and later see the new value; frames checked before are not checked again and leave as admitted; which frame is the first to see the new value is free
+   * - key drops in two or more lanes in one cycle
+     - each is counted, so ``KEY_DROP`` grows by the number of lanes that dropped
+   * - port filter and key check on one frame
+     - the port bit decides first; a frame whose port bit is clear counts in ``FILTERED`` alone
    * - ``CTRL.ENABLE`` cleared during a frame
      - acts as a sync loss in that cycle (counted in ``SYNC_LOSS`` when the state was sync); open frames are cut

@@ -14,6 +14,14 @@ The block is one flat hard macro in ASAP7. ``core_clk`` runs at 1.0 GHz and
 stalls, because the decoder has no backpressure. Every word that enters is
 processed, dropped with a counter, or written to the received-word ring.
 
+The block exists in two revisions. The frozen revision (``ID`` 0x0D7C0001)
+is built from the RTL as frozen for sign-off. The ECO revision (``ID``
+0x0D7C0002) is the same RTL with the patch in ``eco/``, applied to a copy at
+build time, and adds the key check of the header lanes (see Key check). It is
+implemented as an ECO on the signed-off database of the frozen revision.
+Everything in this document holds for both revisions unless a section says
+otherwise.
+
 The frame formats are those of ITU-T G.9804.2, *Higher speed passive optical
 networks: Common transmission convergence layer specification*, in its clauses
 on the downstream FS frame (FS header, bandwidth map, PLOAM partition and FS
@@ -170,7 +178,7 @@ one cycle, except ``held``, where a word waits until the next word arrives
    * - filter 1 to 4
      - port filter
      - ``g_stage[0]`` to ``g_stage[3]``
-     - bitmap address, macro read, 16-bit group select, bit select
+     - bitmap address, macro read, 16-bit group select, bit select and (ECO revision) key check
    * - s1
      - reassembly
      - ``s1_*``
@@ -367,6 +375,122 @@ is cleared row by row, 256 cycles, and a ``BITMAP_CMD`` access waits
 (``apb_pready`` low) until the clear has ended. Frames are not looked up
 during the clear, because sync takes at least two frames.
 
+Key check
+---------
+
+The ECO revision drops every XGEM frame whose key index names a key that
+software has not marked valid. The OLT can reuse a retired key index, and
+the packet engine would otherwise decrypt such a frame with the wrong key.
+Two bits of ``KEY_VALID`` mark key index 1 and key index 2 as valid. Key index
+0 (unencrypted) is never checked. Key index 3 is reserved, and the frozen
+revision passes it unchanged to ``axis_tuser`` for the packet engine to
+handle, so the check passes it as well.
+
+The check is made on each of the four header lanes in the last filter stage,
+in the same cycle as the bitmap bit select, and drops through the same lane
+keep bit as the port filter. A frame is kept when its port bit is set, it
+carries SDU bytes, and its key index is 0, 3 or the index of a valid key.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port bit
+     - key index
+     - outcome
+     - counted in
+   * - clear
+     - any
+     - dropped by the port filter
+     - ``FILTERED``
+   * - set
+     - 0 or 3
+     - kept
+     -
+   * - set
+     - 1 or 2, key valid
+     - kept
+     -
+   * - set
+     - 1 or 2, key not valid
+     - dropped by the key check
+     - ``KEY_DROP``
+
+Idle frames and frames with PLI 0 are neither checked nor counted, as in the
+port filter. Every frame is counted once, so a frame whose port bit is clear
+counts in ``FILTERED`` alone. Up to four frames can be dropped in one cycle,
+one per lane, and ``KEY_DROP`` counts each of them. The check adds no cycle to
+the pipeline, and throughput and the header recurrence are those of the
+frozen revision.
+
+A frame dropped by the key check never reaches reassembly. It takes no ring
+room, descriptor or context, matches no context, and never leaves. A ring
+word is written only when it holds a byte of an admitted frame, so the words
+of a dropped frame are not written unless they also hold an admitted frame,
+and the egress sends only the PLI bytes of each descriptor. Nothing has to be
+freed.
+
+``KEY_VALID`` resets to both keys valid. The ECO revision then behaves exactly
+as the frozen revision until software writes the register, so software and
+testbenches written for the frozen revision run on it unchanged.
+``KEY_DROP`` is a 32-bit event counter like the others: it wraps at 2^32, a
+write of any value clears it, and the drops of the clearing cycle are kept.
+Key drops raise no interrupt, because, like a filtered frame, they follow from
+software's own setting. A core reset alone returns ``KEY_VALID`` to both keys
+valid and clears ``KEY_DROP``. An APB reset alone changes neither, because
+both live in ``core_clk``.
+
+A write of ``KEY_VALID`` acts on frames checked in the cycle after its
+``core_clk`` write cycle and later. Frames checked before it are not checked
+again. They leave with their key index however long they wait in the ring
+or behind ``axis_tready`` low, and a first fragment held in the fragment store
+is not checked again at its join. Because ``apb_clk`` and ``core_clk`` are
+asynchronous, which frame in the pipeline is the first to see the new value is
+free.
+
+A fragmented SDU meets the check once per fragment, with each fragment's own
+key index. The check acts on reassembly only through the lane keep bit, so
+the existing context rules decide the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - first fragment (LF = 0) in frame ``n`` dropped by the key check
+     - No context is taken. The drop sets the continuation flag for frame
+       ``n+1``, as a lost delineation does. The continuation is checked on its
+       own key index: if it is dropped too, it counts in ``KEY_DROP``, and if
+       its key is valid (a key switch at the frame boundary, or a key marked
+       valid in between), it matches no context and leaves with
+       ``axis_tuser`` bit 20 set.
+   * - continuation in frame ``n+1`` dropped by the key check, context open or block with tag ``n``
+     - The context is not matched. At the end of frame ``n+1`` it becomes
+       stale, and its FREE discards the stored first fragment. Nothing of the
+       SDU leaves, and only the continuation is counted (``KEY_DROP``).
+   * - key invalidated between the fragments (first fragment stored, context open)
+     - A continuation with the same key index is dropped as in the row above.
+       A continuation with the other key index, valid, is joined, and the
+       first fragment's beats carry its old key index, because the stored
+       fragment is not checked again.
+   * - key marked valid between the fragments
+     - The first fragment was dropped and set the continuation flag, so the
+       tail leaves with ``axis_tuser`` bit 20 set.
+
+Every key drop of a frame with LF = 0 sets the flag, whether the frame was a
+first or a middle fragment, because either leaves a tail in the next frame.
+As after any other loss, the flag marks every unmatched frame of the next FS
+frame.
+
+Note that a continuation dropped by the key check leaves its context open
+for the rest of frame ``n+1``, so a later frame of the same port in that FS
+frame that passes the check is taken as the continuation (a wrong join for
+LF = 1, a middle-fragment drop for LF = 0). This needs two key indices on one
+port inside one FS frame. The revision assumes that the OLT keeps one key
+index per port within an FS frame and changes it only at a frame boundary.
+Closing this case would take the key check into the context table's
+admission rules, far from the bitmap macros and on the admission recurrence,
+which the ECO avoids.
+
 Admission and the received-word ring
 ------------------------------------
 
@@ -506,7 +630,8 @@ port carries no fragmented SDU.
 
 The continuation flag covers tails whose first fragment was never seen. It is
 set for frame ``m+1`` when, in frame ``m``, a first fragment was dropped for
-lack of a context, delineation was lost, or the frame was not processed, and
+lack of a context or (ECO revision) by the key check, delineation was lost, or
+the frame was not processed, and
 also when frame ``m`` is the first processed frame after sync was gained, and
 for the frame after a sync loss. In frame ``m+1`` every frame that matches no context leaves
 with ``axis_tuser`` bit 20 set, because the block cannot tell which port's
@@ -716,6 +841,16 @@ grant and APB pins are on the north edge, the APB ones in its west part, and
 the scan inputs and outputs at the west and east ends of the south edge.
 Spare-cell islands (eight gates and two scan flops each) sit beside each
 lane's lookup logic and beside the register file.
+
+The ECO revision keeps the outline, the pins, the macro placement and the
+power grid of the frozen database. Its new cells are few: the key check of
+each lane in the bit select logic beside the bitmap macros, with a 3-bit
+drop count register and a one-bit loss marker, and ``KEY_VALID``, the
+``KEY_DROP`` counter with its clock gate and its event register beside the
+register file, 41 flops in all. The new flops join the ``core_clk`` scan
+chains.
+They take free sites and spare cells next to that logic, and the placement of
+every other cell is kept where legalization allows.
 
 The power grid has M1 and M2 followpins, M5 and M6 straps over the standard
 cells, a macro grid that reaches the macros' M4 pins through M5, M7 straps,
