@@ -1,4 +1,5 @@
-# top-level targets; flow stages come from flow/flow.mk, the protocol models from model/model.mk
+# top-level targets; flow stages come from flow/flow.mk, the protocol models from model/model.mk,
+# the late change from eco/eco.mk
 SIGNOFF_CONFIG = signoff/dtc.toml
 SIGNOFF_JOBS ?= 8
 
@@ -8,6 +9,7 @@ all: bench
 
 include flow/flow.mk
 include model/model.mk
+include eco/eco.mk
 
 # test command of the repository
 ci:

@@ -846,9 +846,9 @@ The ECO revision keeps the outline, the pins, the macro placement and the
 power grid of the frozen database. Its new cells are few: the key check of
 each lane in the bit select logic beside the bitmap macros, with a 3-bit
 drop count register and a one-bit loss marker, and ``KEY_VALID``, the
-``KEY_DROP`` counter with its clock gate and its event register beside the
-register file, 41 flops in all. The new flops join the ``core_clk`` scan
-chains.
+``KEY_DROP`` counter with its event register and its clock gate (whose reset
+copy is a flop too) beside the register file, 42 flops in all. The new flops
+join the ``core_clk`` scan chains.
 They take free sites and spare cells next to that logic, and the placement of
 every other cell is kept where legalization allows.
 
