@@ -51,8 +51,8 @@
   "bench": {
     "top": "dtc_tb",
     "files": [
-      "tb/dtc_model.sv",
-      "tb/dtc_tb.sv"
+      "build/eco/tb/dtc_model.sv",
+      "build/eco/tb/dtc_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -74,7 +74,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "tb/dtc_model.sv",
+  "model": "build/eco/tb/dtc_model.sv",
   "macros": [
     "fakeram7_256x256",
     "fakeram_256x128",

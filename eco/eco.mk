@@ -1,9 +1,11 @@
-# late change: the key check, patched into a copy of the frozen RTL
+# late change: the key check, patched into copies of the frozen RTL and bench
+ECO_CONFIG = signoff/dtc_eco.toml
 ECO_BUILD ?= build/eco
+ECO_JOBS ?= 2
 
-.PHONY: eco-rtl
+.PHONY: eco-rtl eco-bench
 
-eco-rtl: $(ECO_BUILD)/rtl/.patched
+eco-rtl: $(ECO_BUILD)/rtl/.patched $(ECO_BUILD)/tb/.patched
 
 # each copy is made afresh, so that a patch is never applied twice, and a patch that
 # no longer fits exactly stops the build
@@ -13,3 +15,13 @@ $(ECO_BUILD)/rtl/.patched: $(wildcard rtl/*.sv) eco/rtl.patch
 	cp -r rtl $(ECO_BUILD)/rtl
 	patch -p1 -s -F 0 --no-backup-if-mismatch -d $(ECO_BUILD) -i $(abspath eco/rtl.patch)
 	touch $@
+
+$(ECO_BUILD)/tb/.patched: $(wildcard tb/*.sv) eco/bench.patch
+	rm -rf $(ECO_BUILD)/tb
+	mkdir -p $(ECO_BUILD)
+	cp -r tb $(ECO_BUILD)/tb
+	patch -p1 -s -F 0 --no-backup-if-mismatch -d $(ECO_BUILD) -i $(abspath eco/bench.patch)
+	touch $@
+
+eco-bench: eco-rtl
+	signoff run $(ECO_CONFIG) -j $(ECO_JOBS) --only lock,design,bench --out build/signoff/eco_bench

@@ -157,7 +157,13 @@ every item.
   not been rebuilt and checked with it.
 - The crossings entry and the testbench fix were run on their own
   (`--only crossings`, `--only gatesim`), not yet in a whole run.
-- The late change as an ECO and the hand-off views have not been started.
+- The late change (the key check, ECO revision) has its specification, the
+  RTL and bench patches in `eco/` (`make eco-rtl`), `designs/dtc_eco.json` and
+  `signoff/dtc_eco.toml`. `make eco-bench` passed lock, design and bench
+  (16 of 16 items, 42.052 Gb/s, grant latency 6, header recurrence 1) with the
+  key bits at their reset value. The ECO stage on the routed database, the
+  bench cases with invalid keys, and every layout and timing check of the ECO
+  have not been run. The hand-off views have not been started.
 - The design review table was not redone for the register stages, and its
   row R11 still says that ring reads run two cycles ahead, which no longer
   holds since the ring read request is registered before the banks.
