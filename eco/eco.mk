@@ -3,7 +3,7 @@ ECO_CONFIG = signoff/dtc_eco.toml
 ECO_BUILD ?= build/eco
 ECO_JOBS ?= 2
 
-.PHONY: eco-rtl eco-bench
+.PHONY: eco-rtl eco-bench eco-synth
 
 eco-rtl: $(ECO_BUILD)/rtl/.patched $(ECO_BUILD)/tb/.patched
 
@@ -25,3 +25,7 @@ $(ECO_BUILD)/tb/.patched: $(wildcard tb/*.sv) eco/bench.patch
 
 eco-bench: eco-rtl
 	signoff run $(ECO_CONFIG) -j $(ECO_JOBS) --only lock,design,bench --out build/signoff/eco_bench
+
+# the patched RTL through the frozen revision's synthesis, for files.synth of the ECO
+eco-synth: eco-rtl
+	$(MAKE) synth DESIGN_JSON=designs/dtc_eco.json DTC_BUILD=$(ECO_BUILD)/dtc FLOW_BUILD=$(ECO_BUILD)/flow

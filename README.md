@@ -161,9 +161,14 @@ every item.
   RTL and bench patches in `eco/` (`make eco-rtl`), `designs/dtc_eco.json` and
   `signoff/dtc_eco.toml`. `make eco-bench` passed lock, design and bench
   (16 of 16 items, 42.052 Gb/s, grant latency 6, header recurrence 1) with the
-  key bits at their reset value. The ECO stage on the routed database, the
-  bench cases with invalid keys, and every layout and timing check of the ECO
-  have not been run. The hand-off views have not been started.
+  key bits at their reset value. Synthesis of the patched RTL (`make synth
+  DESIGN_JSON=designs/dtc_eco.json DTC_BUILD=build/eco/dtc
+  FLOW_BUILD=build/eco/flow FLOW_THREADS=1`, now `make eco-synth`) gave
+  108,245 cells against 108,242 for the frozen RTL synthesized the same way,
+  and its netlist has 23,039 flops and 239 clock gates against 22,997 and
+  238. The ECO stage on the routed database, the bench cases with invalid
+  keys, and every layout and timing check of the ECO have not been run. The
+  hand-off views have not been started.
 - The design review table was not redone for the register stages, and its
   row R11 still says that ring reads run two cycles ahead, which no longer
   holds since the ring read request is registered before the banks.
