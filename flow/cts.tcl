@@ -296,4 +296,7 @@ foreach net [concat [$block findNet core_clk] [lmap entry $tree_nets {lindex $en
 }
 utl::info FLW 43 "clock_trunk rule on $trunk_nets core_clk nets"
 
+source flow/tree_report.tcl
+report_tree_levels $report_dir/cts_levels.txt
+
 save_stage 4_1_cts.odb

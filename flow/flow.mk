@@ -73,12 +73,13 @@ $(eval $(call stage,3_1_global_place,2_floorplan,global_place))
 $(eval $(call stage,3_2_spares,3_1_global_place,spares))
 $(eval $(call stage,3_3_scan_stitch,3_2_spares,scan_stitch))
 $(eval $(call stage,3_place,3_3_scan_stitch,detail_place))
-$(eval $(call stage,4_1_cts,3_place,cts))
+$(eval $(call stage,4_1_cts,3_place,cts,$(FLOW_DIR)/tree_report.tcl))
 $(eval $(call stage,4_2_scan_order,4_1_cts,scan_order,$(FLOW_DIR)/tree.tcl))
 $(eval $(call stage,4_cts,4_2_scan_order,cts_repair,$(FLOW_DIR)/tree.tcl))
 $(eval $(call stage,5_1_grt,4_cts,global_route,$(FLOW_DIR)/tree.tcl))
 $(eval $(call stage,5_2_route,5_1_grt,detail_route,$(FLOW_DIR)/tree.tcl,$(ROUTE_OPENROAD)))
-$(eval $(call stage,6_final,5_2_route,final,$(FLOW_DIR)/tree.tcl))
+$(eval $(call stage,5_3_repair,5_2_route,route_repair,,$(ROUTE_OPENROAD)))
+$(eval $(call stage,6_final,5_3_repair,final,$(FLOW_DIR)/tree.tcl))
 
 include $(FLOW_DIR)/gds.mk
 include $(FLOW_DIR)/clock.mk
