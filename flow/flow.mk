@@ -82,6 +82,7 @@ $(eval $(call stage,6_final,5_2_route,final,$(FLOW_DIR)/tree.tcl))
 
 include $(FLOW_DIR)/gds.mk
 include $(FLOW_DIR)/clock.mk
+include $(FLOW_DIR)/views.mk
 
 # floorplan and scan targets, on the placed database or, in CI, on the stitched one
 PLACED_DB ?= $(DTC_BUILD)/3_place.odb

@@ -1,0 +1,128 @@
+# Hand-off views of the frozen design, or of another build of it with VIEWS_BUILD and
+# VIEWS_NAME (the ECO: VIEWS_BUILD=build/eco/dtc VIEWS_NAME=dtc_eco). Only the frozen
+# design's database and GDS have rules here; another build must exist before its views.
+VIEWS_BUILD ?= $(DTC_BUILD)
+VIEWS_NAME ?= dtc
+VIEWS_DB ?= $(VIEWS_BUILD)/6_final.odb
+VIEWS_GDS ?= $(VIEWS_BUILD)/6_final.gds
+VIEWS_DIR := build/views/$(VIEWS_NAME)
+VIEWS_STAMPS := $(VIEWS_DIR)/stamps
+VIEWS_LOGS := $(VIEWS_DIR)/logs
+VIEWS_OPENROAD := openroad -exit -no_init -threads 1
+VIEWS_MODES := func shift capture
+VIEWS_CORNERS := SS FF
+
+# sign-off's own extraction when it is newer than the database; extract, or estimate on a
+# database without wires, to try the targets
+VIEWS_PARASITICS ?= signoff
+VIEWS_SIGNOFF_SPEF ?= build/signoff/$(VIEWS_NAME)/parasitics
+
+VIEWS_PREFIX := $(VIEWS_DIR)/$(VIEWS_NAME)
+VIEWS_SPEFS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_PREFIX)_$(corner).spef)
+VIEWS_SDCS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_PREFIX)_$(mode).sdc)
+VIEWS_LIBS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_PREFIX)_$(mode)_$(corner).lib))
+VIEWS_LAYOUT := $(VIEWS_PREFIX).lef $(VIEWS_PREFIX).v $(VIEWS_PREFIX)_power.v
+VIEWS_FILES := $(VIEWS_PREFIX).gds $(VIEWS_LAYOUT) $(VIEWS_SPEFS) $(VIEWS_SDCS) $(VIEWS_LIBS)
+VIEWS_ENV := VIEWS_NAME=$(VIEWS_NAME) VIEWS_DB=$(VIEWS_DB)
+
+.PHONY: views views-fault
+
+views: $(VIEWS_DIR)/check.txt
+
+# GDS
+$(VIEWS_PREFIX).gds: $(VIEWS_GDS)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@.tmp
+	cmp $< $@.tmp
+	mv $@.tmp $@
+
+# abstract and netlists
+$(VIEWS_STAMPS)/layout.sum: $(VIEWS_DB) FORCE
+	@mkdir -p $(VIEWS_STAMPS)
+	$(call hash_inputs,$@,$(VIEWS_DB) $(FLOW_DIR)/views_layout.tcl $(FLOW_DIR)/common.tcl,$(VIEWS_NAME))
+
+$(VIEWS_LAYOUT) &: $(VIEWS_STAMPS)/layout.sum
+	@mkdir -p $(VIEWS_LOGS)
+	$(VIEWS_ENV) VIEWS_LEF=$(VIEWS_PREFIX).lef VIEWS_VERILOG=$(VIEWS_PREFIX).v VIEWS_VERILOG_POWER=$(VIEWS_PREFIX)_power.v \
+	  $(VIEWS_OPENROAD) -log $(VIEWS_LOGS)/layout.log $(FLOW_DIR)/views_layout.tcl
+
+# parasitics
+$(VIEWS_STAMPS)/parasitics.sum: $(VIEWS_DB) FORCE
+	@mkdir -p $(VIEWS_STAMPS)
+	$(call hash_inputs,$@,$(VIEWS_DB) $(FLOW_DIR)/views_parasitics.tcl \
+	  $(wildcard $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_SIGNOFF_SPEF)/$(corner).spef)),$(VIEWS_PARASITICS))
+
+$(VIEWS_SPEFS) &: $(VIEWS_STAMPS)/parasitics.sum
+	@mkdir -p $(VIEWS_LOGS)
+	if [ "$(VIEWS_PARASITICS)" = signoff ] && $(foreach corner,$(VIEWS_CORNERS), \
+	    [ $(VIEWS_SIGNOFF_SPEF)/$(corner).spef -nt $(VIEWS_DB) ] &&) true; then \
+	  $(foreach corner,$(VIEWS_CORNERS),cp $(VIEWS_SIGNOFF_SPEF)/$(corner).spef $(VIEWS_PREFIX)_$(corner).spef &&) \
+	  echo "parasitics: sign-off's extraction, $(VIEWS_SIGNOFF_SPEF)" > $(VIEWS_DIR)/parasitics.txt; \
+	else \
+	  how=$$([ "$(VIEWS_PARASITICS)" = estimate ] && echo estimate || echo extract) && \
+	  $(VIEWS_ENV) VIEWS_PARASITICS=$$how $(foreach corner,$(VIEWS_CORNERS),VIEWS_SPEF_$(corner)=$(VIEWS_PREFIX)_$(corner).spef) \
+	    $(VIEWS_OPENROAD) -log $(VIEWS_LOGS)/parasitics.log $(FLOW_DIR)/views_parasitics.tcl && \
+	  echo "parasitics: own $$how of $(VIEWS_DB), not sign-off's" \
+	    > $(VIEWS_DIR)/parasitics.txt; \
+	fi
+	cat $(VIEWS_DIR)/parasitics.txt
+
+# constraints of each mode, standing alone, with the reference pins of this layout
+$(VIEWS_STAMPS)/sdc_%.sum: $(VIEWS_STAMPS)/parasitics.sum FORCE
+	$(call hash_inputs,$@,$< constraints/$*.sdc constraints/interfaces.sdc $(FLOW_DIR)/views_sdc.tcl $(FLOW_DIR)/common.tcl,$(VIEWS_NAME))
+
+$(VIEWS_PREFIX)_%.sdc: $(VIEWS_STAMPS)/sdc_%.sum $(VIEWS_SPEFS)
+	$(VIEWS_ENV) VIEWS_MODE=$* VIEWS_SDC=$@.tmp $(foreach corner,$(VIEWS_CORNERS),VIEWS_SPEF_$(corner)=$(VIEWS_PREFIX)_$(corner).spef) \
+	  $(VIEWS_OPENROAD) -log $(VIEWS_LOGS)/sdc_$*.log $(FLOW_DIR)/views_sdc.tcl
+	mv $@.tmp $@
+
+# timing model of each mode and corner, in a session of its own
+define views_model
+$(VIEWS_STAMPS)/model_$(1)_$(2).sum: $(VIEWS_PREFIX)_$(1).sdc FORCE
+	$$(call hash_inputs,$$@,$(VIEWS_STAMPS)/parasitics.sum $(VIEWS_PREFIX)_$(1).sdc $(FLOW_DIR)/views_model.tcl $(FLOW_DIR)/common.tcl,$(VIEWS_NAME))
+
+$(VIEWS_PREFIX)_$(1)_$(2).lib: $(VIEWS_STAMPS)/model_$(1)_$(2).sum $(VIEWS_PREFIX)_$(2).spef
+	@mkdir -p $(VIEWS_DIR)/model
+	$(VIEWS_ENV) VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_SPEF=$(VIEWS_PREFIX)_$(2).spef VIEWS_SDC=$(VIEWS_PREFIX)_$(1).sdc \
+	  VIEWS_MODEL_SDC=$(VIEWS_DIR)/model/$(1)_$(2).sdc VIEWS_LIB=$$@.tmp \
+	  $(VIEWS_OPENROAD) -log $(VIEWS_LOGS)/model_$(1)_$(2).log $(FLOW_DIR)/views_model.tcl
+	mv $$@.tmp $$@
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model,$(mode),$(corner)))))
+
+# the stamps of a pattern rule must stay for the next run
+.PRECIOUS: $(VIEWS_STAMPS)/sdc_%.sum
+
+# every view read back, and the fast models' clock-to-output under the slow ones
+$(VIEWS_DIR)/check.txt: $(VIEWS_FILES) scripts/check_views.tcl scripts/check_view_corners.py
+	for file in $(VIEWS_FILES); do \
+	  [ -s $$file ] || { echo "views: $$file is missing or empty"; exit 1; }; \
+	done
+	cat $(VIEWS_DIR)/parasitics.txt > $@.tmp
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_NAME=$(VIEWS_NAME) $(VIEWS_OPENROAD) -log $(VIEWS_LOGS)/check.log scripts/check_views.tcl
+	grep -E '^(lef|lib|verilog|spef|sdc|views):|^FAIL' $(VIEWS_LOGS)/check.log >> $@.tmp
+	for mode in $(VIEWS_MODES); do \
+	  echo "corners $$mode: $$(python3 scripts/check_view_corners.py $(VIEWS_PREFIX)_$${mode}_SS.lib $(VIEWS_PREFIX)_$${mode}_FF.lib | tr '\n' ' ')" >> $@.tmp; \
+	  python3 scripts/check_view_corners.py $(VIEWS_PREFIX)_$${mode}_SS.lib $(VIEWS_PREFIX)_$${mode}_FF.lib > /dev/null || \
+	    { cat $@.tmp; exit 1; }; \
+	done
+	mv $@.tmp $@
+	cat $@
+
+# the corner check must fail on a fast model written with the slow corner loaded as well
+views-fault: $(VIEWS_PREFIX)_func_SS.lib $(VIEWS_SPEFS)
+	@mkdir -p $(VIEWS_DIR)/fault $(VIEWS_LOGS)
+	$(VIEWS_ENV) $(foreach corner,$(VIEWS_CORNERS),VIEWS_SPEF_$(corner)=$(VIEWS_PREFIX)_$(corner).spef) \
+	  VIEWS_MODEL_SDC=$(VIEWS_DIR)/model/func_SS.sdc VIEWS_LIB=$(VIEWS_DIR)/fault/func_FF.lib \
+	  $(VIEWS_OPENROAD) -log $(VIEWS_LOGS)/fault.log tests/cases/views_both_corners.tcl
+	if python3 scripts/check_view_corners.py $(VIEWS_PREFIX)_func_SS.lib $(VIEWS_DIR)/fault/func_FF.lib \
+	    > $(VIEWS_LOGS)/fault_corners.log; then \
+	  echo "check_view_corners passed a fast model written with both corners loaded"; exit 1; \
+	fi
+	grep FAIL $(VIEWS_LOGS)/fault_corners.log
+
+# pin table of doc/integration.rst, from the floorplan database
+PIN_MAP_DB ?= $(DTC_BUILD)/2_1_floorplan.odb
+.PHONY: pin-map
+pin-map: $(PIN_MAP_DB)
+	PIN_DB=$(PIN_MAP_DB) PIN_MAP=doc/pin_map.rst $(VIEWS_OPENROAD) scripts/pin_map.tcl
