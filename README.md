@@ -80,6 +80,7 @@ Debian package `rumur`, and the picture targets need `xvfb`.
 | `make check-floorplan`, `make check-vt` | floorplan, pin, chain and SLVT targets on the placed database |
 | `make placed-image`, `make routed-image` | the layout pictures in `runs/` (need `xvfb`) |
 | `make model` | the Murphi models of the context protocol |
+| `make -j2 views` | the hand-off views in `build/views/dtc/` (GDS, LEF, Liberty per mode and corner, netlists, SPEF, SDC per mode), each read back; `doc/integration.rst` |
 | `scripts/check_reset_x.sh` | four-state reset simulation |
 | `scripts/check_scan.sh DB` | scan shift through every chain of a database |
 
@@ -157,7 +158,11 @@ every item.
   not been rebuilt and checked with it.
 - The crossings entry and the testbench fix were run on their own
   (`--only crossings`, `--only gatesim`), not yet in a whole run.
-- The late change as an ECO and the hand-off views have not been started.
+- The late change as an ECO has not been started. The hand-off views
+  (`make views`) have been built and read back only from the tree-stage
+  database with estimated parasitics, not yet from a routed one, and the
+  target's own extraction (used when sign-off has no newer SPEF) has not run
+  on a routed database.
 - The design review table was not redone for the register stages, and its
   row R11 still says that ring reads run two cycles ahead, which no longer
   holds since the ring read request is registered before the banks.
@@ -192,4 +197,5 @@ every item.
 - `doc/interface.rst`: ports, registers and the outcome where requests meet
 - `doc/design_review.rst`: the review cases and what covers them
 - `doc/model.rst`: the protocol models
+- `doc/integration.rst`: integration notes, with the pin map and the hand-off views
 - `runs/index.rst`: the run table and records
