@@ -337,8 +337,10 @@ Every view is read back in a fresh session (``scripts/check_views.tcl``): the
 abstract by ``read_lef``, every model by ``read_liberty`` with its pins
 against the abstract's, the netlist by ``read_verilog`` and ``link_design``
 with its ports against the abstract's, and each SPEF by ``read_spef`` on that
-netlist, with every loaded net annotated. The target fails when a view is
-missing, empty or fails one of these checks.
+netlist, with every loaded net annotated. Each SDC view is then read on the
+netlist and parasitics views alone (``scripts/check_view_sdc.tcl``), and every
+name in it must match. The target fails when a view is missing, empty or
+fails one of these checks.
 
 ECO revision
 ------------

@@ -1,6 +1,6 @@
-# Hand-off views of the frozen design, or of another build of it with VIEWS_BUILD and
-# VIEWS_NAME (the ECO: VIEWS_BUILD=build/eco/dtc VIEWS_NAME=dtc_eco). Only the frozen
-# design's database and GDS have rules here; another build must exist before its views.
+# Another build's views (the ECO: VIEWS_BUILD=build/eco/dtc VIEWS_NAME=dtc_eco) are named by
+# VIEWS_BUILD, because DTC_BUILD on the command line would point every flow stage at that
+# folder. Only the frozen design's database and GDS have rules here.
 VIEWS_BUILD ?= $(DTC_BUILD)
 VIEWS_NAME ?= dtc
 VIEWS_DB ?= $(VIEWS_BUILD)/6_final.odb
@@ -93,14 +93,22 @@ $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call vi
 # the stamps of a pattern rule must stay for the next run
 .PRECIOUS: $(VIEWS_STAMPS)/sdc_%.sum
 
+# each mode's constraints on the netlist and parasitics views alone
+$(VIEWS_DIR)/check_%.txt: $(VIEWS_PREFIX)_%.sdc $(VIEWS_PREFIX).v $(VIEWS_SPEFS) scripts/check_view_sdc.tcl
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_NAME=$(VIEWS_NAME) VIEWS_MODE=$* \
+	  $(VIEWS_OPENROAD) -log $(VIEWS_LOGS)/check_$*.log scripts/check_view_sdc.tcl
+	grep '^sdc:' $(VIEWS_LOGS)/check_$*.log > $@
+
 # every view read back, and the fast models' clock-to-output under the slow ones
-$(VIEWS_DIR)/check.txt: $(VIEWS_FILES) scripts/check_views.tcl scripts/check_view_corners.py
+$(VIEWS_DIR)/check.txt: $(VIEWS_FILES) $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/check_$(mode).txt) \
+		scripts/check_views.tcl scripts/check_view_corners.py
 	for file in $(VIEWS_FILES); do \
 	  [ -s $$file ] || { echo "views: $$file is missing or empty"; exit 1; }; \
 	done
 	cat $(VIEWS_DIR)/parasitics.txt > $@.tmp
 	VIEWS_DIR=$(VIEWS_DIR) VIEWS_NAME=$(VIEWS_NAME) $(VIEWS_OPENROAD) -log $(VIEWS_LOGS)/check.log scripts/check_views.tcl
 	grep -E '^(lef|lib|verilog|spef|sdc|views):|^FAIL' $(VIEWS_LOGS)/check.log >> $@.tmp
+	cat $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/check_$(mode).txt) >> $@.tmp
 	for mode in $(VIEWS_MODES); do \
 	  echo "corners $$mode: $$(python3 scripts/check_view_corners.py $(VIEWS_PREFIX)_$${mode}_SS.lib $(VIEWS_PREFIX)_$${mode}_FF.lib | tr '\n' ' ')" >> $@.tmp; \
 	  python3 scripts/check_view_corners.py $(VIEWS_PREFIX)_$${mode}_SS.lib $(VIEWS_PREFIX)_$${mode}_FF.lib > /dev/null || \
@@ -110,7 +118,7 @@ $(VIEWS_DIR)/check.txt: $(VIEWS_FILES) scripts/check_views.tcl scripts/check_vie
 	cat $@
 
 # the corner check must fail on a fast model written with the slow corner loaded as well
-views-fault: $(VIEWS_PREFIX)_func_SS.lib $(VIEWS_SPEFS)
+views-fault: $(VIEWS_FILES)
 	@mkdir -p $(VIEWS_DIR)/fault $(VIEWS_LOGS)
 	$(VIEWS_ENV) $(foreach corner,$(VIEWS_CORNERS),VIEWS_SPEF_$(corner)=$(VIEWS_PREFIX)_$(corner).spef) \
 	  VIEWS_MODEL_SDC=$(VIEWS_DIR)/model/func_SS.sdc VIEWS_LIB=$(VIEWS_DIR)/fault/func_FF.lib \
@@ -120,6 +128,28 @@ views-fault: $(VIEWS_PREFIX)_func_SS.lib $(VIEWS_SPEFS)
 	  echo "check_view_corners passed a fast model written with both corners loaded"; exit 1; \
 	fi
 	grep FAIL $(VIEWS_LOGS)/fault_corners.log
+
+# the read-back must fail on views whose plain netlist is the one with taps and supplies,
+	rm -rf $(VIEWS_DIR)/fault/views
+	mkdir -p $(VIEWS_DIR)/fault/views
+	ln -s $(abspath $(VIEWS_FILES)) $(VIEWS_DIR)/fault/views/
+	ln -sf $(abspath $(VIEWS_PREFIX)_power.v) $(VIEWS_DIR)/fault/views/$(VIEWS_NAME).v
+	if VIEWS_DIR=$(VIEWS_DIR)/fault/views VIEWS_NAME=$(VIEWS_NAME) $(VIEWS_OPENROAD) scripts/check_views.tcl \
+	    > $(VIEWS_LOGS)/fault_views.log 2>&1; then \
+	  echo "check_views passed a plain netlist with taps"; exit 1; \
+	fi
+	grep "FAIL .* cells without a signal pin" $(VIEWS_LOGS)/fault_views.log
+
+# and the constraints check on an SDC view whose reference pin is not in this layout
+	ln -sf $(abspath $(VIEWS_PREFIX).v) $(VIEWS_DIR)/fault/views/$(VIEWS_NAME).v
+	rm $(VIEWS_DIR)/fault/views/$(VIEWS_NAME)_func.sdc
+	sed 's|-reference_pin \[get_pins {[^}]*}\]|-reference_pin [get_pins {u_moved/CLK}]|' $(VIEWS_PREFIX)_func.sdc \
+	  > $(VIEWS_DIR)/fault/views/$(VIEWS_NAME)_func.sdc
+	if VIEWS_DIR=$(VIEWS_DIR)/fault/views VIEWS_NAME=$(VIEWS_NAME) VIEWS_MODE=func $(VIEWS_OPENROAD) scripts/check_view_sdc.tcl \
+	    > $(VIEWS_LOGS)/fault_sdc.log 2>&1; then \
+	  echo "check_view_sdc passed a reference pin that is not in the netlist"; exit 1; \
+	fi
+	grep "FAIL" $(VIEWS_LOGS)/fault_sdc.log
 
 # pin table of doc/integration.rst, from the floorplan database
 PIN_MAP_DB ?= $(DTC_BUILD)/2_1_floorplan.odb

@@ -1,8 +1,7 @@
 source flow/common.tcl
 read_db $::env(VIEWS_DB)
-set block [ord::get_db_block]
 
-# the abstract: pins and obstructions of every layer that the block uses
+# abstract with every layer that the block uses obstructed
 write_abstract_lef -bloat_occupied_layers $::env(VIEWS_LEF)
 
 # Cells with no signal pin (taps, fill, decap) have no function, so the plain netlist leaves

@@ -5,7 +5,7 @@ read_db $::env(VIEWS_DB)
 read_spef -corner slow $::env(VIEWS_SPEF_SS)
 read_spef -corner fast $::env(VIEWS_SPEF_FF)
 
-# the mode as sign-off reads it, with the port budgets counted from the built tree
+# the mode with its port budgets counted from the built tree, at both corners
 set ::clock_tree_built 1
 tee -variable sdc_log [list read_sdc constraints/$mode.sdc]
 if {[regexp -line {^\[WARNING STA-\d+\].*not found} $sdc_log line]} {
