@@ -6,12 +6,10 @@ the ONU SoC between the LDPC decoder and the packet engine. It runs on two
 asynchronous clocks, ``core_clk`` at 1.0 GHz and ``apb_clk`` at 100 MHz, and
 has 828 signal pins and two supply pins. The function of every port and
 register is given in the interface description, and the frame handling in the
-specification. This note gives what the chip integrator needs to place, supply,
-clock, time and test the block.
+specification.
 
-The block is not signed off at this revision (see the README). Every figure
-that involves an SRAM rests on fakeram models and is an estimate (see SRAM
-models below).
+The block is not signed off at this revision (see the README), and its SRAMs
+are fakeram models (see SRAM models).
 
 Views
 -----
@@ -63,8 +61,9 @@ south edges lie on M5 or M7. Each pin is one small shape on the die edge,
 
 .. include:: pin_map.rst
 
-The table is written by ``scripts/pin_map.tcl`` from a database of the flow
-(``make pin-map``) and committed with it.
+The table is written by ``scripts/pin_map.tcl`` (``make pin-map``) and
+committed with it. This copy was written from the tree-stage database of
+commit 3805b95, whose pins are those of the floorplan.
 
 The abstract obstructs every layer from M1 to M9 over the whole outline, so
 the top must route no signal over the block. M8 and M9 carry power only.
@@ -100,9 +99,10 @@ bridge in the north-west corner.
 
 The insertion delay of each tree is part of the timing models, as the clock
 tree path arcs (``max_clock_tree_path`` and ``min_clock_tree_path``) of the
-clock pin, and is stated in the note at the top of each SDC view. On the
-tree-stage database of commit 3805b95 with estimated parasitics, the views
-gave a mean ``core_clk`` arrival of 569.8 ps at SS and 428.4 ps at FF, and a
+clock pin, and the SDC views state the mean arrival at the registers beside
+the reference pin. On the tree-stage database of commit 3805b95 with
+estimated parasitics (``make views`` with ``VIEWS_PARASITICS=estimate``), the
+views gave a mean ``core_clk`` arrival of 569.8 ps at SS and 428.4 ps at FF, and a
 mean ``apb_clk`` arrival of 150.7 ps at SS and 98.4 ps at FF. These are
 estimates until the views are built from the routed database.
 
@@ -273,8 +273,8 @@ Scan access
 
 The block has 16 scan chains of ``SDFHx1_ASAP7_75t_R`` flops, about 20,700
 flops in all. Chains 0 to 14 shift on ``core_clk`` and chain 15 on ``apb_clk``,
-and no chain mixes clocks. The flops have only an inverted output, so every
-chain inverts each bit once per flop. The chain lengths and inversions follow
+and no chain mixes clocks. The flops have only an inverted output, so a bit
+is inverted at every flop that it passes. The chain lengths and inversions follow
 from the netlist, and ``scripts/check_scan.sh`` traces them and shifts a
 pattern through every chain of a database. Clock gates are open while
 ``scan_en`` is high. In ``capture`` one clock domain is pulsed at a time, and
@@ -289,12 +289,13 @@ straps 1.6 um wide at a pitch of 21.6 um, running from y = 4.311 to
 ``VDD`` strap at x = 11.156 um. M9 is the top layer of the kit, so the top
 feeds the straps where they are, and every strap must be fed.
 
-The block is signed off with a static drop of at most 2% per rail, fed at all
-its M9 straps, at the typical corner (2% of 0.7 V is 14 mV) with the power of
-the workload bench (96.9 mW in the second sign-off pass, an estimate because
-it includes the locked macro powers of the fakerams). The drop of the top's
-grid, from its bumps to the block's M9 straps, adds to the block's own, so the
-chip's drop budget must leave 2% of the supply to the block.
+Sign-off limits the block's static drop to 2% per rail, with the supply fed at
+all its M9 straps, at the typical corner (2% of 0.7 V is 14 mV) and the power
+of the workload bench. The second sign-off pass met that limit at 96.9 mW, a
+figure that includes the locked macro powers of the fakerams and is an
+estimate. The drop of the top's grid, from its bumps to the block's M9
+straps, adds to the block's own, so the chip's drop budget must leave 2% of
+the supply to the block.
 
 SRAM models
 -----------
@@ -322,7 +323,7 @@ Rebuilding the views
    * - ``make -j2 views VIEWS_BUILD=build/eco/dtc VIEWS_NAME=dtc_eco``
      - the views of the ECO in ``build/views/dtc_eco/``, from the ECO's own database and GDS, which must exist
    * - ``make views-fault``
-     - the fast model written with both corners loaded, which the corner check must reject
+     - three bad inputs that the checks must reject: a fast model written with both corners loaded, the netlist with taps as the plain one, and an SDC view with a reference pin that is not in the layout
    * - ``make pin-map``
      - ``doc/pin_map.rst`` from the floorplan database
 
@@ -381,10 +382,11 @@ repeats them for the integrator.
      - 0x0
      - XGEM frames dropped by the key check
 
-In the frozen revision an access to 0x0C4 or 0x154 completes with
-``apb_pslverr``, so software can tell the revisions apart by ``ID``. Both keys
-are marked valid after a core reset, so the ECO revision forwards the same
-frames as the frozen one until software clears a bit.
+Software tells the revisions apart by ``ID``. In the frozen revision an
+access to 0x0C4 or 0x154 completes with ``apb_pslverr``. A core reset marks
+both keys valid and clears ``KEY_DROP``, and an APB reset alone leaves both
+unchanged, so the ECO revision forwards the same frames as the frozen one
+until software clears a bit.
 
 The egress stream carries fewer frames when a key is not marked valid. The
 timing models, netlists, parasitics and constraints of ``dtc_eco`` replace
