@@ -44,7 +44,7 @@ routing; these have reached global routing in a trial but not sign-off.
 | static IR drop | at most 2% per rail | met, sign-off `ir` passes its items | `runs/signoff-second.rst` |
 | power | the locked macro powers with the workload's activity | 96.885 mW | `runs/signoff.csv` |
 | DRC, LVS | clean | clean | `runs/signoff-second.rst` |
-| cells | about 50,000 (limit 100,000) | 105,616 at synthesis of the frozen RTL, 136,163 instances after its tree and hold buffers; 107,552 at synthesis with the register stages of a9a6bda | `runs/signoff-second.rst`, `runs/pipeline-tree-grt.rst` |
+| cells | about 50,000 (limit 100,000) | 105,616 at synthesis of the frozen RTL, 136,163 instances after its tree and hold buffers; 108,242 at synthesis of 3805b95, by unit in the specification's Size section | `runs/signoff-second.rst`, `make size-table` |
 
 Every figure that involves an SRAM rests on the abstract fakeram views with a
 typical-only timing model and is an estimate.
@@ -53,15 +53,14 @@ typical-only timing model and is an estimate.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command on the RTL (`lock`, `design`, `bench`, `coverage`, `mutants`) beside
-the flow through scan stitching after global placement, then
-`signoff run --early` on that database, the floorplan check, the scan shift
-check, the SLVT share and the four-state reset check. A run of `.ci/run`
-from a clean clone of commit 0f6ab17 with an empty HOME passed
-(`ci: 6 passed, 0 failed`) in 44 minutes, of which the flow through scan
-stitching took 34, while other flow runs shared the machine. An earlier run
-with the machine to itself took 31 minutes. Both are longer than the 20 aimed
-at, because synthesis and global placement of the full block take most of
-the time.
+the flow through scan stitching after global placement and the floorplan and
+chain check, then `signoff run --early` on that database beside the scan
+shift check. A run of `.ci/run` from a clean clone of commit 7404cb2 with an
+empty HOME passed (`ci: 4 passed, 0 failed`) in 43 minutes (2589 s), of
+which the flow took 38, on a machine with a load average of 16 to 24 from
+other runs (`runs/ci-time.rst`). That is over the 20 aimed at, because
+synthesis, the grid stage and global placement of the full block take most
+of the time.
 
 Tools needed: the installed `signoff` command (the project's sign-off),
 OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys with
@@ -80,6 +79,7 @@ Debian package `rumur`, and the picture targets need `xvfb`.
 | `make check-floorplan`, `make check-vt` | floorplan, pin, chain and SLVT targets on the placed database |
 | `make placed-image`, `make routed-image` | the layout pictures in `runs/` (need `xvfb`) |
 | `make model` | the Murphi models of the context protocol |
+| `make size-table` | cells, flops and area per unit of the synthesized database, for the specification's size table |
 | `make -j2 views` | the hand-off views in `build/views/dtc/` (GDS, LEF, Liberty per mode and corner, netlists, SPEF, SDC per mode), each read back; `doc/integration.rst` |
 | `scripts/check_reset_x.sh` | four-state reset simulation |
 | `scripts/check_scan.sh DB` | scan shift through every chain of a database |
@@ -158,11 +158,21 @@ every item.
   not been rebuilt and checked with it.
 - The crossings entry and the testbench fix were run on their own
   (`--only crossings`, `--only gatesim`), not yet in a whole run.
-- The late change as an ECO has not been started. The hand-off views
-  (`make views`) have been built and read back only from the tree-stage
-  database with estimated parasitics, not yet from a routed one, and the
-  target's own extraction (used when sign-off has no newer SPEF) has not run
-  on a routed database.
+- The late change (the key check, ECO revision) has its specification, the
+  RTL and bench patches in `eco/` (`make eco-rtl`), `designs/dtc_eco.json` and
+  `signoff/dtc_eco.toml`. `make eco-bench` passed lock, design and bench
+  (16 of 16 items, 42.052 Gb/s, grant latency 6, header recurrence 1) with the
+  key bits at their reset value. Synthesis of the patched RTL (`make synth
+  DESIGN_JSON=designs/dtc_eco.json DTC_BUILD=build/eco/dtc
+  FLOW_BUILD=build/eco/flow FLOW_THREADS=1`, now `make eco-synth`) gave
+  108,245 cells against 108,242 for the frozen RTL synthesized the same way,
+  and its netlist has 23,039 flops and 239 clock gates against 22,997 and
+  238. The ECO stage on the routed database, the bench cases with invalid
+  keys, and every layout and timing check of the ECO have not been run.
+- The hand-off views (`make views`) have been built and read back only from
+  the tree-stage database with estimated parasitics, not yet from a routed
+  one, and the target's own extraction (used when sign-off has no newer SPEF)
+  has not run on a routed database. The ECO's views have not been built.
 - The design review table was not redone for the register stages, and its
   row R11 still says that ring reads run two cycles ahead, which no longer
   holds since the ring read request is registered before the banks.
@@ -188,8 +198,8 @@ every item.
 - The protocol models were run against the one-stage admission of the plan,
   not against the two-stage admission and the later stages of the RTL
   (`doc/model.rst`).
-- `make ci` took 44 minutes in its last measured run (31 with the machine to
-  itself), over the 20 aimed at.
+- `make ci` took 43 minutes in its last measured run, under load, over the 20
+  aimed at (`runs/ci-time.rst`).
 
 ## Documents
 
