@@ -80,6 +80,7 @@ Debian package `rumur`, and the picture targets need `xvfb`.
 | `make placed-image`, `make routed-image` | the layout pictures in `runs/` (need `xvfb`) |
 | `make model` | the Murphi models of the context protocol |
 | `make size-table` | cells, flops and area per unit of the synthesized database, for the specification's size table |
+| `make -j2 views` | the hand-off views in `build/views/dtc/` (GDS, LEF, Liberty per mode and corner, netlists, SPEF, SDC per mode), each read back; `doc/integration.rst` |
 | `scripts/check_reset_x.sh` | four-state reset simulation |
 | `scripts/check_scan.sh DB` | scan shift through every chain of a database |
 
@@ -167,8 +168,11 @@ every item.
   108,245 cells against 108,242 for the frozen RTL synthesized the same way,
   and its netlist has 23,039 flops and 239 clock gates against 22,997 and
   238. The ECO stage on the routed database, the bench cases with invalid
-  keys, and every layout and timing check of the ECO have not been run. The
-  hand-off views have not been started.
+  keys, and every layout and timing check of the ECO have not been run.
+- The hand-off views (`make views`) have been built and read back only from
+  the tree-stage database with estimated parasitics, not yet from a routed
+  one, and the target's own extraction (used when sign-off has no newer SPEF)
+  has not run on a routed database. The ECO's views have not been built.
 - The design review table was not redone for the register stages, and its
   row R11 still says that ring reads run two cycles ahead, which no longer
   holds since the ring read request is registered before the banks.
@@ -203,4 +207,5 @@ every item.
 - `doc/interface.rst`: ports, registers and the outcome where requests meet
 - `doc/design_review.rst`: the review cases and what covers them
 - `doc/model.rst`: the protocol models
+- `doc/integration.rst`: integration notes, with the pin map and the hand-off views
 - `runs/index.rst`: the run table and records
