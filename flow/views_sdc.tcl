@@ -12,7 +12,7 @@ if {[regexp -line {^\[WARNING STA-\d+\].*not found} $sdc_log line]} {
   utl::error FLW 61 "constraints/$mode.sdc matches nothing with: $line"
 }
 
-# The view stands alone: sourced files are written in place, and the mean-arrival helper is
+# The view stands alone: sourced files are written in place, and the mean-arrival procedure is
 # replaced by the reference pin that it picks on this layout.
 proc expand {file out} {
   set source [open $file]
