@@ -91,6 +91,7 @@ foreach inst [$block getInsts] {
 utl::info FLW 62 "[llength $changed] cells added or resized by the repair"
 
 # every net on a changed cell is routed again
+set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
 set rerouted 0
 foreach inst $changed {
