@@ -485,15 +485,19 @@ module dtc_tb;
   // APB master
   bit     apb_busy;
   realtime access_start;
+  realtime access_phase;
   realtime access_end;
 
+  // with phase_after set, the access phase is first sampled at the first apb_clk edge after that time
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output bit slverr, input int limit = 600);
+                            output logic [31:0] rdata, output bit slverr, input int limit = 600, input realtime phase_after = 0);
     int waited;
     while (apb_busy)
       @(posedge apb_clk);
     apb_busy = 1;
     @(posedge apb_clk);
+    while ($realtime + 2 * APB_PERIOD <= phase_after)
+      @(posedge apb_clk);
     #1;
     apb_psel = 1;
     apb_penable = 0;
@@ -504,6 +508,7 @@ module dtc_tb;
     @(posedge apb_clk);
     #1;
     apb_penable = 1;
+    access_phase = $realtime - 1 + APB_PERIOD;
     waited = 0;
     rdata = '0;
     slverr = 1;
@@ -1925,6 +1930,174 @@ module dtc_tb;
     check_irq_status(what);
   endtask
 
+  // A core reset of the shortest length while every context is stale. A SEND that axis_tready holds keeps the egress
+  // still, so the FREEs of four contexts are queued behind it, and small SDUs then fill the descriptor queue, so the
+  // FREEs of the other eight find no room. After the reset no old fragment may leave, and all contexts must be free:
+  // twelve first fragments are stored and joined, and the thirteenth finds no context. The first cycle after the reset
+  // has axis_tready and gnt_ready high, the first word of an FS frame, and the access phase of an APB write.
+  task automatic reset_with_stale_contexts();
+    string what;
+    fs_frame f;
+    fs_frame stale;
+    fs_frame restart;
+    alloc_structure structure;
+    xgem_frame queued[$];
+    xgem_frame waiting[$];
+    xgem_frame tails[$];
+    xgem_frame firsts[$];
+    xgem_frame x;
+    longint dropped;
+    longint fall;
+    longint sof_queued;
+    int stale_count;
+    int joined_before;
+    int length;
+    logic [31:0] rdata;
+    logic [9:0] onu;
+    bit slverr;
+    realtime release_time;
+
+    what = "core reset with every context stale";
+    progress({"core_reset: ", what});
+    contexts_idle(what);
+    while (enabled_ports.size() < 30)
+      enabled_ports.push_back(fresh_port(enabled_ports.size() % 3 == 0 ? 8'h01 : enabled_ports.size() % 3 == 1 ? 8'h5A : 8'hC3));
+    sdus.enabled = enabled_ports;
+    program_bitmap();
+    set_cadence(0, 1);
+    stream_ready = READY_LOW;
+    grant_ready = READY_LOW;
+
+    // a SEND that holds the egress, two grants that wait, first fragments of the queued group
+    set_alloc(0, own_alloc[0], 1);
+    f = frames.next();
+    for (int i = 0; i < 4; i++) begin
+      structure = new(i % 2 ? own_alloc[0] : other_alloc());
+      f.part1.push_back(structure);
+    end
+    void'(add_xgem(f, enabled_ports[0], 1500));
+    for (int i = 0; i < 4; i++) begin
+      x = add_xgem(f, enabled_ports[12 + i], $urandom_range(300, 1), 0, 2'($urandom_range(2, 0)));
+      queued.push_back(x);
+    end
+    f.tail_idle_bytes = 64;
+    f.build();
+    send(f);
+
+    // first fragments of the waiting group
+    f = frames.next();
+    for (int i = 0; i < 8; i++) begin
+      x = add_xgem(f, enabled_ports[16 + i], $urandom_range(300, 1), 0, 2'($urandom_range(2, 0)));
+      waiting.push_back(x);
+    end
+    f.tail_idle_bytes = 64;
+    f.build();
+    send(f);
+
+    // the queued group goes stale at this frame start and admission pushes nothing for six words, then small SDUs fill the queue
+    f = frames.next();
+    void'(add_xgem(f, IDLE_PORT, 200, 1, 0));
+    for (int i = 0; i < 48; i++) begin
+      x = add_xgem(f, enabled_ports[1 + i % 3], $urandom_range(8, 1), 1, 2'($urandom_range(2, 0)));
+      x.admission = ADMIT_OR_DROP;
+    end
+    f.tail_idle_bytes = 64;
+    f.build();
+    send(f);
+    sof_queued = -1;
+    while (send_queue.size() > 0 || sending != null) begin
+      @(posedge core_clk);
+      #(drive_delay);
+      if (sof_queued < 0 && f.word_cycle.size() > 0)
+        sof_queued = f.word_cycle[0];
+    end
+    wait_core_cycles(40);
+    read_counter(DROP_DESC, dropped);
+    if (dropped == 0)
+      error({"bench: ", what, ", but the small SDUs did not fill the descriptor queue"});
+
+    // the waiting group goes stale at this frame start
+    stale = frames.next();
+    stale.min_words = 200;
+    stale.build();
+    send(stale);
+    while (stale.word_cycle.size() == 0)
+      @(posedge core_clk);
+    #(drive_delay);
+    stale_count = 0;
+    foreach (model.contexts[i])
+      stale_count += model.contexts[i].state == CTX_STALE;
+    if (stale_count != CONTEXTS)
+      error($sformatf("bench: %s, but the model has %0d stale contexts", what, stale_count));
+
+    // reset sampled 40 cycles after the first word of that frame, for three cycles
+    fall = stale.word_cycle[0] + 40;
+    length = 3;
+    restart = frames.next();
+    restart.min_words = 8;
+    restart.build();
+    onu = other_onu();
+    fork
+      begin
+        while (cycle < fall - 2) begin
+          @(posedge core_clk);
+          #(drive_delay);
+        end
+        if (!axis_tvalid || !gnt_valid)
+          error($sformatf("bench: %s, but axis_tvalid is %0d and gnt_valid %0d at the reset", what, axis_tvalid, gnt_valid));
+        pulse_core_reset(length, restart);
+      end
+      begin
+        wait (cycle >= fall + 2);
+        stream_ready = READY_HIGH;
+        grant_ready = READY_HIGH;
+        wait (cycle >= fall + length + 3);
+        release_time = $realtime;
+      end
+      apb_access(1, ADDR_ONU_ID, 32'(onu), rdata, slverr, 600, (fall + length + 2.5) * core_period);
+    join
+    progress($sformatf("core_reset: first words of the FS frames at %0d (queued group stale) and %0d (waiting group stale), reset sampled at %0d, logic runs from %0d",
+                       sof_queued, stale.word_cycle[0], reset_fall_edge, reset_release_edge));
+    if (reset_fall_edge != fall || reset_release_edge != fall + length + 3)
+      error($sformatf("bench: %s, but the reset was sampled at cycle %0d and released at %0d", what, reset_fall_edge, reset_release_edge));
+    if (restart.word_cycle.size() == 0 || restart.word_cycle[0] != reset_release_edge)
+      error({"bench: ", what, ", but the FS frame did not start at the first edge after the reset"});
+    if (access_phase <= release_time || access_phase > release_time + APB_PERIOD)
+      error($sformatf("bench: %s, but the APB access phase was sampled at %0t, and the logic runs from %0t", what, access_phase, release_time));
+    if (slverr)
+      error({what, ": the APB write in the first apb_clk cycle after the reset ended with apb_pslverr"});
+    model.onu_id = onu;
+    expect_register(ADDR_ONU_ID, 32'(onu), {what, ": ONU_ID written in the first apb_clk cycle after the reset"});
+
+    // the FS frame at the first edge was the hunt frame, so the next one gains sync
+    program_bitmap();
+    while (!(model.sync_state == PRESYNC && frames.counter == model.local_sfc + 1)) begin
+      send(idle_frame());
+      wait_sent();
+    end
+    joined_before = joined_seen;
+    foreach (queued[i])
+      tails.push_back(tail_of(queued[i]));
+    foreach (waiting[i])
+      tails.push_back(tail_of(waiting[i]));
+    foreach (queued[i])
+      firsts.push_back(fragment(queued[i].port, $urandom_range(400, 1), 0, 2'($urandom_range(2, 0))));
+    foreach (waiting[i])
+      firsts.push_back(fragment(waiting[i].port, $urandom_range(400, 1), 0, 2'($urandom_range(2, 0))));
+    firsts.push_back(fragment(enabled_ports[24], $urandom_range(400, 1), 0, 2'($urandom_range(2, 0))));
+    send(content_frame({tails, firsts}, 1));
+    tails.delete();
+    foreach (firsts[i])
+      tails.push_back(tail_of(firsts[i]));
+    send(content_frame(tails, 1));
+    flush(what);
+    if (joined_seen - joined_before != CONTEXTS)
+      error($sformatf("%s: %0d SDUs joined after the reset, expected %0d", what, joined_seen - joined_before, CONTEXTS));
+    expect_status(SYNC, what);
+    check_counters(what);
+    check_irq_status(what);
+  endtask
+
   task automatic test_core_reset();
     fs_frame first;
     fs_frame running;
@@ -2012,6 +2185,8 @@ module dtc_tb;
       reset_at_sync_loss(delta, delta % 2 == 0, 0);
     for (int delta = -1; delta <= 4; delta++)
       reset_at_sync_loss(delta, delta % 2 != 0, 1);
+
+    reset_with_stale_contexts();
     figure("cycles", real'(cycle));
   endtask
 
