@@ -177,9 +177,18 @@ every item.
   reset copy of the PLOAM input gate loads a word that is always loaded again
   before it is used. The others are a BWmap staging window held at 1, the
   reset of the context-state registers, and an inverted reset copy in a port
-  filter gate. The lost reset of the context states may be visible: a core
-  reset while a context is stale could let a FREE queued before it free that
-  context again after it. No test covers that case yet.
+  filter gate. The context-state mutant removes the reset of context 11
+  alone. The `core_reset` run now resets the core for three cycles while
+  every context is stale, four with their FREEs queued and eight with their
+  FREEs waiting for queue room, and checks that all twelve contexts are free
+  afterwards. It passes, and it fails when the reset of every context state
+  is removed, but the drawn mutant still survives it (27 of 30 and 17 of 20
+  caught, `signoff run signoff/dtc.toml --only lock,design,bench,mutants` on
+  commit 8b7250d). From the second reset cycle the emptied queue takes the
+  stale context's FREE, which the reset then discards, and any other state
+  that the context keeps acts as free until its next allocation. A core reset
+  of one cycle with `test_mode` set would leave the context stale; no test
+  runs that case yet.
 - The protocol models were run against the one-stage admission of the plan,
   not against the two-stage admission and the later stages of the RTL
   (`doc/model.rst`).
