@@ -18,13 +18,23 @@ legalize
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 
-# Hold is not repaired here. On global-route parasitics the hold repair had not finished its
-# first iteration after 55 minutes (1,914 endpoints, -112.6 ps), so hold stays as the tree
-# stage left it until a repair on the routed database takes over.
 repair_timing -setup -setup_margin 5 -repair_tns 50 -max_passes 4
 global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
+estimate_parasitics -global_routing
+
+# Hold is repaired again here, because a few long clock nets detour round the macros on the
+# routes and move their registers' clock by up to 100 ps against the placement estimate.
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 5} message]} {
+  set report [open $report_dir/grt_hold.txt w]
+  puts $report "FAIL hold repair stopped: $message"
+  close $report
+  utl::error FLW 45 "hold repair after global routing stopped: $message"
+}
+global_route -start_incremental
+legalize
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_hold.rpt
 estimate_parasitics -global_routing
 
 check_placement -verbose
