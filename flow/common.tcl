@@ -118,8 +118,8 @@ proc check_macros {} {
 }
 
 # Global placement can leave a cell deep inside a macro, where the free rows lie beyond the
-# detailed placer's default reach (500 sites, 100 rows): a flop of the bitmap match logic sat
-# 27 um inside BM3 (DPL-0036). Every legalization reaches across a macro instead.
+# detailed placer's default reach of about 27 um: a flop of the bitmap match logic sat 27 um
+# inside BM3 (DPL-0036). Every legalization may reach across the core instead (in um).
 set dpl_displacement {2000 400}
 proc legalize {} {
   global dpl_displacement
