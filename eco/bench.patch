@@ -12,7 +12,14 @@
  
    localparam int CONTEXTS = 12;
    localparam int FRAGMENT_BYTES = 2048;
-@@ -31,7 +32,7 @@
+@@ -25,13 +26,14 @@
+   localparam int GRANT_LATENCY = 6;
+   localparam int BITMAP_CLEAR_CYCLES = 256;
+   localparam logic [15:0] IDLE_PORT = 16'hFFFF;
++  localparam logic [2:0] KEYS_VALID = 3'b110;
+   localparam logic [9:0] BROADCAST_ONU = 10'h3FF;
+ 
+   typedef enum int {
      SFC_CORRECTED, SFC_BAD, HDR_CORRECTED, HDR_BAD, SYNC_LOSS, FRAME_DROP,
      ALLOC_CORRECTED, ALLOC_BAD, GRANTS, GRANT_DROP, PLOAM_KEPT, PLOAM_DROP,
      XGEM_CORRECTED, XGEM_BAD, FILTERED, DROP_RING, DROP_DESC, DROP_CUT,
@@ -21,9 +28,126 @@
    } counter_e;
  
    typedef enum int {
+@@ -147,6 +149,8 @@
+     admission_e  admission = ADMIT;
+     int          offset;
+     int          fs_number;
++    bit          key_free;
++    bit          left;
+ 
+     function new(logic [15:0] port_id, int length, bit last = 1, logic [1:0] key_index = 0);
+       port = port_id;
+@@ -316,6 +320,7 @@
+     bit         joined;
+     int         context_index = -1;
+     string      name;
++    xgem_frame  source;
+   endclass
+ 
+   class expected_grant;
+@@ -374,6 +379,9 @@
+     logic [13:0] alloc_id[16];
+     bit          alloc_valid[16];
+     bit          port_enabled[65536];
++    logic [2:0]  key_valid;
++    bit          key_free[4];
++    xgem_frame   key_free_frames[$];
+ 
+     sync_e       sync_state;
+     logic [50:0] local_sfc;
+@@ -405,6 +413,10 @@
+     function void reset();
+       enable = 1;
+       onu_id = '0;
++      key_valid = KEYS_VALID;
++      foreach (key_free[k])
++        key_free[k] = 0;
++      key_free_frames.delete();
+       foreach (alloc_id[i]) begin
+         alloc_id[i] = '0;
+         alloc_valid[i] = 0;
+@@ -701,6 +713,18 @@
+           count(FILTERED);
+           continue;
+         end
++        if (x.key inside {1, 2} && key_free[x.key]) begin
++          if (!x.lf || match(x.port) >= 0 || x.admission != ADMIT)
++            problem($sformatf("%s: only admitted whole SDUs of a port without a context can meet a KEY_VALID write", x.name()));
++          x.key_free = 1;
++          key_free_frames.push_back(x);
++          count_maybe(KEY_DROP);
++        end else if (x.key inside {1, 2} && !key_valid[x.key]) begin
++          count(KEY_DROP);
++          if (!x.lf)
++            unknown_next = 1;
++          continue;
++        end
+         cut = x.last_word() >= limit;
+         admit(f, x, cut);
+       end
+@@ -779,7 +803,8 @@
+         end
+         packet = new;
+         packet.name = x.name();
+-        packet.optional = x.admission == ADMIT_OR_DROP;
++        packet.optional = x.admission == ADMIT_OR_DROP || x.key_free;
++        packet.source = x;
+         add_fragment(packet, x, f.sfc, unknown_now, 0, 1);
+         send(packet);
+         return;
 --- a/tb/dtc_tb.sv
 +++ b/tb/dtc_tb.sv
-@@ -2736,6 +2736,7 @@
+@@ -430,6 +430,8 @@
+     end
+     beat_index++;
+     if (axis_tlast || beat_index >= current_packet.beats.size()) begin
++      if (current_packet.source != null)
++        current_packet.source.left = 1;
+       void'(model.packets.pop_front());
+       packets_seen += axis_tlast;
+       joined_seen += axis_tlast && current_packet.joined;
+@@ -486,6 +488,8 @@
+   bit     apb_busy;
+   realtime access_start;
+   realtime access_end;
++  longint access_start_cycle;
++  longint access_end_cycle;
+ 
+   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                             output logic [31:0] rdata, output bit slverr, input int limit = 600);
+@@ -501,6 +505,7 @@
+     apb_paddr = address;
+     apb_pwdata = wdata;
+     access_start = $realtime;
++    access_start_cycle = cycle;
+     @(posedge apb_clk);
+     #1;
+     apb_penable = 1;
+@@ -526,6 +531,7 @@
+     end
+     @(posedge apb_clk);
+     access_end = $realtime;
++    access_end_cycle = cycle;
+     #1;
+     apb_psel = 0;
+     apb_penable = 0;
+@@ -1781,6 +1787,7 @@
+     list.push_back(frame_with(null, null, null, 2));
+     reassembly_case("tails after sync gain", list);
+ 
++    key_fragment_cases();
+     check_counters("reassembly");
+     check_irq_status("reassembly");
+     figure("cycles", real'(cycle));
+@@ -2709,6 +2716,7 @@
+     room_drops_end("row write during lookups");
+     check_row(8'h7E);
+ 
++    key_filter_cases();
+     check_counters("filter");
+     check_irq_status("filter");
+     figure("cycles", real'(cycle));
+@@ -2736,6 +2744,7 @@
      for (int k = 0; k < 8; k++)
        expect_register(ADDR_BITMAP_DATA + 12'(4 * k), 0, $sformatf("BITMAP_DATA %0d", k));
      expect_register(ADDR_BITMAP_CMD, 0, "BITMAP_CMD");
@@ -31,7 +155,7 @@
      for (int c = 0; c < int'(COUNTER_COUNT); c++) begin
        counter_e counter = counter_e'(c);
        expect_register(counter_address(counter), 0, counter.name());
-@@ -2748,6 +2749,10 @@
+@@ -2748,6 +2757,10 @@
      write_register(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
      expect_register(ADDR_IRQ_ENABLE, 32'h3F, "IRQ_ENABLE written with ones");
      write_register(ADDR_IRQ_ENABLE, 32'h0);
@@ -42,7 +166,7 @@
      for (int i = 0; i < 16; i++)
        write_register(ADDR_ALLOC_ID + 12'(4 * i), 32'hFFFF_FFFF ^ 32'(i));
      for (int i = 0; i < 16; i++)
-@@ -2772,7 +2777,7 @@
+@@ -2772,7 +2785,7 @@
      expect_register(ADDR_ID, ID_VALUE, "ID after a write");
      expect_register(ADDR_SFC, 0, "SFC after a write");
      expect_register(ADDR_PLOAM_COUNT, 0, "PLOAM_COUNT after a write");
@@ -51,3 +175,436 @@
      misaligned = '{12'h001, 12'h006, 12'h009, 12'h043, 12'h0C2, 12'h101};
      foreach (unmapped[i]) begin
        expect_slverr(0, unmapped[i], 0, "read of an unmapped address");
+@@ -2858,6 +2871,432 @@
+     figure("cycles", real'(cycle));
+   endtask
+ 
++  // key check
++
++  task automatic set_key_valid(logic [31:0] value);
++    write_register(ADDR_KEY_VALID, value);
++    model.key_valid = value[2:0] & KEYS_VALID;
++  endtask
++
++  task automatic expect_key_drops(string what);
++    longint value;
++    read_counter(KEY_DROP, value);
++    if (model.count_min[KEY_DROP] != model.count_max[KEY_DROP])
++      error($sformatf("bench: %s: KEY_DROP is expected from %0d to %0d, not exactly", what, model.count_min[KEY_DROP], model.count_max[KEY_DROP]));
++    else if (value != model.count_min[KEY_DROP])
++      error($sformatf("%s: KEY_DROP reads %0d, expected %0d", what, value, model.count_min[KEY_DROP]));
++  endtask
++
++  function automatic bit key_dropped(logic [1:0] key, logic [2:0] valid);
++    return key inside {1, 2} && !valid[key];
++  endfunction
++
++  function automatic logic [1:0] invalid_key(logic [2:0] valid);
++    return valid[1] ? 2'd2 : 2'd1;
++  endfunction
++
++  function automatic logic [1:0] passing_key(logic [2:0] valid);
++    int roll;
++    roll = $urandom_range(3, 0);
++    if (key_dropped(2'(roll), valid))
++      return roll == 1 ? 2'd0 : 2'd3;
++    return 2'(roll);
++  endfunction
++
++  // headers of one word from header lane 0: I an idle frame of no payload (two 4-byte lanes), D a frame
++  // that the key check drops, K one that it keeps, F one that the port filter drops (three lanes each)
++  function automatic void word_of(fs_frame f, string slots, logic [2:0] valid);
++    align_to(f, 0);
++    foreach (slots[i])
++      case (slots[i])
++        "I": void'(add_xgem(f, IDLE_PORT, 0, 1, 0));
++        "D": void'(add_xgem(f, enabled_ports[$urandom_range(11, 0)], $urandom_range(4, 1), 1, invalid_key(valid)));
++        "K": void'(add_xgem(f, enabled_ports[$urandom_range(11, 0)], $urandom_range(4, 1), 1, passing_key(valid)));
++        "F": void'(add_xgem(f, disabled_ports[$urandom_range(3, 0)], $urandom_range(4, 1), 1, invalid_key(valid)));
++        default: error({"bench: no header kind ", slots.substr(i, i)});
++      endcase
++  endfunction
++
++  // each header lane alone with every key index, beside filtered, idle and empty frames of the same key index;
++  // with a key invalid, a dropped first fragment in the lane marks the unmatched frames of the next FS frame
++  task automatic key_lanes();
++    logic [2:0] settings[4] = '{3'b110, 3'b100, 3'b010, 3'b000};
++    fs_frame f;
++    xgem_frame x;
++    longint drops_before;
++    longint drops_after;
++    int expected;
++    bit first_dropped;
++    foreach (settings[s]) begin
++      set_key_valid(s == 3 ? 32'hFFFF_FFF9 : 32'(settings[s]));
++      expect_register(ADDR_KEY_VALID, 32'(settings[s]), "KEY_VALID");
++      for (int lane = 0; lane < 4; lane++) begin
++        f = frames.next();
++        expected = 0;
++        for (int key = 0; key < 4; key++) begin
++          in_lane(f, lane, fragment(enabled_ports[$urandom_range(11, 0)], $urandom_range(40, 1), 1, 2'(key)));
++          in_lane(f, lane, fragment(disabled_ports[lane], $urandom_range(40, 1), 1, 2'(key)));
++          in_lane(f, lane, fragment(enabled_ports[$urandom_range(11, 0)], 0, 1, 2'(key)));
++          in_lane(f, lane, fragment(IDLE_PORT, 4 * $urandom_range(4, 1), 1, 2'(key)));
++          expected += key_dropped(2'(key), settings[s]);
++        end
++        first_dropped = settings[s] != 3'b110 && (lane + s) % 2 == 1;
++        if (first_dropped) begin
++          x = fragment(enabled_ports[lane], $urandom_range(200, 1), 0, invalid_key(settings[s]));
++          in_lane(f, lane, x);
++          expected++;
++        end
++        f.tail_idle_bytes = 64;
++        f.build();
++        read_counter(KEY_DROP, drops_before);
++        send(f);
++        f = frames.next();
++        void'(add_xgem(f, enabled_ports[4 + lane], $urandom_range(100, 1), 1, 0));
++        void'(add_xgem(f, enabled_ports[8 + lane], $urandom_range(100, 1), 1, 3));
++        f.tail_idle_bytes = 64;
++        f.build();
++        send(f);
++        flush($sformatf("key check in header lane %0d with KEY_VALID 0x%0h", lane, settings[s]));
++        read_counter(KEY_DROP, drops_after);
++        if (drops_after - drops_before != expected)
++          error($sformatf("header lane %0d, KEY_VALID 0x%0h: KEY_DROP rose by %0d, expected %0d", lane, settings[s], drops_after - drops_before, expected));
++        expect_key_drops($sformatf("header lane %0d, KEY_VALID 0x%0h", lane, settings[s]));
++      end
++      check_counters($sformatf("key check with KEY_VALID 0x%0h", settings[s]));
++    end
++  endtask
++
++  // drops in two or three header lanes in one cycle, beside kept and filtered frames of the same word,
++  // then 12-byte frames back to back, which drop three, three and two a word in consecutive cycles
++  task automatic key_lanes_together();
++    string patterns[$] = '{"DDK", "DKD", "IDD", "DDD", "DIID", "IDID", "IIDD", "DFD", "FDD", "KIID"};
++    fs_frame f;
++    longint drops_before;
++    longint drops_after;
++    int expected;
++    set_key_valid(3'b100);
++    foreach (patterns[p]) begin
++      f = frames.next();
++      for (int r = 0; r < 12; r++)
++        word_of(f, patterns[p], model.key_valid);
++      f.tail_idle_bytes = 64;
++      f.build();
++      expected = 0;
++      foreach (patterns[p][i])
++        expected += patterns[p][i] == "D";
++      expected *= 12;
++      read_counter(KEY_DROP, drops_before);
++      send(f);
++      flush({"drops in one word: ", patterns[p]});
++      read_counter(KEY_DROP, drops_after);
++      if (drops_after - drops_before != expected)
++        error($sformatf("12 words of %s: KEY_DROP rose by %0d, expected %0d", patterns[p], drops_after - drops_before, expected));
++    end
++    f = frames.next();
++    for (int i = 0; i < 240; i++)
++      void'(add_xgem(f, enabled_ports[$urandom_range(11, 0)], $urandom_range(4, 1), 1, 2'd1));
++    f.tail_idle_bytes = 64;
++    f.build();
++    read_counter(KEY_DROP, drops_before);
++    send(f);
++    flush("drops in consecutive cycles");
++    read_counter(KEY_DROP, drops_after);
++    if (drops_after - drops_before != 240)
++      error($sformatf("240 dropped frames back to back: KEY_DROP rose by %0d", drops_after - drops_before));
++    expect_key_drops("drops in one cycle");
++    check_counters("drops in one cycle");
++    set_key_valid(3'b110);
++  endtask
++
++  // dropped frames take no ring room and no descriptor: with axis_tready low, long or many dropped frames
++  // sit between frames that fill the ring or the descriptor queue
++  task automatic key_drops_take_no_room();
++    fs_frame f;
++    xgem_frame x;
++    progress("filter: dropped frames take no ring room");
++    set_key_valid(3'b010);
++    stream_ready = READY_LOW;
++    f = frames.next();
++    void'(add_xgem(f, enabled_ports[0], 16383, 1, 2));
++    void'(add_xgem(f, enabled_ports[1], 14000, 1, 0));
++    void'(add_xgem(f, enabled_ports[2], 16383, 1, 2));
++    void'(add_xgem(f, enabled_ports[3], 14000, 1, 3));
++    void'(add_xgem(f, enabled_ports[4], 16383, 1, 2));
++    f.build();
++    send(f);
++    send(idle_frame());
++    wait_sent();
++    wait_core_cycles(100);
++    stream_ready = READY_HIGH;
++    drain("dropped frames and ring room");
++
++    progress("filter: dropped frames take no descriptor");
++    stream_ready = READY_LOW;
++    f = frames.next();
++    for (int i = 0; i < 300; i++)
++      void'(add_xgem(f, enabled_ports[i % 12], $urandom_range(8, 1), 1, 2));
++    for (int i = 0; i < 28; i++)
++      void'(add_xgem(f, enabled_ports[i % 12], $urandom_range(8, 1), 1, 2'(i % 2) * 3));
++    f.build();
++    send(f);
++    send(idle_frame());
++    wait_sent();
++    wait_core_cycles(100);
++    stream_ready = READY_HIGH;
++    drain("dropped frames and descriptors");
++    check_counters("dropped frames take no room");
++    set_key_valid(3'b110);
++  endtask
++
++  // frames admitted before a write leave unchanged, however long they wait behind axis_tready low
++  task automatic key_write_behind_ready();
++    fs_frame f;
++    progress("filter: both keys cleared while admitted frames wait behind axis_tready");
++    stream_ready = READY_LOW;
++    f = frames.next();
++    for (int i = 0; i < 16; i++)
++      void'(add_xgem(f, enabled_ports[i % 12], $urandom_range(400, 1), 1, 2'(1 + i % 2)));
++    f.tail_idle_bytes = 64;
++    f.build();
++    send(f);
++    send(idle_frame());
++    wait_sent();
++    wait_core_cycles(100);
++    set_key_valid(3'b000);
++    wait_core_cycles(100);
++    stream_ready = READY_SHORT_GAPS;
++    drain("frames admitted before KEY_VALID was cleared");
++    f = frames.next();
++    for (int i = 0; i < 16; i++)
++      void'(add_xgem(f, enabled_ports[i % 12], $urandom_range(400, 1), 1, 2'(i % 4)));
++    f.tail_idle_bytes = 64;
++    f.build();
++    send(f);
++    flush("frames after KEY_VALID was cleared");
++    expect_key_drops("both keys cleared behind axis_tready");
++    set_key_valid(3'b110);
++  endtask
++
++  // A frame checked before a write's access phase starts sees the old value, and one whose header word
++  // arrived after the access completed sees the new one. In between the choice is free, but a frame that
++  // sees the new value is never followed by one that sees the old. The header of a word is checked within
++  // 32 cycles of its arrival.
++  task automatic key_windows(string what, fs_frame list[$], int key, logic [2:0] values[$], longint starts[$], longint ends[$]);
++    longint value;
++    longint header;
++    int dropped;
++    int phase;
++    int free;
++    int certain_drops;
++    bit kept;
++    bit new_seen[$];
++    xgem_frame x;
++    dropped = 0;
++    certain_drops = 0;
++    foreach (starts[t])
++      new_seen.push_back(0);
++    foreach (list[n])
++      foreach (list[n].xgems[i]) begin
++        x = list[n].xgems[i];
++        if (!x.key_free)
++          continue;
++        header = list[n].word_cycle[x.first_word()];
++        phase = 0;
++        free = -1;
++        foreach (starts[t]) begin
++          if (header + 1 > ends[t])
++            phase = t + 1;
++          else if (header + 32 >= starts[t])
++            free = free < 0 ? t : -2;
++        end
++        dropped += !x.left;
++        if (free == -2) begin
++          error($sformatf("bench: %s: %s meets two writes", what, x.name()));
++        end else if (free < 0) begin
++          kept = values[phase][key];
++          certain_drops += !kept;
++          if (x.left != kept)
++            error($sformatf("%s: %s, checked while KEY_VALID was 0x%0h, %s", what, x.name(), values[phase], x.left ? "left" : "was dropped"));
++        end else if (values[free][key] != values[free + 1][key]) begin
++          if (x.left == values[free + 1][key])
++            new_seen[free] = 1;
++          else if (new_seen[free])
++            error($sformatf("%s: %s saw KEY_VALID 0x%0h after an earlier frame had seen 0x%0h", what, x.name(), values[free], values[free + 1]));
++        end
++      end
++    read_counter(KEY_DROP, value);
++    if (value != model.count_min[KEY_DROP] + dropped)
++      error($sformatf("%s: KEY_DROP reads %0d, %0d frames did not leave beside %0d other drops", what, value, dropped, model.count_min[KEY_DROP]));
++    if (certain_drops == 0)
++      error($sformatf("bench: %s: no frame was certain to meet the cleared key", what));
++    progress($sformatf("%s: %0d frames of key %0d dropped, %0d of them certain", what, dropped, key, certain_drops));
++    model.count_min[KEY_DROP] = value;
++    model.count_max[KEY_DROP] = value;
++    foreach (model.key_free[k])
++      model.key_free[k] = 0;
++  endtask
++
++  // key 1 cleared and marked valid again while headers arrive
++  task automatic key_write_during_traffic();
++    fs_frame list[$];
++    fs_frame f;
++    logic [2:0] values[$];
++    longint starts[$];
++    longint ends[$];
++    progress("filter: key 1 cleared and marked valid again while headers arrive");
++    set_cadence(0, 2);
++    stream_ready = READY_HIGH;
++    model.key_free[1] = 1;
++    for (int i = 0; i < 3; i++) begin
++      f = frames.next();
++      for (int k = 0; k < 70; k++)
++        void'(add_xgem(f, enabled_ports[$urandom_range(11, 0)], $urandom_range(200, 40), 1, 2'($urandom_range(3, 0))));
++      f.tail_idle_bytes = 64;
++      f.build();
++      list.push_back(f);
++      send(f);
++    end
++    send(idle_frame());
++    values = '{3'b110, 3'b100, 3'b110};
++    while (!(sending == list[0] && send_index > 150))
++      @(posedge core_clk);
++    write_register(ADDR_KEY_VALID, 32'(values[1]));
++    starts.push_back(access_start_cycle);
++    ends.push_back(access_end_cycle);
++    wait_core_cycles(600);
++    write_register(ADDR_KEY_VALID, 32'(values[2]));
++    starts.push_back(access_start_cycle);
++    ends.push_back(access_end_cycle);
++    wait_sent();
++    drain("KEY_VALID written during traffic");
++    key_windows("KEY_VALID written during traffic", list, 1, values, starts, ends);
++    model.key_valid = values[2];
++    check_counters("KEY_VALID written during traffic");
++    set_cadence(1);
++  endtask
++
++  task automatic key_filter_cases();
++    progress("filter: key check in every header lane");
++    sync_up();
++    key_lanes();
++    progress("filter: key drops in two and three header lanes in one cycle");
++    key_lanes_together();
++    key_drops_take_no_room();
++    key_write_behind_ready();
++    key_write_during_traffic();
++  endtask
++
++  // fragmented SDUs across changes of KEY_VALID, each written after the FS frame before it was checked
++  task automatic key_case(string what, fs_frame list[$], int keys[$]);
++    longint drops_before;
++    longint drops_after;
++    longint expected;
++    progress({"reassembly: ", what});
++    if (model.open_contexts() != 0)
++      error($sformatf("bench: %0d contexts still in use before %s", model.open_contexts(), what));
++    expected = model.count_min[KEY_DROP];
++    foreach (list[i]) begin
++      if (keys[i] >= 0) begin
++        wait_sent();
++        wait_core_cycles(40);
++        set_key_valid(32'(keys[i]));
++      end
++      send(list[i]);
++    end
++    flush(what);
++    check_counters(what);
++    expect_key_drops(what);
++    progress($sformatf("reassembly: %s: %0d key drops", what, model.count_min[KEY_DROP] - expected));
++  endtask
++
++  task automatic key_fragment_cases();
++    fs_frame list[$];
++    int keys[$];
++    xgem_frame a[$];
++    xgem_frame b[$];
++    logic [15:0] port;
++    logic [15:0] other;
++
++    port = enabled_ports[36];
++    other = enabled_ports[37];
++    list = '{frame_with(fragment(port, 500, 0, 1), fragment(other, 40, 1, 0), null, 0),
++             frame_with(fragment(port, 120, 1, 1), fragment(other, 50, 1, 0), null, 0),
++             frame_with(fragment(other, 60, 1, 0), fragment(port, 70, 1, 2), null, 0)};
++    keys = '{3'b100, -1, -1};
++    key_case("first fragment and continuation both dropped by the key check", list, keys);
++
++    port = enabled_ports[38];
++    list = '{frame_with(fragment(port, 300, 0, 1), null, null, 0),
++             frame_with(fragment(port, 80, 1, 1), fragment(other, 90, 1, 3), null, 0)};
++    keys = '{3'b100, 3'b110};
++    key_case("key marked valid between the fragments", list, keys);
++
++    port = enabled_ports[39];
++    list = '{frame_with(fragment(port, 300, 0, 1), null, null, 0),
++             frame_with(fragment(port, 70, 1, 2), null, null, 0)};
++    keys = '{3'b100, -1};
++    key_case("first fragment dropped, continuation with the other key", list, keys);
++
++    port = enabled_ports[40];
++    list = '{frame_with(fragment(port, 600, 0, 1), null, null, 0),
++             frame_with(fragment(port, 90, 1, 1), fragment(other, 30, 1, 0), null, 0),
++             frame_with(fragment(port, 60, 1, 0), null, null, 0)};
++    keys = '{3'b110, 3'b100, -1};
++    key_case("first fragment stored, key cleared, continuation dropped", list, keys);
++
++    port = enabled_ports[41];
++    other = enabled_ports[42];
++    list = '{frame_with(fragment(port, 700, 0, 1), fragment(other, 200, 0, 2), null, 0),
++             frame_with(fragment(port, 100, 1, 2), fragment(other, 50, 1, 0), null, 0)};
++    keys = '{3'b110, 3'b100, -1};
++    key_case("first fragment stored, key cleared, continuation with the other key joined", list, keys);
++    list = '{frame_with(fragment(port, 64, 0, 2), fragment(other, 2048, 0, 1), null, 0),
++             frame_with(fragment(port, 33, 1, 3), fragment(other, 1, 1, 0), null, 0)};
++    keys = '{3'b110, 3'b000, -1};
++    key_case("both keys cleared, continuations with key index 3 and 0 joined", list, keys);
++
++    port = enabled_ports[43];
++    list = '{frame_with(fragment(port, 2049, 0, 2), null, null, 0),
++             frame_with(fragment(port, 100, 1, 2), null, null, 0),
++             frame_with(fragment(port, 80, 1, 0), null, null, 0)};
++    keys = '{3'b110, 3'b010, -1};
++    key_case("blocked context, continuation dropped by the key check", list, keys);
++
++    port = enabled_ports[44];
++    other = enabled_ports[45];
++    list = '{frame_with(fragment(port, 500, 0, 2), null, null, 0),
++             frame_with(fragment(port, 500, 0, 2), fragment(other, 20, 1, 1), null, 0),
++             frame_with(fragment(port, 200, 1, 2), fragment(other, 30, 1, 1), null, 0)};
++    keys = '{3'b110, 3'b010, 3'b110};
++    key_case("middle fragment dropped by the key check", list, keys);
++
++    // the stated outcome of two key indices on one port in one FS frame: the later frame is taken
++    // as the continuation
++    port = enabled_ports[46];
++    other = enabled_ports[47];
++    a = '{fragment(port, 150, 1, 1), fragment(other, 100, 0, 1), fragment(port, 75, 1, 2), fragment(other, 60, 0, 2)};
++    list = '{frame_with(fragment(port, 400, 0, 1), fragment(other, 300, 0, 1), null, 0),
++             content_frame(a, 0),
++             frame_with(fragment(other, 50, 1, 2), fragment(enabled_ports[35], 50, 1, 0), null, 0)};
++    keys = '{3'b110, 3'b100, -1};
++    key_case("two key indices on one port in one FS frame", list, keys);
++
++    // dropped first fragments take no context, so every context is free for the valid ones
++    a.delete();
++    b.delete();
++    for (int i = 0; i < CONTEXTS; i++) begin
++      a.push_back(fragment(enabled_ports[14 + i], $urandom_range(200, 1), 0, 1));
++      a.push_back(fragment(enabled_ports[36 + i], $urandom_range(200, 1), 0, 2));
++      b.push_back(fragment(enabled_ports[14 + i], $urandom_range(100, 1), 1, 1));
++      b.push_back(fragment(enabled_ports[36 + i], $urandom_range(100, 1), 1, 2'(i % 4)));
++    end
++    list = '{content_frame(a, 0), content_frame(b, 0)};
++    keys = '{3'b100, -1};
++    key_case("dropped first fragments beside twelve stored ones", list, keys);
++    set_key_valid(3'b110);
++  endtask
++
++
+   // run selection and watchdog
+   initial begin
+     real limit_us;
