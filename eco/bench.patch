@@ -139,7 +139,24 @@
      check_counters("reassembly");
      check_irq_status("reassembly");
      figure("cycles", real'(cycle));
-@@ -2709,6 +2716,7 @@
+@@ -2012,6 +2019,8 @@
+       reset_at_sync_loss(delta, delta % 2 == 0, 0);
+     for (int delta = -1; delta <= 4; delta++)
+       reset_at_sync_loss(delta, delta % 2 != 0, 1);
++    key_core_reset(1);
++    key_core_reset(0);
+     figure("cycles", real'(cycle));
+   endtask
+ 
+@@ -2301,6 +2310,7 @@
+     check_irq_pin(1, "after the APB reset in test mode");
+     expect_register(ADDR_ONU_ID, 32'(model.onu_id), "ONU_ID after the APB reset in test mode");
+ 
++    key_apb_reset();
+     check_counters("apb_reset");
+     figure("cycles", real'(cycle));
+   endtask
+@@ -2709,6 +2719,7 @@
      room_drops_end("row write during lookups");
      check_row(8'h7E);
  
@@ -147,7 +164,7 @@
      check_counters("filter");
      check_irq_status("filter");
      figure("cycles", real'(cycle));
-@@ -2736,6 +2744,7 @@
+@@ -2736,6 +2747,7 @@
      for (int k = 0; k < 8; k++)
        expect_register(ADDR_BITMAP_DATA + 12'(4 * k), 0, $sformatf("BITMAP_DATA %0d", k));
      expect_register(ADDR_BITMAP_CMD, 0, "BITMAP_CMD");
@@ -155,7 +172,7 @@
      for (int c = 0; c < int'(COUNTER_COUNT); c++) begin
        counter_e counter = counter_e'(c);
        expect_register(counter_address(counter), 0, counter.name());
-@@ -2748,6 +2757,10 @@
+@@ -2748,6 +2760,10 @@
      write_register(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
      expect_register(ADDR_IRQ_ENABLE, 32'h3F, "IRQ_ENABLE written with ones");
      write_register(ADDR_IRQ_ENABLE, 32'h0);
@@ -166,7 +183,7 @@
      for (int i = 0; i < 16; i++)
        write_register(ADDR_ALLOC_ID + 12'(4 * i), 32'hFFFF_FFFF ^ 32'(i));
      for (int i = 0; i < 16; i++)
-@@ -2772,7 +2785,7 @@
+@@ -2772,7 +2788,7 @@
      expect_register(ADDR_ID, ID_VALUE, "ID after a write");
      expect_register(ADDR_SFC, 0, "SFC after a write");
      expect_register(ADDR_PLOAM_COUNT, 0, "PLOAM_COUNT after a write");
@@ -175,7 +192,15 @@
      misaligned = '{12'h001, 12'h006, 12'h009, 12'h043, 12'h0C2, 12'h101};
      foreach (unmapped[i]) begin
        expect_slverr(0, unmapped[i], 0, "read of an unmapped address");
-@@ -2858,6 +2871,432 @@
+@@ -2850,6 +2866,7 @@
+     expect_register(ADDR_IRQ_STATUS, 32'h4, "IRQ_STATUS bit 2 cleared while messages keep arriving", 32'h4);
+     read_all_ploam("registers");
+     flush("clears against running events");
++    key_drop_clear();
+     write_register(ADDR_IRQ_STATUS, 32'h3F);
+     model.irq_status = '0;
+     expect_register(ADDR_IRQ_STATUS, 0, "IRQ_STATUS after clearing every bit");
+@@ -2858,6 +2875,629 @@
      figure("cycles", real'(cycle));
    endtask
  
@@ -602,6 +627,203 @@
 +    keys = '{3'b100, -1};
 +    key_case("dropped first fragments beside twelve stored ones", list, keys);
 +    set_key_valid(3'b110);
++  endtask
++
++  // A core reset alone in mid-traffic, with key 2 invalid and KEY_DROP counting. The reset is placed so
++  // that the core logic leaves it 2 ns after an apb_clk edge, and the first access has its setup phase in
++  // that apb_clk cycle and its access phase in the next.
++  task automatic key_core_reset(bit valid_first);
++    fs_frame restart;
++    realtime release_time;
++    realtime setup_edge;
++    logic [31:0] value;
++    bit slverr;
++    string what;
++    what = valid_first ? "core reset with key 2 invalid, KEY_VALID read first" : "core reset with key 2 invalid, KEY_DROP read first";
++    progress({"core_reset: ", what});
++    configure();
++    set_key_valid(3'b010);
++    set_cadence(1);
++    sync_up();
++    stream_ready = READY_SHORT_GAPS;
++    for (int i = 0; i < 3; i++)
++      send(traffic_frame(100, 4, 30, 0));
++    send(idle_frame());
++    wait_sent();
++    drain({what, ", traffic before it"});
++    expect_key_drops({what, ", before the reset"});
++    if (model.count_min[KEY_DROP] == 0)
++      error($sformatf("bench: %s: no frame was dropped before the reset", what));
++
++    for (int i = 0; i < 4; i++)
++      send(traffic_frame(100, 4, 30, 0));
++    while (send_queue.size() > 2)
++      @(posedge core_clk);
++    restart = frames.next();
++    restart.min_words = 8;
++    restart.build();
++    @(posedge apb_clk);
++    #0.1;
++    repeat (5)
++      @(posedge core_clk);
++    fork
++      begin
++        pulse_core_reset(12, restart);
++        apb_access(0, valid_first ? ADDR_KEY_VALID : counter_address(KEY_DROP), '0, value, slverr, 200);
++      end
++      begin
++        wait (!core_rst_n);
++        wait (core_rst_n);
++        wait (cycle >= reset_release_edge);
++        release_time = $realtime;
++      end
++    join
++    setup_edge = access_start - 1;
++    if (!(setup_edge <= release_time && setup_edge + APB_PERIOD > release_time))
++      error($sformatf("bench: %s: the core logic left reset at %0t, the setup phase was sampled at %0t", what, release_time, setup_edge + APB_PERIOD));
++    if (slverr || value != (valid_first ? 32'h6 : 32'h0))
++      error($sformatf("%s: the first access after it read %s 0x%08h with apb_pslverr %0d, expected 0x%0h", what,
++                      valid_first ? "KEY_VALID" : "KEY_DROP", value, slverr, valid_first ? 6 : 0));
++    expect_register(ADDR_KEY_VALID, 32'h6, {what, ": KEY_VALID"});
++    expect_register(counter_address(KEY_DROP), 0, {what, ": KEY_DROP"});
++
++    // the reset values act on the traffic after it
++    wait_core_cycles(300);
++    configure();
++    sync_up();
++    for (int i = 0; i < 3; i++)
++      send(traffic_frame(100, 4, 30, 0));
++    flush({what, ", traffic after it"});
++    if (model.count_min[KEY_DROP] != 0)
++      error($sformatf("bench: %s: the model drops frames with both keys valid", what));
++    set_key_valid(3'b100);
++    for (int i = 0; i < 3; i++)
++      send(traffic_frame(100, 4, 30, 0));
++    flush({what, ", key 1 cleared after it"});
++    expect_key_drops({what, ", key 1 cleared after it"});
++    check_counters(what);
++    check_irq_status(what);
++    set_key_valid(3'b110);
++  endtask
++
++  // frames with no key index 1, so that KEY_DROP stays where it is with key 1 invalid
++  function automatic fs_frame traffic_without_key1(int words);
++    fs_frame f;
++    f = traffic_frame(words, 4, 30, 0);
++    foreach (f.xgems[i])
++      if (f.xgems[i].key == 1)
++        f.xgems[i].key = 2;
++    f.build();
++    return f;
++  endfunction
++
++  task automatic apb_reset_pulse();
++    #1;
++    apb_rst_n = 0;
++    wait_apb_cycles(4);
++    apb_reset_quiet = 1;
++    wait_apb_cycles(3);
++    apb_reset_quiet = 0;
++    #1;
++    apb_rst_n = 1;
++  endtask
++
++  // An APB reset alone in mid-traffic leaves KEY_VALID and KEY_DROP as they are, and key drops go on
++  // being counted during it. The first access after each reset reads one of them.
++  task automatic key_apb_reset();
++    logic [31:0] value;
++    bit slverr;
++    longint count;
++    progress("apb_reset: APB reset alone with key 1 invalid and frames dropped during it");
++    set_key_valid(3'b100);
++    stream_ready = READY_SHORT_GAPS;
++    for (int i = 0; i < 6; i++)
++      send(traffic_frame(120, 4, 30, 0));
++    while (send_queue.size() > 4)
++      @(posedge core_clk);
++    @(posedge apb_clk);
++    apb_reset_pulse();
++    @(posedge apb_clk);
++    #1;
++    apb_access(0, ADDR_KEY_VALID, '0, value, slverr, 200);
++    if (slverr || value != 32'h4)
++      error($sformatf("first access after the APB reset: KEY_VALID read 0x%08h with apb_pslverr %0d, expected 0x4", value, slverr));
++    flush("APB reset with key drops");
++    expect_key_drops("APB reset with key drops");
++    if (model.count_min[KEY_DROP] == 0)
++      error("bench: no frame was dropped around the APB reset");
++
++    progress("apb_reset: APB reset alone during traffic without key index 1");
++    for (int i = 0; i < 4; i++)
++      send(traffic_without_key1(120));
++    while (send_queue.size() > 2)
++      @(posedge core_clk);
++    @(posedge apb_clk);
++    apb_reset_pulse();
++    @(posedge apb_clk);
++    #1;
++    apb_access(0, counter_address(KEY_DROP), '0, value, slverr, 200);
++    if (slverr || value != model.count_min[KEY_DROP])
++      error($sformatf("first access after the APB reset: KEY_DROP read %0d with apb_pslverr %0d, expected %0d", value, slverr, model.count_min[KEY_DROP]));
++    flush("APB reset during traffic without key index 1");
++    expect_register(ADDR_KEY_VALID, 32'h4, "KEY_VALID after the APB resets");
++    expect_key_drops("APB reset during traffic without key index 1");
++    set_key_valid(3'b110);
++  endtask
++
++  // KEY_DROP cleared while three, three and two frames a cycle are dropped: it then holds the drops of
++  // the clearing cycle and after, which is the count from some word whose check can meet the write
++  task automatic key_drop_clear();
++    fs_frame f;
++    longint value;
++    int drops[$];
++    longint remaining[$];
++    longint total;
++    longint clear_start;
++    longint clear_end;
++    bit found;
++    progress("registers: KEY_DROP cleared while frames are dropped in every cycle");
++    set_key_valid(3'b010);
++    set_cadence(0, 1);
++    f = frames.next();
++    for (int i = 0; i < 720; i++)
++      void'(add_xgem(f, enabled_ports[i % 12], $urandom_range(4, 1), 1, 2'd2));
++    f.tail_idle_bytes = 64;
++    f.build();
++    send(f);
++    while (!(sending == f && send_index > 60))
++      @(posedge core_clk);
++    write_register(counter_address(KEY_DROP), 32'hA5A5_5A5A);
++    clear_start = access_start_cycle;
++    clear_end = access_end_cycle;
++    flush("KEY_DROP cleared during drops");
++    read_counter(KEY_DROP, value);
++
++    foreach (f.words[w])
++      drops.push_back(0);
++    foreach (f.xgems[i])
++      if (f.xgems[i].port != IDLE_PORT && f.xgems[i].pli > 0 && f.xgems[i].key == 2)
++        drops[f.xgems[i].first_word()]++;
++    total = 0;
++    for (int w = drops.size() - 1; w >= 0; w--) begin
++      total += drops[w];
++      remaining.push_front(total);
++    end
++    remaining.push_back(0);
++    found = 0;
++    foreach (remaining[w])
++      if (value == remaining[w] && (w == drops.size() || f.word_cycle[w] + 32 >= clear_start) && (w == 0 || f.word_cycle[w - 1] + 1 <= clear_end))
++        found = 1;
++    if (!found || value == 0 || value == total)
++      error($sformatf("KEY_DROP cleared by a write during drops reads %0d of %0d; the clear was written from cycle %0d to %0d",
++                      value, total, clear_start, clear_end));
++    progress($sformatf("registers: KEY_DROP holds %0d of %0d drops after its clear", value, total));
++    model.count_min[KEY_DROP] = value;
++    model.count_max[KEY_DROP] = value;
++    check_counters("KEY_DROP cleared during drops");
++    check_irq_status("KEY_DROP cleared during drops");
++    set_key_valid(3'b110);
++    set_cadence(1);
 +  endtask
 +
 +
