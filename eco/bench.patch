@@ -37,7 +37,20 @@
  
      function new(logic [15:0] port_id, int length, bit last = 1, logic [1:0] key_index = 0);
        port = port_id;
-@@ -316,6 +320,7 @@
+@@ -200,6 +204,12 @@
+     int           content = -1;
+     logic [255:0] words[$];
+     longint       word_cycle[$];
++    // KEY_VALID written in the gap before word key_word
++    bit           key_change;
++    logic [2:0]   key_after;
++    int           key_word = -1;
++    longint       key_cycle;
++    longint       key_held_cycle;
+ 
+     function new(logic [50:0] counter);
+       sfc = counter;
+@@ -316,6 +326,7 @@
      bit         joined;
      int         context_index = -1;
      string      name;
@@ -45,7 +58,7 @@
    endclass
  
    class expected_grant;
-@@ -374,6 +379,9 @@
+@@ -374,6 +385,9 @@
      logic [13:0] alloc_id[16];
      bit          alloc_valid[16];
      bit          port_enabled[65536];
@@ -55,7 +68,7 @@
  
      sync_e       sync_state;
      logic [50:0] local_sfc;
-@@ -405,6 +413,10 @@
+@@ -405,6 +419,10 @@
      function void reset();
        enable = 1;
        onu_id = '0;
@@ -66,7 +79,24 @@
        foreach (alloc_id[i]) begin
          alloc_id[i] = '0;
          alloc_valid[i] = 0;
-@@ -701,6 +713,18 @@
+@@ -584,12 +602,16 @@
+           count(FRAME_DROP);
+         else if (previous != HUNT || sync_state != HUNT)
+           count_maybe(FRAME_DROP);
++        if (f.key_change)
++          key_valid = f.key_after;
+         return;
+       end
+ 
+       bwmap(f);
+       ploam(f);
+       delineate(f);
++      if (f.key_change)
++        key_valid = f.key_after;
+ 
+       if (f.loss_word >= 0) begin
+         sync_state = HUNT;
+@@ -701,11 +723,31 @@
            count(FILTERED);
            continue;
          end
@@ -76,7 +106,7 @@
 +          x.key_free = 1;
 +          key_free_frames.push_back(x);
 +          count_maybe(KEY_DROP);
-+        end else if (x.key inside {1, 2} && !key_valid[x.key]) begin
++        end else if (x.key inside {1, 2} && !key_seen(f, x)[x.key]) begin
 +          count(KEY_DROP);
 +          if (!x.lf)
 +            unknown_next = 1;
@@ -85,7 +115,20 @@
          cut = x.last_word() >= limit;
          admit(f, x, cut);
        end
-@@ -779,7 +803,8 @@
+     endfunction
+ 
++    // a word is delineated when the next word arrives, so the headers of the word before
++    // the gap of a planned write are checked after it
++    function logic [2:0] key_seen(fs_frame f, xgem_frame x);
++      if (f.key_change && f.key_word >= 0 && x.first_word() >= f.key_word - 1)
++        return f.key_after;
++      return key_valid;
++    endfunction
++
+     function int match(logic [15:0] port);
+       foreach (contexts[i])
+         if (contexts[i].state inside {CTX_OPEN, CTX_BLOCK} && contexts[i].port == port && contexts[i].tag == frame_number - 1)
+@@ -779,7 +821,8 @@
          end
          packet = new;
          packet.name = x.name();
@@ -95,9 +138,85 @@
          add_fragment(packet, x, f.sfc, unknown_now, 0, 1);
          send(packet);
          return;
+@@ -882,6 +925,15 @@
+     int          largest = 1500;
+     admission_e  admission = ADMIT;
+     xgem_frame   carry;
++    // the OLT keeps one key index per port in an FS frame and changes it at a frame boundary
++    bit          one_key_per_port;
++    logic [1:0]  port_key[logic [15:0]];
++
++    function logic [1:0] key_of(logic [15:0] port);
++      if (!port_key.exists(port))
++        port_key[port] = 2'($urandom_range(3, 0));
++      return port_key[port];
++    endfunction
+ 
+     function logic [15:0] pick_port();
+       int roll;
+@@ -906,7 +958,7 @@
+     endfunction
+ 
+     function xgem_frame make(logic [15:0] port, int length, bit last);
+-      xgem_frame x = new(port, length, last, 2'($urandom_range(2, 0)));
++      xgem_frame x = new(port, length, last, one_key_per_port ? key_of(port) : 2'($urandom_range(2, 0)));
+       if ($urandom_range(99, 0) < options_percent)
+         x.options = 18'($urandom) | 18'h1;
+       if (port == IDLE_PORT) begin
+@@ -926,7 +978,13 @@
+       logic [15:0] port;
+       xgem_frame first;
+       remaining = payload_bytes;
++      if (one_key_per_port)
++        foreach (port_key[p])
++          if ($urandom_range(99, 0) < key_change_percent)
++            port_key[p] = 2'($urandom_range(3, 0));
+       if (carry != null) begin
++        if (one_key_per_port)
++          carry.key = key_of(carry.port);
+         f.xgems.push_back(carry);
+         remaining -= carry.bytes();
+         carry = null;
 --- a/tb/dtc_tb.sv
 +++ b/tb/dtc_tb.sv
-@@ -430,6 +430,8 @@
+@@ -196,6 +196,8 @@
+       if (sending == null && send_queue.size() > 0 && now >= earliest_start && data_cycle(now)) begin
+         sending = send_queue.pop_front();
+         send_index = 0;
++        if (sending.key_change)
++          plan_key_gap(sending, now);
+         // words that arrive during a core reset are discarded by the design
+         if (!core_quiet(now)) begin
+           model.frame(sending);
+@@ -225,6 +227,27 @@
+     send_queue.push_back(f);
+   endtask
+ 
++  // the first gap of the cadence inside the frame, from the cycle of its first word
++  function automatic void plan_key_gap(fs_frame f, longint start);
++    longint at;
++    longint previous;
++    at = start;
++    previous = start;
++    for (int k = 1; k < f.received_words(); k++) begin
++      do
++        at++;
++      while (!data_cycle(at));
++      if (at - previous > 200) begin
++        f.key_word = k;
++        f.key_cycle = at;
++        f.key_held_cycle = previous;
++        return;
++      end
++      previous = at;
++    end
++    error($sformatf("bench: FS frame of SFC 0x%013h has no cadence gap for its KEY_VALID write", f.sfc));
++  endfunction
++
+   task automatic wait_sent();
+     while (send_queue.size() > 0 || sending != null)
+       @(posedge core_clk);
+@@ -430,6 +453,8 @@
      end
      beat_index++;
      if (axis_tlast || beat_index >= current_packet.beats.size()) begin
@@ -106,16 +225,30 @@
        void'(model.packets.pop_front());
        packets_seen += axis_tlast;
        joined_seen += axis_tlast && current_packet.joined;
-@@ -486,6 +488,8 @@
+@@ -486,13 +511,18 @@
    bit     apb_busy;
    realtime access_start;
    realtime access_end;
 +  longint access_start_cycle;
 +  longint access_end_cycle;
  
++  // with held set, the caller has taken the bus and keeps it after the access
    task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
-                             output logic [31:0] rdata, output bit slverr, input int limit = 600);
-@@ -501,6 +505,7 @@
+-                            output logic [31:0] rdata, output bit slverr, input int limit = 600);
++                            output logic [31:0] rdata, output bit slverr, input int limit = 600, input bit held = 0);
+     int waited;
+-    while (apb_busy)
+-      @(posedge apb_clk);
+-    apb_busy = 1;
++    if (!held) begin
++      while (apb_busy)
++        @(posedge apb_clk);
++      apb_busy = 1;
++    end
+     @(posedge apb_clk);
+     #1;
+     apb_psel = 1;
+@@ -501,6 +531,7 @@
      apb_paddr = address;
      apb_pwdata = wdata;
      access_start = $realtime;
@@ -123,7 +256,7 @@
      @(posedge apb_clk);
      #1;
      apb_penable = 1;
-@@ -526,6 +531,7 @@
+@@ -526,11 +557,13 @@
      end
      @(posedge apb_clk);
      access_end = $realtime;
@@ -131,7 +264,66 @@
      #1;
      apb_psel = 0;
      apb_penable = 0;
-@@ -1781,6 +1787,7 @@
+     apb_pwrite = 0;
+-    apb_busy = 0;
++    if (!held)
++      apb_busy = 0;
+   endtask
+ 
+   task automatic write_register(logic [11:0] address, logic [31:0] value);
+@@ -1033,6 +1066,7 @@
+     longint first;
+     longint counted;
+     bit ploam_done;
++    fs_frame list[$];
+     start_up();
+     configure();
+     set_cadence(1);
+@@ -1040,10 +1074,17 @@
+     stream_ready = READY_SHORT_GAPS;
+     grant_ready = READY_SHORT_GAPS;
+     grant_timing_exact = 1;
+-    progress("workload: 24 FS frames at 57 words every 347 cycles");
++    progress("workload: 24 FS frames at 57 words every 347 cycles, key 2 invalid from frame 6 to frame 16");
+ 
+-    for (int i = 0; i < 24; i++)
+-      send(traffic_frame($urandom_range(190, 110), $urandom_range(16, 4), 30, $urandom_range(2, 0), 30));
++    sdus.one_key_per_port = 1;
++    for (int i = 0; i < 24; i++) begin
++      list.push_back(traffic_frame($urandom_range(190, 110), $urandom_range(16, 4), 30, $urandom_range(2, 0), 30));
++      send(list[i]);
++    end
++    list[6].key_change = 1;
++    list[6].key_after = 3'b010;
++    list[16].key_change = 1;
++    list[16].key_after = 3'b110;
+     send(idle_frame());
+     word_cycles.delete();
+     record_words = 1;
+@@ -1054,6 +1095,10 @@
+         wait_sent();
+         ploam_done = 1;
+       end
++      begin
++        key_write_in_gap(list[5], list[6]);
++        key_write_in_gap(list[15], list[16]);
++      end
+       while (!ploam_done || model.ploam_queue.size() > 0) begin
+         logic [31:0] waiting;
+         wait_apb_cycles(20);
+@@ -1072,7 +1117,10 @@
+         error($sformatf("workload: the model expects %s to move", counter.name()));
+     end
+     check_irq_status("workload");
+-    progress($sformatf("workload: %0d packets, %0d joined, %0d grants", packets_seen, joined_seen, grants_seen));
++    if (model.count_min[KEY_DROP] == 0)
++      error("bench: the workload dropped no frame of key index 2");
++    progress($sformatf("workload: %0d packets, %0d joined, %0d grants, %0d frames dropped by the key check", packets_seen, joined_seen,
++                       grants_seen, model.count_min[KEY_DROP]));
+ 
+     // whole bursts from the first traffic word
+     first = word_cycles[0];
+@@ -1781,6 +1829,7 @@
      list.push_back(frame_with(null, null, null, 2));
      reassembly_case("tails after sync gain", list);
  
@@ -139,7 +331,7 @@
      check_counters("reassembly");
      check_irq_status("reassembly");
      figure("cycles", real'(cycle));
-@@ -2012,6 +2019,8 @@
+@@ -2012,6 +2061,8 @@
        reset_at_sync_loss(delta, delta % 2 == 0, 0);
      for (int delta = -1; delta <= 4; delta++)
        reset_at_sync_loss(delta, delta % 2 != 0, 1);
@@ -148,7 +340,7 @@
      figure("cycles", real'(cycle));
    endtask
  
-@@ -2301,6 +2310,7 @@
+@@ -2301,6 +2352,7 @@
      check_irq_pin(1, "after the APB reset in test mode");
      expect_register(ADDR_ONU_ID, 32'(model.onu_id), "ONU_ID after the APB reset in test mode");
  
@@ -156,7 +348,7 @@
      check_counters("apb_reset");
      figure("cycles", real'(cycle));
    endtask
-@@ -2709,6 +2719,7 @@
+@@ -2709,6 +2761,7 @@
      room_drops_end("row write during lookups");
      check_row(8'h7E);
  
@@ -164,7 +356,7 @@
      check_counters("filter");
      check_irq_status("filter");
      figure("cycles", real'(cycle));
-@@ -2736,6 +2747,7 @@
+@@ -2736,6 +2789,7 @@
      for (int k = 0; k < 8; k++)
        expect_register(ADDR_BITMAP_DATA + 12'(4 * k), 0, $sformatf("BITMAP_DATA %0d", k));
      expect_register(ADDR_BITMAP_CMD, 0, "BITMAP_CMD");
@@ -172,7 +364,7 @@
      for (int c = 0; c < int'(COUNTER_COUNT); c++) begin
        counter_e counter = counter_e'(c);
        expect_register(counter_address(counter), 0, counter.name());
-@@ -2748,6 +2760,10 @@
+@@ -2748,6 +2802,10 @@
      write_register(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
      expect_register(ADDR_IRQ_ENABLE, 32'h3F, "IRQ_ENABLE written with ones");
      write_register(ADDR_IRQ_ENABLE, 32'h0);
@@ -183,7 +375,7 @@
      for (int i = 0; i < 16; i++)
        write_register(ADDR_ALLOC_ID + 12'(4 * i), 32'hFFFF_FFFF ^ 32'(i));
      for (int i = 0; i < 16; i++)
-@@ -2772,7 +2788,7 @@
+@@ -2772,7 +2830,7 @@
      expect_register(ADDR_ID, ID_VALUE, "ID after a write");
      expect_register(ADDR_SFC, 0, "SFC after a write");
      expect_register(ADDR_PLOAM_COUNT, 0, "PLOAM_COUNT after a write");
@@ -192,7 +384,7 @@
      misaligned = '{12'h001, 12'h006, 12'h009, 12'h043, 12'h0C2, 12'h101};
      foreach (unmapped[i]) begin
        expect_slverr(0, unmapped[i], 0, "read of an unmapped address");
-@@ -2850,6 +2866,7 @@
+@@ -2850,6 +2908,7 @@
      expect_register(ADDR_IRQ_STATUS, 32'h4, "IRQ_STATUS bit 2 cleared while messages keep arriving", 32'h4);
      read_all_ploam("registers");
      flush("clears against running events");
@@ -200,7 +392,7 @@
      write_register(ADDR_IRQ_STATUS, 32'h3F);
      model.irq_status = '0;
      expect_register(ADDR_IRQ_STATUS, 0, "IRQ_STATUS after clearing every bit");
-@@ -2858,6 +2875,629 @@
+@@ -2858,6 +2917,650 @@
      figure("cycles", real'(cycle));
    endtask
  
@@ -826,6 +1018,27 @@
 +    set_cadence(1);
 +  endtask
 +
++  // KEY_VALID written in the gap of the cadence before f.key_word. The bus is taken from the frame
++  // before, so that no other access delays the write out of the gap.
++  task automatic key_write_in_gap(fs_frame previous, fs_frame f);
++    logic [31:0] unused;
++    bit slverr;
++    while (sending != previous)
++      @(posedge core_clk);
++    while (apb_busy)
++      @(posedge apb_clk);
++    apb_busy = 1;
++    while (sending != f)
++      @(posedge core_clk);
++    while (cycle < f.key_held_cycle + 24)
++      @(posedge core_clk);
++    apb_access(1, ADDR_KEY_VALID, 32'(f.key_after), unused, slverr, 600, 1);
++    apb_busy = 0;
++    if (slverr)
++      error("KEY_VALID write in the workload ended with apb_pslverr");
++    if (access_end_cycle + 8 > f.key_cycle)
++      error($sformatf("bench: the KEY_VALID write ended in cycle %0d, too close to the word of cycle %0d", access_end_cycle, f.key_cycle));
++  endtask
 +
    // run selection and watchdog
    initial begin
