@@ -166,9 +166,17 @@ every item.
   FLOW_BUILD=build/eco/flow FLOW_THREADS=1`, now `make eco-synth`) gave
   108,245 cells against 108,242 for the frozen RTL synthesized the same way,
   and its netlist has 23,039 flops and 239 clock gates against 22,997 and
-  238. The ECO stage on the routed database, the bench cases with invalid
-  keys, and every layout and timing check of the ECO have not been run. The
-  hand-off views have not been started.
+  238. The bench cases of the key check (invalid keys in every header lane,
+  fragments across `KEY_VALID` writes, writes during traffic, `KEY_DROP`
+  cleared during drops, each reset alone, and the workload with key 2
+  invalid for ten FS frames) pass under `signoff run signoff/dtc_eco.toml
+  --only lock,design,bench` with the same figures,
+  and the mutants check of the ECO revision caught 27 of 30 and 17 of 20, with
+  the six survivors of the frozen bench and no mutant in the key check
+  (`runs/eco-bench.rst`). The ECO stage on the routed database, gate-level
+  simulation and coverage of the ECO revision, and every layout and timing
+  check of the ECO have not been run. The hand-off views have not been
+  started.
 - The design review table was not redone for the register stages, and its
   row R11 still says that ring reads run two cycles ahead, which no longer
   holds since the ring read request is registered before the banks.
