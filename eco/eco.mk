@@ -29,3 +29,34 @@ eco-bench: eco-rtl
 # the patched RTL through the frozen revision's synthesis, for files.synth of the ECO
 eco-synth: eco-rtl
 	$(MAKE) synth DESIGN_JSON=designs/dtc_eco.json DTC_BUILD=$(ECO_BUILD)/dtc FLOW_BUILD=$(ECO_BUILD)/flow
+
+# The ECO stage takes the cones of the changed registers from the patched netlist into a copy
+# of the frozen database, then routes, repairs and fills it incrementally.
+ECO_START ?= $(DTC_BUILD)/6_final.odb
+ECO_START_NETLIST ?= $(DTC_BUILD)/1_synth.v
+ECO_THREADS ?= 4
+ECO_ENV = DTC_BUILD=$(ECO_BUILD)/dtc FLOW_BUILD=$(ECO_BUILD)/flow
+ECO_OPENROAD = openroad -exit -no_init -threads $(ECO_THREADS)
+
+.PHONY: eco-patch eco-route eco-gds
+
+eco-patch: $(ECO_BUILD)/dtc/eco_1_patch.odb
+eco-route: $(ECO_BUILD)/dtc/6_final.odb
+
+$(ECO_BUILD)/dtc/1_synth.v: $(ECO_BUILD)/rtl/.patched
+	$(MAKE) eco-synth
+
+$(ECO_BUILD)/dtc/eco_1_patch.odb: $(ECO_BUILD)/dtc/1_synth.v $(ECO_START) $(ECO_START_NETLIST) \
+		eco/patch.tcl eco/compare.tcl eco/netlist.tcl eco/stage.tcl $(FLOW_COMMON)
+	@mkdir -p $(ECO_BUILD)/flow/logs
+	$(ECO_ENV) ECO_START=$(ECO_START) ECO_START_NETLIST=$(ECO_START_NETLIST) \
+	  $(ECO_OPENROAD) -log $(ECO_BUILD)/flow/logs/eco_1_patch.log eco/patch.tcl
+
+$(ECO_BUILD)/dtc/6_final.odb: $(ECO_BUILD)/dtc/eco_1_patch.odb eco/route.tcl eco/stage.tcl
+	@mkdir -p $(ECO_BUILD)/flow/logs
+	$(ECO_ENV) $(ECO_OPENROAD) -log $(ECO_BUILD)/flow/logs/eco_2_route.log eco/route.tcl
+
+# the frozen design's stream step on the ECO build; -o keeps make from rebuilding the ECO
+# database by the frozen flow's rule
+eco-gds: $(ECO_BUILD)/dtc/6_final.odb
+	$(MAKE) gds $(ECO_ENV) -o $(ECO_BUILD)/dtc/6_final.odb
