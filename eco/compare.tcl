@@ -1,5 +1,5 @@
 # Endpoints of the frozen netlist (old) and the resynthesized patched one (new) whose cones
-# differ. It needs old_netlist, new_netlist and platform, and leaves the dict changed
+# differ. It needs old_netlist, new_netlist, platform, rtl_patch and top_rtl, and leaves the dict changed
 # (endpoint name and its register or gate, pin and new net) and the list new_registers.
 read_netlist old $old_netlist
 read_netlist new $new_netlist
@@ -254,6 +254,27 @@ proc reads_new_leaf {net} {
   return 0
 }
 
+# whether a net of the new netlist reads a register inside a patched instance or a new one
+proc reads_patch {net} {
+  global new_driver new_master new_pins reads_patch_memo
+  if {[info exists reads_patch_memo($net)]} { return $reads_patch_memo($net) }
+  set reads_patch_memo($net) 0
+  if {![info exists new_driver($net)]} { return 0 }
+  lassign $new_driver($net) cell pin
+  if {$cell eq ""} { return 0 }
+  set function [cell_function $new_master($cell)]
+  if {$function in {DFFHQN ICG}} {
+    return [set reads_patch_memo($net) [expr {[reads_new_leaf $net] || [inside_patch [register_name new $cell]]}]]
+  }
+  if {[string match fakeram* $function]} { return 0 }
+  foreach {input input_net} $new_pins($cell) {
+    if {![is_output $input] && [reads_patch $input_net]} {
+      return [set reads_patch_memo($net) 1]
+    }
+  }
+  return 0
+}
+
 # endpoint names: register, clock gate and macro inputs by the cell's name or key, and outputs
 proc endpoints {prefix} {
   upvar #0 ${prefix}_master master ${prefix}_pins pins ${prefix}_outputs outputs
@@ -276,8 +297,34 @@ proc endpoints {prefix} {
 set old_endpoints [endpoints old]
 set new_endpoints [endpoints new]
 
+# instances of the modules that the RTL patch changes, from the patch and the top's RTL
+set patched_modules {}
+set file [open $rtl_patch]
+foreach line [split [read $file] \n] {
+  if {[regexp {^\+\+\+ b/rtl/(\w+)\.sv} $line -> module]} { lappend patched_modules $module }
+}
+close $file
+set patched_instances {}
+set file [open $top_rtl]
+foreach line [split [read $file] \n] {
+  if {[regexp {^\s*(\w+)\s+(?:#\(.*\)\s*)?(u_\w+)\s*\(} $line -> module instance] && $module in $patched_modules} {
+    lappend patched_instances $instance
+  }
+}
+close $file
+utl::info FLW 69 "patched instances: $patched_instances"
+proc inside_patch {name} {
+  global patched_instances
+  regsub {^(reg|new):} $name "" name
+  if {![regexp {^(u_\w+)\.} $name -> instance]} { return 1 }
+  return [expr {$instance in $patched_instances}]
+}
+
 # An endpoint has changed where its cone differs in structure and also in value, or where
-# the value cannot tell, because it is nearly constant or reads a new register.
+# the value cannot tell, because it reads a new register or lies inside a patched instance.
+# Random patterns miss a change that needs one exact address (the new register decode took
+# none of 8,192), so inside those instances a change of structure is enough. Outside them
+# the patch reaches an endpoint only through outputs that are registers or read a new one.
 set changed [dict create]
 set new_registers {}
 set proved_by_structure 0
@@ -298,7 +345,7 @@ dict for {name entry} $new_endpoints {
     continue
   }
   set value [net_value new $net]
-  if {$value == [net_value old $old_net] && [is_balanced $value] && ![reads_new_leaf $net]} {
+  if {$value == [net_value old $old_net] && ![reads_new_leaf $net] && ![inside_patch $name]} {
     incr equal_by_value
     continue
   }

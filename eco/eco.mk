@@ -52,9 +52,11 @@ $(ECO_BUILD)/dtc/eco_1_patch.odb: $(ECO_BUILD)/dtc/1_synth.v $(ECO_START) $(ECO_
 	$(ECO_ENV) ECO_START=$(ECO_START) ECO_START_NETLIST=$(ECO_START_NETLIST) \
 	  $(ECO_OPENROAD) -log $(ECO_BUILD)/flow/logs/eco_1_patch.log eco/patch.tcl
 
-$(ECO_BUILD)/dtc/6_final.odb: $(ECO_BUILD)/dtc/eco_1_patch.odb eco/route.tcl eco/stage.tcl
-	@mkdir -p $(ECO_BUILD)/flow/logs
-	$(ECO_ENV) $(ECO_OPENROAD) -log $(ECO_BUILD)/flow/logs/eco_2_route.log eco/route.tcl
+$(ECO_BUILD)/dtc/eco_2_repair.odb: $(ECO_BUILD)/dtc/eco_1_patch.odb eco/repair.tcl eco/stage.tcl
+	$(ECO_ENV) $(ECO_OPENROAD) -log $(ECO_BUILD)/flow/logs/eco_2_repair.log eco/repair.tcl
+
+$(ECO_BUILD)/dtc/6_final.odb: $(ECO_BUILD)/dtc/eco_2_repair.odb eco/route.tcl eco/stage.tcl
+	$(ECO_ENV) $(ECO_OPENROAD) -log $(ECO_BUILD)/flow/logs/eco_3_route.log eco/route.tcl
 
 # the frozen design's stream step on the ECO build; -o keeps make from rebuilding the ECO
 # database by the frozen flow's rule

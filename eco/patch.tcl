@@ -4,6 +4,8 @@ source eco/netlist.tcl
 set start $::env(ECO_START)
 set old_netlist $::env(ECO_START_NETLIST)
 set new_netlist $build_dir/1_synth.v
+set rtl_patch eco/rtl.patch
+set top_rtl rtl/dtc.sv
 set record [open $report_dir/eco.txt w]
 read_libraries
 read_db $start
@@ -57,7 +59,8 @@ proc database_net {old_net} {
 }
 
 # A net of the new netlist is read from the database where an old net has its structure or,
-# failing that, its value on every pattern, and otherwise its driver is taken in.
+# for a net that reads nothing of the patched instances, its value on every pattern.
+# Otherwise its driver is taken in.
 set taken {}
 proc cone {net} {
   global cone_source new_driver new_master new_pins by_structure by_value taken
@@ -68,7 +71,7 @@ proc cone {net} {
   if {[dict exists $by_structure $id]} { set candidates [dict get $by_structure $id] }
   set value [net_value new $net]
   set hash [zlib crc32 [format %llx $value]]
-  if {[is_balanced $value] && [dict exists $by_value $hash]} {
+  if {[is_balanced $value] && ![reads_patch $net] && [dict exists $by_value $hash]} {
     lappend candidates {*}[dict get $by_value $hash]
   }
   foreach candidate $candidates {
@@ -135,7 +138,7 @@ foreach inst [$block getInsts] {
     }
   }
   if {$free} {
-    dict lappend spares [cell_function [[$inst getMaster] getName]] $inst
+    dict lappend spares [string map {SDFH DFFHQN} [cell_function [[$inst getMaster] getName]]] $inst
   }
 }
 
@@ -300,15 +303,11 @@ proc source_net {source near} {
 set tie_index 0
 
 # inputs of the taken cells
-set scan_enable [[$block findBTerm scan_en] getNet]
 foreach cell $taken {
   set inst [dict get $created $cell]
   foreach {pin net} $new_pins($cell) {
     if {[is_output $pin] || $pin eq "CLK"} continue
     [$inst findITerm $pin] connect [source_net $cone_source($net) $place($cell)]
-  }
-  if {[cell_function $new_master($cell)] eq "DFFHQN"} {
-    [$inst findITerm SE] connect $scan_enable
   }
 }
 
@@ -366,7 +365,8 @@ proc nearest_leaf {root point} {
 
 # New flops hang on the nearest leaf of their gate's tree or on their new gate, and the new
 # gate on the nearest ungated core_clk leaf. A flop goes into the scan chain ahead of the
-# nearest flop on its leaf, or on any core_clk leaf where its gate is new.
+# nearest flop on its leaf, or on any core_clk leaf where its gate is new, and shares that
+# flop's scan enable branch.
 foreach cell $taken {
   set function [cell_function $new_master($cell)]
   if {$function ni {DFFHQN ICG}} continue
@@ -392,6 +392,7 @@ foreach cell $taken {
   set next [lindex [nearest_leaf $chain_root $place($cell)] 2]
   set scan_in [$next findITerm SI]
   touch [$scan_in getNet]
+  [$inst findITerm SE] connect [[$next findITerm SE] getNet]
   [$inst findITerm SI] connect [$scan_in getNet]
   $scan_in disconnect
   $scan_in connect [[$inst findITerm QN] getNet]

@@ -21,12 +21,22 @@ except = [
   "u_port_filter.ev_key_drop*",
   "u_port_filter.key_lost*",
   # KEY_VALID, and the KEY_DROP counter with its event register, its clock gate and
-  # the gate's reset copy, new cells and sinks beside the register file
+  # the gate's reset copy, new cells and sinks beside the register file; the event array
+  # is flattened from its last element, so the new event register takes the names of
+  # bits 0 to 2 and the old registers of the array keep theirs under shifted meanings
   "u_regs.cfg_key_valid*",
-  "u_regs.counter_event*21*",
+  "u_regs.counter_event*",
   "u_regs.g_counter*21*u_counter*",
+  # spare cells taken into use: a spare flop is renamed to the register it becomes, and a
+  # spare gate can change its master and move in legalization
+  "spare_*",
+  # repair buffers of the frozen flow that sat in the replaced cones and are removed with
+  # the dead gates
+  "place*",
+  "hold*",
+  "wire*",
 ]
-reason = "a functional ECO: the cones of the changed registers are replaced, and the key check adds 42 flops and one clock gate; macros, pins, outline, every other flop and the existing tree cells stay where they were"
+reason = "a functional ECO: the cones of the changed registers are replaced, and the key check adds 42 flops and one clock gate; macros, pins, outline, every other flop and the existing tree cells stay where they were, and only new and resized cells are legalized"
 
 # own simulation models, because the kit's fakeram models OR a write into the old word
 [[macro]]
