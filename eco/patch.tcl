@@ -399,6 +399,42 @@ foreach cell $taken {
   note "  scan: $cell ahead of [$next getName]"
 }
 
+# A new clock gate drives its flops through one clock buffer at their centre, as the tree
+# builder gives the other gates a buffered subtree.
+set clock_buffers 0
+set cell_of [dict create]
+dict for {cell inst} $created {
+  dict set cell_of $inst $cell
+}
+dict for {cell inst} $created {
+  if {[cell_function $new_master($cell)] ne "ICG"} continue
+  set gate_net [[$inst findITerm GCLK] getNet]
+  set sinks [lmap iterm [$gate_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {![llength $sinks]} continue
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_SL] clkbuf_eco_[incr clock_buffers]]
+  set leaf_net [odb::dbNet_create $block clknet_eco_$clock_buffers]
+  $leaf_net setSigType CLOCK
+  $gate_net setSigType CLOCK
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    set owner [$iterm getInst]
+    lassign [expr {[dict exists $cell_of $owner] ? $place([dict get $cell_of $owner]) : [location $owner]}] x y
+    lappend xs $x
+    lappend ys $y
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  [$buffer findITerm A] connect $gate_net
+  [$buffer findITerm Y] connect $leaf_net
+  $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $buffer setPlacementStatus PLACED
+  lappend added $buffer
+  touch $gate_net
+  touch $leaf_net
+  note "  clock: [llength $sinks] flops of [$inst getName] behind [$buffer getName]"
+}
+
 # Dead gates go, from the rewired endpoints back, until a net still has a load. Registers,
 # clock gates, macros and the spares' ties stay.
 set removed {}

@@ -30,6 +30,8 @@ except = [
   # spare cells taken into use: a spare flop is renamed to the register it becomes, and a
   # spare gate can change its master and move in legalization
   "spare_*",
+  # clock buffer between the new counter's gate and its flops
+  "clkbuf_eco*",
   # repair buffers of the frozen flow that sat in the replaced cones and are removed with
   # the dead gates
   "place*",

@@ -78,6 +78,8 @@ Debian package `rumur`, and the picture targets need `xvfb`.
 | `make signoff` | the flow to GDS, the whole sign-off run and the own checks with their bad inputs (`scripts/signoff.sh`) |
 | `make check-clock-tree` | skew and insertion delay per clock, the macros' lead and the port registers against their 30 ps |
 | `make check-floorplan`, `make check-vt` | floorplan, pin, chain and SLVT targets on the placed database |
+| `make eco-synth`, `make eco-patch` | the patched RTL synthesized, and its changed cones taken into a copy of the frozen database (`build/eco/dtc/eco_1_patch.odb`) |
+| `make eco-route`, `make eco-gds` | repair on the global route, incremental detailed routing, repair on the extracted wires, fill, and the ECO's GDS |
 | `make placed-image`, `make routed-image` | the layout pictures in `runs/` (need `xvfb`) |
 | `make model` | the Murphi models of the context protocol |
 | `scripts/check_reset_x.sh` | four-state reset simulation |
@@ -166,9 +168,19 @@ every item.
   FLOW_BUILD=build/eco/flow FLOW_THREADS=1`, now `make eco-synth`) gave
   108,245 cells against 108,242 for the frozen RTL synthesized the same way,
   and its netlist has 23,039 flops and 239 clock gates against 22,997 and
-  238. The ECO stage on the routed database, the bench cases with invalid
-  keys, and every layout and timing check of the ECO have not been run. The
-  hand-off views have not been started.
+  238. The ECO stage (`eco/patch.tcl`, `eco/repair.tcl`, `eco/route.tcl`,
+  record in `build/eco/flow/reports/eco.txt`) has run its patch step on
+  copies of the tree and global-route databases of 3805b95, not yet on a
+  routed one, and its detailed routing has not been run. On the global-route
+  database it took 5,992 cells from the patched netlist (42 flops, one clock
+  gate, 15 spare cells), rewired 1,762 endpoints and removed 5,922 dead cells.
+  The cone is large because the new address decode reaches every written
+  register of the register file and synthesis maps it differently, and only
+  cells equal in structure are reused inside the patched instances. Setup
+  after the patch was -11.4 ns before any repair, from one APB address
+  register that drives 1,061 new gates directly. The bench cases with invalid
+  keys, the sign-off run of the ECO and the hand-off views have not been
+  started.
 - The design review table was not redone for the register stages, and its
   row R11 still says that ring reads run two cycles ahead, which no longer
   holds since the ring read request is registered before the banks.
