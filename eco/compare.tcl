@@ -1,6 +1,3 @@
-# Endpoints of the frozen netlist (old) and the resynthesized patched one (new) whose cones
-# differ. It needs old_netlist, new_netlist, platform, rtl_patch and top_rtl, and leaves the dict changed
-# (endpoint name and its register or gate, pin and new net) and the list new_registers.
 read_netlist old $old_netlist
 read_netlist new $new_netlist
 read_functions $platform

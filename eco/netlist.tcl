@@ -1,7 +1,3 @@
-# Flat Yosys netlists are read as text. Each netlist fills the arrays <prefix>_master,
-# <prefix>_pins (pin and net pairs of a cell, bus pins by bit) and <prefix>_driver (cell and
-# pin, or an empty cell for an input port), and the list <prefix>_outputs of output ports.
-
 set output_pins {Y QN Q GCLK L H CON SN}
 
 proc net_names {text} {
@@ -30,6 +26,8 @@ proc is_output {pin} {
   return [expr {$base in $output_pins || $base eq "rd_out"}]
 }
 
+# A flat Yosys netlist fills <prefix>_master, <prefix>_pins (bus pins by bit), <prefix>_driver
+# (an empty cell for an input port) and <prefix>_outputs.
 proc read_netlist {prefix path} {
   upvar #0 ${prefix}_master master ${prefix}_pins pins ${prefix}_driver driver ${prefix}_outputs outputs
   array unset master
@@ -96,10 +94,9 @@ proc register_name {prefix cell} {
   return "reg:$cell"
 }
 
-# Every net gets an integer whose equality between the two netlists means that the nets are
-# built from the same cells on the same register, clock gate, macro and port outputs. Buffers
-# are transparent. Registers are known by name where both netlists have the name, and
-# otherwise by the key in the array register_key, which interns one common table.
+# Every net gets an integer, from one table for both netlists, whose equality means that the
+# nets are built from the same cells on the same register, clock gate, macro and port
+# outputs. Buffers are transparent.
 set key_count 0
 proc key_id {key} {
   global key_ids key_count
