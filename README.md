@@ -178,9 +178,15 @@ every item.
   register of the register file and synthesis maps it differently, and only
   cells equal in structure are reused inside the patched instances. Setup
   after the patch was -11.4 ns before any repair, from one APB address
-  register that drives 1,061 new gates directly. The bench cases with invalid
-  keys, the sign-off run of the ECO and the hand-off views have not been
-  started.
+  register that drives 1,061 new gates directly. On global-route parasitics
+  `repair_design` brought it to -591 ps (1,492 buffers in 438 nets), and
+  `repair_timing` had reached -200 ps with 654 endpoints short when it was
+  stopped in its first pass. A comparison of the patched database's netlist
+  with the resynthesized one by the same method, outside the flow, left seven
+  numbered reassembly registers (`_181751_`, `_181754_` to `_181759_`) whose
+  data inputs still differ in value, so the patch is not yet complete there
+  and `equiv` is expected to fail. The bench cases with invalid keys, the
+  sign-off run of the ECO and the hand-off views have not been started.
 - The design review table was not redone for the register stages, and its
   row R11 still says that ring reads run two cycles ahead, which no longer
   holds since the ring read request is registered before the banks.
