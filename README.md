@@ -180,8 +180,9 @@ every item.
   after the patch was -11.4 ns before any repair, from one APB address
   register that drives 1,061 new gates directly. On global-route parasitics
   `repair_design` brought it to -591 ps (1,492 buffers in 438 nets), and
-  `repair_timing` had reached -200 ps with 654 endpoints short when it was
-  stopped in its first pass. A comparison of the patched database's netlist
+  `repair_timing` in `make eco-route`'s repair step to -148.3 ps (TNS
+  -9.9 ns, 583 endpoints, 1,733 cells added and 943 resized in all), with
+  hold at -125.6 ps left for the repair on extracted wires. A comparison of the patched database's netlist
   with the resynthesized one by the same method, outside the flow, left seven
   numbered reassembly registers (`_181751_`, `_181754_` to `_181759_`) whose
   data inputs still differ in value, so the patch is not yet complete there
