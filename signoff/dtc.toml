@@ -20,6 +20,13 @@ model = ["models/fakeram_256x128.sv"]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.sv"]
 
+# design.json holds the twelve runs that the bench may have, so the small-frame burst runs here
+[[extra_bench]]
+top = "dtc_tb"
+files = ["tb/dtc_model.sv", "tb/dtc_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=small_burst"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

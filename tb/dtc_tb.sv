@@ -2858,6 +2858,153 @@ module dtc_tb;
     figure("cycles", real'(cycle));
   endtask
 
+  // egress during a burst of small frames
+  // A ring read is refused only in a cycle in which the word in admission is
+  // written to the read's bank, and the next written word goes to the next
+  // bank. These frames are whole SDUs with no context, so a read waits at most
+  // one cycle. A released packet then needs a cycle to reach an output slot, a
+  // step for its first word, that refused cycle, a step for its beat, three
+  // cycles to the slice and one to the port, eight in all, and later beats
+  // leave at four in five cycles. A longer wait with axis_tready high, a
+  // packet owed and words still arriving is a stall.
+  localparam int STALL_LIMIT = 8;
+  localparam int RELEASE_CYCLES = 16;
+  localparam int LONG_PLI = 1500;
+  localparam int LONG_SURE = 20;
+
+  bit     burst_watch;
+  bit     burst_ready[longint];
+  bit     burst_moved[longint];
+  longint burst_ended[int];
+
+  always @(negedge core_clk)
+    if (burst_watch) begin
+      burst_ready[cycle + 1] = axis_tready;
+      burst_moved[cycle + 1] = axis_tvalid && axis_tready;
+      if (axis_tvalid && axis_tready && axis_tlast)
+        burst_ended[int'(axis_tuser[92:75])] = cycle + 1;
+    end
+
+  // long SENDs, the first LONG_SURE of which fit the ring, then 8-byte frames two a word
+  task automatic burst_case(string what, int long_count, int small_count, bit ready_late);
+    fs_frame f;
+    xgem_frame smalls[$];
+    xgem_frame x;
+    longint release_cycle;
+    longint end_cycle;
+    longint first_release;
+    longint last_word;
+    longint ready_edge;
+    longint long_cost;
+    longint owed[longint];
+    int outstanding;
+    int run;
+    int longest;
+    longint longest_end;
+    int small_left;
+    int small_floor;
+
+    f = frames.next();
+    for (int i = 0; i < long_count; i++) begin
+      x = add_xgem(f, enabled_ports[i % 12], LONG_PLI, 1, 1);
+      x.admission = (i < LONG_SURE) ? ADMIT : ADMIT_OR_DROP;
+    end
+    for (int i = 0; i < small_count; i++) begin
+      x = add_xgem(f, enabled_ports[i % 12], 8, 1, 1);
+      x.admission = ADMIT_OR_DROP;
+      smalls.push_back(x);
+    end
+    f.build();
+
+    burst_ready.delete();
+    burst_moved.delete();
+    burst_ended.delete();
+    burst_watch = 1;
+    room_drops_begin();
+    stream_ready = ready_late ? READY_LOW : READY_HIGH;
+    send(f);
+    send(idle_frame());
+    if (ready_late) begin
+      while (f.word_cycle.size() <= smalls[200].first_word())
+        @(posedge core_clk);
+      stream_ready = READY_HIGH;
+    end
+    wait_sent();
+    drain(what);
+    burst_watch = 0;
+    room_drops_end(what);
+
+    // a packet that left is owed from its release to its last beat
+    first_release = 64'h7FFF_FFFF_FFFF_FFFF;
+    last_word = f.word_cycle[smalls[small_count - 1].last_word()];
+    long_cost = 0;
+    small_left = 0;
+    foreach (f.xgems[i]) begin
+      x = f.xgems[i];
+      if (x.port == IDLE_PORT || !burst_ended.exists(int'(x.ifc())))
+        continue;
+      release_cycle = f.word_cycle[x.last_word()] + RELEASE_CYCLES;
+      end_cycle = burst_ended[int'(x.ifc())];
+      if (release_cycle < first_release)
+        first_release = release_cycle;
+      owed[release_cycle] = owed.exists(release_cycle) ? owed[release_cycle] + 1 : 1;
+      owed[end_cycle] = owed.exists(end_cycle) ? owed[end_cycle] - 1 : -1;
+      if (x.pli == LONG_PLI)
+        long_cost += (5 * ((x.pli + 31) / 32) + 3) / 4 + 2;
+      else
+        small_left++;
+    end
+
+    outstanding = 0;
+    run = 0;
+    longest = 0;
+    longest_end = 0;
+    for (longint c = first_release; c <= last_word; c++) begin
+      if (owed.exists(c))
+        outstanding += owed[c];
+      if (outstanding > 0 && burst_ready.exists(c) && burst_ready[c] && !burst_moved[c])
+        run++;
+      else
+        run = 0;
+      if (run > longest) begin
+        longest = run;
+        longest_end = c;
+      end
+    end
+    progress($sformatf("%s: longest wait for a beat with axis_tready high and a packet owed %0d cycles (limit %0d)",
+                       what, longest, STALL_LIMIT));
+    if (longest > STALL_LIMIT)
+      error($sformatf("%s: no beat left for %0d cycles up to cycle %0d, with axis_tready high, a packet owed and words arriving; the limit is %0d",
+                      what, longest, longest_end, STALL_LIMIT));
+
+    // a one-beat packet takes at most a step for its word, a refused cycle and a step for its beat
+    ready_edge = first_release;
+    while (ready_edge < last_word && !(burst_ready.exists(ready_edge) && burst_ready[ready_edge]))
+      ready_edge++;
+    small_floor = int'((last_word - ready_edge - long_cost) / 3);
+    progress($sformatf("%s: %0d of %0d small frames left, at least %0d expected", what, small_left, small_count, small_floor));
+    if (small_left < small_floor)
+      error($sformatf("%s: %0d of %0d small frames left, at least %0d expected from the cycles with axis_tready high",
+                      what, small_left, small_count, small_floor));
+  endtask
+
+  task automatic test_small_burst();
+    start_up();
+    configure();
+    set_cadence(0, 1);
+    sync_up();
+
+    progress("small burst: one long SEND, then 4000 frames of 8 bytes, axis_tready high");
+    burst_case("small burst", 1, 4000, 0);
+
+    progress("small burst: the ring filled with axis_tready low, then 6000 frames of 8 bytes");
+    burst_case("small burst after a full ring", 22, 6000, 1);
+
+    check_counters("small burst");
+    check_irq_status("small burst");
+    figure("cycles", real'(cycle));
+  endtask
+
   // run selection and watchdog
   initial begin
     real limit_us;
@@ -2881,6 +3028,7 @@ module dtc_tb;
     packets_skipped = 0;
     joined_seen = 0;
     stream_unexpected_said = 0;
+    burst_watch = 0;
     core_reset_on = 1;
     reset_fall_edge = 0;
     reset_release_edge = 0;
@@ -2913,6 +3061,7 @@ module dtc_tb;
       "backpressure": test_backpressure();
       "filter":       test_filter();
       "registers":    test_registers();
+      "small_burst":  test_small_burst();
       default:        error({"no test named ", test_name});
     endcase
     progress($sformatf("%s done: %0d packets, %0d grants", test_name, packets_seen, grants_seen));
