@@ -34,6 +34,7 @@ module dtc_desc_queue (
   output logic         sfc_room,
 
   output logic [4:0]   tail,
+  output logic         queue_room,
 
   output logic         desc_valid,
   input  logic         desc_ready,
@@ -84,7 +85,8 @@ module dtc_desc_queue (
   logic [2:0] elig_count;
   logic [2:0] pushes;
 
-  assign room = 6'd32 - level;
+  assign room       = 6'd32 - level;
+  assign queue_room = room != 6'd0;
 
   always_comb begin
     logic [2:0] ahead;

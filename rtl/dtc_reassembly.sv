@@ -390,6 +390,7 @@ module dtc_reassembly #(
   // s2: admission
 
   logic [4:0]  queue_tail;
+  logic        queue_room;
   logic        sfc_room;
   logic        sfc_ok;
   logic [3:0]  lane_elig;
@@ -467,6 +468,7 @@ module dtc_reassembly #(
     .sfc_value         (frame_sfc),
     .sfc_room          (sfc_room),
     .tail              (queue_tail),
+    .queue_room        (queue_room),
     .desc_valid        (desc_valid),
     .desc_ready        (desc_ready),
     .desc_kind         (desc_kind),
@@ -708,14 +710,17 @@ module dtc_reassembly #(
   // read request stage
   // A granted read is registered and reaches its bank in the next cycle, so the
   // macro inputs come from registers. A read is refused when the word now in
-  // s2 can be written to the same bank in that cycle, which is known before
-  // the admission result.
+  // s2 may be written to the same bank in that cycle. Only the checks that come
+  // from registers are used, so the refusal is known before the admission
+  // result, and a header that is sure to be dropped for room leaves the bank free.
+  logic [3:0] lane_may_write;
   logic       may_write;
   logic       read_valid;
   logic [9:0] read_addr;
 
-  assign may_write     = s2_valid & (run_active | (|lane_may_want));
-  assign ring_rd_grant = ring_rd_req & ~(may_write & alloc_base[1:0] == ring_rd_addr[1:0]);
+  assign lane_may_write = lane_may_want & ring_ok & ~lane_cut_now;
+  assign may_write      = s2_valid & (run_active | (sfc_ok & queue_room & (|lane_may_write)));
+  assign ring_rd_grant  = ring_rd_req & ~(may_write & alloc_base[1:0] == ring_rd_addr[1:0]);
 
   always_ff @(posedge clk) begin
     if (reset) begin
