@@ -2,10 +2,12 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work started,
-and a second reading of the plan raised six more cases (S1 to S6). Each row
-gives the failing case, its severity, the fix or the reason for none, and the
-bench run or flow run that covers it. Bench runs are named by their plusargs
-(``test=grants`` and so on).
+and a second reading of the plan raised six more cases (S1 to S6). The
+register stages added to the long ``core_clk`` paths after the second
+sign-off pass were reviewed in the same way against the specification and the
+RTL, which raised P1 and P2. Each row gives the failing case, its severity,
+the fix or the reason for none, and the bench run or flow run that covers it.
+Bench runs are named by their plusargs (``test=grants`` and so on).
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +71,7 @@ bench run or flow run that covers it. Bench runs are named by their plusargs
    * - R11
      - ``axis_tready`` with 650 ps of input delay drives about 600 enables.
      - minor
-     - ``axis_tready`` drives only the control of the output slice (four beats, so that ring reads run two cycles ahead).
+     - ``axis_tready`` drives only the control of the output slice. The slice holds four beats, because a ring read is made three cycles before its beat can enter the slice (read request register, macro, read data register), and with ``axis_tready`` high the egress sends four beats in five cycles.
      - placed timing on the ``axis_tready`` paths
    * - R12
      - 315 egress pins in the 32 um corridor span need 30 um at two M4 tracks a pin.
@@ -106,3 +108,13 @@ bench run or flow run that covers it. Bench runs are named by their plusargs
      - serious
      - A closing state that matches no header and cannot be allocated. Only the egress's join frees it.
      - Murphi models, ``test=reassembly``
+   * - P1
+     - One FS frame at one word a cycle with ``axis_tready`` high: a SEND of 1,500 bytes, then 4,000 frames of 8 bytes, two headers a word. The descriptor queue is full after about 16 words, every later header is dropped, and the ring write address stays on one word. Each word still carries a header that may want admission, so the egress read of that bank is refused in every cycle until the burst ends. No beat leaves for 1,966 cycles and 33 of the 4,000 small frames leave.
+     - serious
+     - A read is refused only for a running frame or for a header that also passes the ring, queue and superframe-counter room checks and is not cut, all known from registers. A header dropped for room leaves the bank free, and with whole SDUs a refused read is made in the next cycle.
+     - ``test=small_burst`` (also with the ring and queue filled while ``axis_tready`` is low)
+   * - P2
+     - The specification refused a read for a header that "can be admitted", and the interface said that the read is made in a later cycle. The RTL also refused it for headers sure to be dropped for lack of room, and neither document bounded the wait.
+     - minor
+     - The specification gives the exact refusal condition and its bound: one cycle, plus one for each word that may be written but writes nothing (a last fragment dropped by the context rules) or whose frame start cuts a running frame. The interface refers to it.
+     - ``test=small_burst``, whose limit comes from that bound

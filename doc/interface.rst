@@ -331,7 +331,7 @@ Requests that meet
    * - ``BITMAP_CMD`` access and the clear after reset
      - every access to ``BITMAP_CMD`` waits (``apb_pready`` low) until the clear ends
    * - ring write and egress read of one bank
-     - the write goes first; a read is refused when the word in admission can write its bank, and is made in a later cycle
+     - the write goes first; a read is refused when the word in admission may be written to its bank, and is made in the next cycle unless a fragment dropped by the context rules or a cut frame delays it further (condition and bound in the specification, under Admission and the received-word ring)
    * - ring read and write of one address
      - cannot happen, because a word is read only after its frame's descriptor is released
    * - grant staging push and pop in one cycle

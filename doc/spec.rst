@@ -521,11 +521,32 @@ egress hold up to 34 descriptors.
 
 After the last ring read of a SEND, STASH or JOIN, the egress frees every
 ring word before the frame's last word. An egress read is registered and
-reaches its bank one cycle later. A read is refused, and tried again in the
-next cycle, when the word in the admission stage can write the same bank in
-that cycle (it belongs to a running frame or carries a header that can be
-admitted), so a read and a write never share a bank. A read and a write of
-the same address cannot meet, because a word is read only after its
+reaches its bank one cycle later, in the cycle in which the word that was in
+the admission stage is written. A read is refused, and tried again in the
+next cycle, when that word may be written and its ring address is in the
+read's bank, so a read and a write never share a bank. The refusal uses only
+the admission checks that are known from registers. A word may be written
+when it belongs to a running frame, or when it carries a header for which
+all of the following hold:
+
+- the header is a whole SDU, a first fragment that was given a free context
+  and is at most 2048 bytes long, or a last fragment that matches a context,
+- the ring has room for every word that its frame spans,
+- the descriptor queue has a free entry, and holds the superframe counter of
+  the header's FS frame or has room for it,
+- the frame is not cut by a sync loss in the same word.
+
+A header that is dropped for lack of ring or queue room therefore never
+refuses a read. Nearly every word that may be written is written, and the
+write address then moves to the next bank. There are two exceptions. A word
+writes nothing when each of its headers that passes is a last fragment
+dropped by the context rules (it matches a blocking context, more than one
+context, or the open context of a first fragment cut in that word). A word
+whose ``dec_sof`` cuts a running frame moves the write address back to the
+first word of that frame. A read waits at most one cycle, plus one cycle for
+each word of these two kinds that reaches the admission stage while it
+waits. With whole SDUs alone it waits at most one cycle. A read and a write
+of the same address cannot meet, because a word is read only after its
 descriptor was released.
 
 Reassembly contexts

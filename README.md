@@ -173,9 +173,11 @@ every item.
   the tree-stage database with estimated parasitics, not yet from a routed
   one, and the target's own extraction (used when sign-off has no newer SPEF)
   has not run on a routed database. The ECO's views have not been built.
-- The design review table was not redone for the register stages, and its
-  row R11 still says that ring reads run two cycles ahead, which no longer
-  holds since the ring read request is registered before the banks.
+- The design review of the register stages (rows P1 and P2) found that an
+  egress ring read was refused for as long as a burst of headers dropped for
+  room lasted. The refusal now uses only the registered room checks
+  (`test=small_burst`). Synthesis and the flow have not been run on that
+  change.
 - Global placement of the register-stage RTL diverged in some runs and fell
   back to an overflow of about 0.18 instead of 0.10; detailed placement still
   legalized those runs.
