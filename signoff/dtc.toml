@@ -20,7 +20,8 @@ model = ["models/fakeram_256x128.sv"]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.sv"]
 
-# design.json holds the twelve runs that the bench may have, so the small-frame burst runs here
+# The small-frame burst runs beside the twelve runs of design.json, which is as many as a
+# bench may have. Sign-off runs an extra bench in the coverage and mutants checks only.
 [[extra_bench]]
 top = "dtc_tb"
 files = ["tb/dtc_model.sv", "tb/dtc_tb.sv"]

@@ -41,6 +41,14 @@ model = ["models/fakeram_256x128.sv"]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.sv"]
 
+# The small-frame burst runs beside the twelve runs of designs/dtc_eco.json. Sign-off runs an
+# extra bench in the coverage and mutants checks only.
+[[extra_bench]]
+top = "dtc_tb"
+files = ["build/eco/tb/dtc_model.sv", "build/eco/tb/dtc_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=small_burst"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
