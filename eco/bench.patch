@@ -225,17 +225,20 @@
        void'(model.packets.pop_front());
        packets_seen += axis_tlast;
        joined_seen += axis_tlast && current_packet.joined;
-@@ -486,13 +511,18 @@
-   bit     apb_busy;
+@@ -487,14 +512,20 @@
    realtime access_start;
+   realtime access_phase;
    realtime access_end;
 +  longint access_start_cycle;
 +  longint access_end_cycle;
  
-+  // with held set, the caller has taken the bus and keeps it after the access
+-  // with phase_after set, the access phase is first sampled at the first apb_clk edge after that time
++  // with phase_after set, the access phase is first sampled at the first apb_clk edge after that time,
++  // and with held set, the caller has taken the bus and keeps it after the access
    task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
--                            output logic [31:0] rdata, output bit slverr, input int limit = 600);
-+                            output logic [31:0] rdata, output bit slverr, input int limit = 600, input bit held = 0);
+-                            output logic [31:0] rdata, output bit slverr, input int limit = 600, input realtime phase_after = 0);
++                            output logic [31:0] rdata, output bit slverr, input int limit = 600, input realtime phase_after = 0,
++                            input bit held = 0);
      int waited;
 -    while (apb_busy)
 -      @(posedge apb_clk);
@@ -246,9 +249,9 @@
 +      apb_busy = 1;
 +    end
      @(posedge apb_clk);
-     #1;
-     apb_psel = 1;
-@@ -501,6 +531,7 @@
+     while ($realtime + 2 * APB_PERIOD <= phase_after)
+       @(posedge apb_clk);
+@@ -505,6 +536,7 @@
      apb_paddr = address;
      apb_pwdata = wdata;
      access_start = $realtime;
@@ -256,7 +259,7 @@
      @(posedge apb_clk);
      #1;
      apb_penable = 1;
-@@ -526,11 +557,13 @@
+@@ -531,11 +563,13 @@
      end
      @(posedge apb_clk);
      access_end = $realtime;
@@ -271,7 +274,7 @@
    endtask
  
    task automatic write_register(logic [11:0] address, logic [31:0] value);
-@@ -1033,6 +1066,7 @@
+@@ -1038,6 +1072,7 @@
      longint first;
      longint counted;
      bit ploam_done;
@@ -279,7 +282,7 @@
      start_up();
      configure();
      set_cadence(1);
-@@ -1040,10 +1074,17 @@
+@@ -1045,10 +1080,17 @@
      stream_ready = READY_SHORT_GAPS;
      grant_ready = READY_SHORT_GAPS;
      grant_timing_exact = 1;
@@ -300,7 +303,7 @@
      send(idle_frame());
      word_cycles.delete();
      record_words = 1;
-@@ -1054,6 +1095,10 @@
+@@ -1059,6 +1101,10 @@
          wait_sent();
          ploam_done = 1;
        end
@@ -311,7 +314,7 @@
        while (!ploam_done || model.ploam_queue.size() > 0) begin
          logic [31:0] waiting;
          wait_apb_cycles(20);
-@@ -1072,7 +1117,10 @@
+@@ -1077,7 +1123,10 @@
          error($sformatf("workload: the model expects %s to move", counter.name()));
      end
      check_irq_status("workload");
@@ -323,7 +326,7 @@
  
      // whole bursts from the first traffic word
      first = word_cycles[0];
-@@ -1781,6 +1829,7 @@
+@@ -1786,6 +1835,7 @@
      list.push_back(frame_with(null, null, null, 2));
      reassembly_case("tails after sync gain", list);
  
@@ -331,16 +334,16 @@
      check_counters("reassembly");
      check_irq_status("reassembly");
      figure("cycles", real'(cycle));
-@@ -2012,6 +2061,8 @@
-       reset_at_sync_loss(delta, delta % 2 == 0, 0);
-     for (int delta = -1; delta <= 4; delta++)
+@@ -2187,6 +2237,8 @@
        reset_at_sync_loss(delta, delta % 2 != 0, 1);
+ 
+     reset_with_stale_contexts();
 +    key_core_reset(1);
 +    key_core_reset(0);
      figure("cycles", real'(cycle));
    endtask
  
-@@ -2301,6 +2352,7 @@
+@@ -2476,6 +2528,7 @@
      check_irq_pin(1, "after the APB reset in test mode");
      expect_register(ADDR_ONU_ID, 32'(model.onu_id), "ONU_ID after the APB reset in test mode");
  
@@ -348,7 +351,7 @@
      check_counters("apb_reset");
      figure("cycles", real'(cycle));
    endtask
-@@ -2709,6 +2761,7 @@
+@@ -2884,6 +2937,7 @@
      room_drops_end("row write during lookups");
      check_row(8'h7E);
  
@@ -356,7 +359,7 @@
      check_counters("filter");
      check_irq_status("filter");
      figure("cycles", real'(cycle));
-@@ -2736,6 +2789,7 @@
+@@ -2911,6 +2965,7 @@
      for (int k = 0; k < 8; k++)
        expect_register(ADDR_BITMAP_DATA + 12'(4 * k), 0, $sformatf("BITMAP_DATA %0d", k));
      expect_register(ADDR_BITMAP_CMD, 0, "BITMAP_CMD");
@@ -364,7 +367,7 @@
      for (int c = 0; c < int'(COUNTER_COUNT); c++) begin
        counter_e counter = counter_e'(c);
        expect_register(counter_address(counter), 0, counter.name());
-@@ -2748,6 +2802,10 @@
+@@ -2923,6 +2978,10 @@
      write_register(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
      expect_register(ADDR_IRQ_ENABLE, 32'h3F, "IRQ_ENABLE written with ones");
      write_register(ADDR_IRQ_ENABLE, 32'h0);
@@ -375,7 +378,7 @@
      for (int i = 0; i < 16; i++)
        write_register(ADDR_ALLOC_ID + 12'(4 * i), 32'hFFFF_FFFF ^ 32'(i));
      for (int i = 0; i < 16; i++)
-@@ -2772,7 +2830,7 @@
+@@ -2947,7 +3006,7 @@
      expect_register(ADDR_ID, ID_VALUE, "ID after a write");
      expect_register(ADDR_SFC, 0, "SFC after a write");
      expect_register(ADDR_PLOAM_COUNT, 0, "PLOAM_COUNT after a write");
@@ -384,7 +387,7 @@
      misaligned = '{12'h001, 12'h006, 12'h009, 12'h043, 12'h0C2, 12'h101};
      foreach (unmapped[i]) begin
        expect_slverr(0, unmapped[i], 0, "read of an unmapped address");
-@@ -2850,6 +2908,7 @@
+@@ -3025,6 +3084,7 @@
      expect_register(ADDR_IRQ_STATUS, 32'h4, "IRQ_STATUS bit 2 cleared while messages keep arriving", 32'h4);
      read_all_ploam("registers");
      flush("clears against running events");
@@ -392,7 +395,7 @@
      write_register(ADDR_IRQ_STATUS, 32'h3F);
      model.irq_status = '0;
      expect_register(ADDR_IRQ_STATUS, 0, "IRQ_STATUS after clearing every bit");
-@@ -2858,6 +2917,650 @@
+@@ -3180,6 +3240,650 @@
      figure("cycles", real'(cycle));
    endtask
  
@@ -1032,7 +1035,7 @@
 +      @(posedge core_clk);
 +    while (cycle < f.key_held_cycle + 24)
 +      @(posedge core_clk);
-+    apb_access(1, ADDR_KEY_VALID, 32'(f.key_after), unused, slverr, 600, 1);
++    apb_access(1, ADDR_KEY_VALID, 32'(f.key_after), unused, slverr, 600, 0, 1);
 +    apb_busy = 0;
 +    if (slverr)
 +      error("KEY_VALID write in the workload ended with apb_pslverr");
