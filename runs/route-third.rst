@@ -1,0 +1,102 @@
+Third pass: the register-stage RTL through routing
+==================================================
+
+This run took the register-stage RTL (commit 3805b95, RTL of a445839) from
+synthesis through the flow of that commit, eight threads for every stage
+and twelve for detailed routing, in its own build folder. It is the first
+routed run of that RTL. The routed-database repair stage
+(``flow/route_repair.tcl``) and the hold repair after global routing came
+later and were tried on this run's databases as stated below. The review of
+the register stages then found the ring read fault of design review row P1,
+whose fix changed the RTL after this run.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - setup TNS (ns)
+     - hold WNS (ps)
+     - figure
+   * - synthesis
+     -
+     -
+     -
+     - 108,242 cells, floorplan utilization 54.6% in the frozen outline
+   * - placement (``3_place``), ideal clocks
+     - +8.8
+     - 0
+     - -6.2
+     - 120,052 standard cells, 57.2%; global placement reverted at overflow 0.184 (``runs/placement-repeat.rst``)
+   * - tree, after repair (``4_cts``)
+     - -18.9
+     - -0.27
+     - -5.5
+     - mean core_clk register arrival 505.9 ps at SS; 8,911 hold buffers for 4,549 endpoints; 134,711 instances
+   * - global route, after repair
+     - -128.9
+     - -42.1
+     - -71.8
+     - no overflow after 11 extra iterations, 1,654,183 um; 171 nets repaired for slew with 341 buffers; setup repair left 818 endpoints; hold TNS -17.5 ns
+   * - global route, hold repair (trial, below)
+     - -81.5 (see below)
+     -
+     - +5.0
+     - 2,707 hold buffers for 1,113 endpoints in 12 minutes
+
+Setup
+-----
+
+The worst endpoints, at the tree and on global-route parasitics, are the
+egress slice's output data registers:
+
+.. code-block:: text
+
+   4_cts     u_egress.u_slice.out_data[88]$_DFFE_PP_/D   1390.60 1409.46  -18.86 (VIOLATED)
+   5_1_grt   u_egress.u_slice.out_data[145]$_DFFE_PP_/D  1405.96 1534.89 -128.92 (VIOLATED)
+
+Global-route parasitics read them 110 ps worse than the placement estimate
+after the tree. On the worst path of the context table in the trial of
+a9a6bda, most of the difference sat on three nets whose capacitance was two
+to three times the estimate (an AOI211x1 output from 6.1 to 18.3 fF, whose
+slew rose from 163 to 426 ps and delay from 75 to 189 ps, and two BUFx2
+outputs from 9.3 to 20.4 and 8.2 to 21.0 fF). Those nets are routed much
+longer than their placement estimate, and a weak driver makes the most of
+it. The clock side of the same comparison is in
+``runs/clock-tree-levels.rst``.
+
+Hold
+----
+
+The previous trial judged that hold repair on global-route parasitics had not
+finished its first iteration in 55 minutes. OpenROAD writes its ``-log`` file
+in blocks, so that judgment rested on a log that had not been flushed. On
+this run's global-route database, the same repair with a margin of 5 ps and a
+limit of 5% of the instances, on two threads, read on its standard output:
+
+.. code-block:: text
+
+   start 22:26:59 hold WNS -71.75568501411415
+   [INFO RSZ-0046] Found 1113 endpoints with hold violations.
+       final |       0 |    2707 |            0 |    +0.4% |   5.010 |   0.000 | u_reassembly.u_desc_queue.g_bank[0].g_row[7].value[25]$_DFFE_PP_/SI
+   [INFO RSZ-0032] Inserted 2707 hold buffers.
+   end 22:38:51 hold WNS 5.010186729972509 setup WNS -81.50924412459999
+
+The setup WNS that this session read at its end, -81.5 ps, differs from the
+-128.9 ps of the global-route stage's own report on the same database; the
+session read the database afresh with its constraints, and the difference
+was not traced. So the global-route stage repairs hold again (``flow/global_route.tcl``), and
+a repair that stops at its buffer limit fails the stage, as in the tree
+stage. The worst hold endpoints before it were the reassembly's second stage
+(``u_reassembly.s2_data``) and scan inputs behind the long clock nets of
+``runs/clock-tree-levels.rst``.
+
+Not done in this run
+--------------------
+
+The flow of this run had no hold repair after global routing, so detailed
+routing started from hold -71.8 ps. The later stages, the sign-off run and the
+own checks are reported below as far as they ran.
