@@ -244,3 +244,33 @@ fakeram views and are estimates.
      - not routed
      - 108,242 cells synthesized
      - ``ci-time.rst``
+   * - clock tree by level, builder settings, trials
+     - a9a6bda, 3805b95
+     - tree stage
+     -
+     -
+     -
+     -
+     - not routed
+     - mean core_clk arrival 505.9 to 653.1 ps
+     - ``clock-tree-levels.rst``
+   * - placement with a wider legalization reach; global placement reweighted earlier, trial
+     - 3805b95
+     - detailed placement; global placement
+     - +8.8; -82.8 before repair
+     - 0; -1.03
+     - -6.2
+     - 0.184; 0.099
+     - not routed
+     - 120,052 cells, 57.2%
+     - ``placement-repeat.rst``
+   * - third pass, register stages to global route; hold repair there, trial
+     - 3805b95
+     - global route with repair
+     - -128.9 (global-route parasitics)
+     - -42.1
+     - -5.5 at the tree, -71.8 at global route, +5.0 after the trial repair
+     - 0
+     - not finished
+     - 134,711 instances after the tree, 135,213 after global route
+     - ``route-third.rst``

@@ -128,22 +128,31 @@ every item.
 
 ## Open items
 
-- Setup after routing missed by 386.4 ps at SS on the frozen RTL. The main
-  line now carries register stages on the admission, queue-write, egress and
-  header paths (`runs/timing-pipeline.rst`), an SLVT clock tree
-  (`runs/clock-tree-slvt.rst`) and setup repair after the tree and after
-  global routing. In a trial of the stages of commit a9a6bda with that flow
-  (`runs/pipeline-tree-grt.rst`), setup was -13.6 ps after the tree and
-  -54.6 ps on global-route parasitics after repair, with no overflow. Detailed
-  routing, extraction and sign-off have not been run on it.
-- Hold: the tree stage left -18.5 ps, and global-route parasitics read
-  -112.6 ps (1,914 endpoints, scan inputs and the frame sync's input
-  register). Hold repair on global-route parasitics did not finish an
-  iteration in 55 minutes and is not in the flow, so hold needs a repair on
-  the routed database.
-- On the last register-stage commit (a445839), detailed placement stopped in
-  one run at DPL-0036, with one flop left inside a bitmap macro beyond the
-  placer's displacement limit. `make signoff` has not been run on it.
+- Setup: the second pass missed by 386.4 ps at SS on the frozen RTL. The
+  register-stage RTL (commit 3805b95) reached global routing in the third
+  pass (`runs/route-third.rst`) with -18.9 ps after the tree and -128.9 ps
+  (TNS -42.1 ns, 818 endpoints) on global-route parasitics after repair, the
+  worst at the egress slice's output data. Global-route parasitics read those
+  paths about 110 ps worse than the placement estimate, mostly on a few long
+  nets behind weak drivers; the estimate of the earlier stages is not yet
+  corrected for it.
+- Hold: the third pass needed 8,911 hold buffers at the tree and read
+  -71.8 ps on global-route parasitics. The repair there, which an earlier
+  trial took to be stuck, finished in 12 minutes with 2,707 buffers and
+  +5.0 ps (the earlier judgment came from a log that had not been flushed),
+  and is back in the global-route stage. The routed database gets its own
+  repair stage (`flow/route_repair.tcl`: extraction, slew, setup and hold
+  repair, legalization of new and resized cells only, incremental route),
+  which has not yet completed a run.
+- Clock tree: the mean core_clk register arrival is 505.9 ps at SS. The tree
+  has 15 to 17 levels at about 25 ps each, 6 to 7 of them a binary tree above
+  the clock gates, and the builder's latency balance adds about 105 delay
+  buffers behind the deepest gated branches (`runs/clock-tree-levels.rst`).
+  None of the builder's settings tried shortened it; a flatter tree built by
+  the flow is the open fix, and the aim of about 400 ps is not met.
+- Detailed placement no longer stops on a cell left inside a macro, and the
+  divergence of global placement is traced and repeatable
+  (`runs/placement-repeat.rst`); the flow keeps its placement settings.
 - Slew and capacitance: the second pass had 757 pins over the slew limit.
   `repair_design` now runs after the tree and after global routing (163 nets
   mended in the trial).
@@ -152,9 +161,9 @@ every item.
   limit is 60 ps at TT, not yet measured on a routed tree. Port skew (68.8 ps
   at SS in the second pass) is not yet measured on the SLVT tree, whose
   latest registers are on the east leaves that hold the egress ports.
-- The macros are clocked 29 to 85 ps before the register mean in the trial,
-  against the 50 ps aimed at, where no tree net near a macro has the wanted
-  arrival.
+- The macros are clocked 22 to 65 ps before the register mean in the third
+  pass, and the two macros of ring bank 1 33 ps after it, against the 50 ps
+  aimed at, where no tree net near a macro has the wanted arrival.
 - The rtl check passes on the synthesized netlist with
   `flow/synth_canonicalize.tcl` (`runs/rtl-check.rst`); the final netlist has
   not been rebuilt and checked with it.
@@ -206,9 +215,6 @@ every item.
   room lasted. The refusal now uses only the registered room checks
   (`test=small_burst`). Synthesis and the flow have not been run on that
   change.
-- Global placement of the register-stage RTL diverged in some runs and fell
-  back to an overflow of about 0.18 instead of 0.10; detailed placement still
-  legalized those runs.
 - The trunk rule is on the tree nets above the leaf level, but the router is
   free to take them on M4 to M7; the layers they took were not checked.
 - Six mutants survive the bench in the last draw, which catches 27 of 30 in
