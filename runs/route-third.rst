@@ -86,9 +86,16 @@ limit of 5% of the instances, on two threads, read on its standard output:
    end 22:38:51 hold WNS 5.010186729972509 setup WNS -81.50924412459999
 
 The setup WNS that this session read at its end, -81.5 ps, differs from the
--128.9 ps of the global-route stage's own report on the same database; the
-session read the database afresh with its constraints, and the difference
-was not traced. So the global-route stage repairs hold again (``flow/global_route.tcl``), and
+-128.9 ps of the global-route stage's own report on the same database. A
+session that only loads the saved database and times it reads the same:
+
+.. code-block:: text
+
+   u_egress.u_slice.out_data[145]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R) 1405.96 1487.47  -81.51 (VIOLATED)
+
+So the global-route parasitics of the stage itself, after its incremental
+routes, and those estimated from the saved routes differ by 47 ps on this
+path. Which of the two is nearer the extracted layout was not yet measured. So the global-route stage repairs hold again (``flow/global_route.tcl``), and
 a repair that stops at its buffer limit fails the stage, as in the tree
 stage. The worst hold endpoints before it were the reassembly's second stage
 (``u_reassembly.s2_data``) and scan inputs behind the long clock nets of
