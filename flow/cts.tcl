@@ -33,9 +33,292 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 50 "$icg_swaps clock gates swapped to SLVT"
 
-# With BUFx8 in the list, each level of the register tree took 45 to 90 ps over the long M5
-# wires, and the mean register arrival was 761 ps, with 5% OCV on all of it past the root.
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL \
+# core_clk sinks
+# Every register clock pin of core_clk, with its position and the gate in front of it (none for
+# the ungated registers).
+set clock_net [$block findNet core_clk]
+set tree_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+proc sink_entry {iterm gate} {
+  set box [$iterm getBBox]
+  return [list $iterm [$box xCenter] [$box yCenter] $gate]
+}
+set sinks {}
+set gates {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    lappend sinks [sink_entry $iterm ""]
+    continue
+  }
+  lappend gates $inst
+  foreach gated [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$gated isInputSignal]} {
+      lappend sinks [sink_entry $gated $inst]
+    }
+  }
+}
+
+proc group_middle {indices} {
+  global sinks
+  set sum_x 0
+  set sum_y 0
+  foreach index $indices {
+    incr sum_x [lindex $sinks $index 1]
+    incr sum_y [lindex $sinks $index 2]
+  }
+  return [list [expr {$sum_x / [llength $indices]}] [expr {$sum_y / [llength $indices]}]]
+}
+
+proc kmeans {indices centres} {
+  global sinks
+  for {set round 0} {$round < 10} {incr round} {
+    set groups [dict create]
+    foreach index $indices {
+      lassign [lindex $sinks $index] iterm x y
+      set best 0
+      set best_distance 1e30
+      set number 0
+      foreach centre $centres {
+        lassign $centre centre_x centre_y
+        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        if {$distance < $best_distance} {
+          set best $number
+          set best_distance $distance
+        }
+        incr number
+      }
+      dict lappend groups $best $index
+    }
+    set centres [lmap group [dict values $groups] {group_middle $group}]
+  }
+  return [dict values $groups]
+}
+
+# New clock cells stand on the register nearest to the middle of what they drive, which is
+# never inside a macro, and legalization later moves them aside.
+proc middle_spot {indices} {
+  global sinks
+  lassign [group_middle $indices] x y
+  set best_distance 1e30
+  foreach index $indices {
+    set distance [expr {abs([lindex $sinks $index 1] - $x) + abs([lindex $sinks $index 2] - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set spot [lrange [lindex $sinks $index] 1 2]
+    }
+  }
+  return $spot
+}
+
+proc clock_buffer {name net_name x y master} {
+  global block
+  set inst [odb::dbInst_create $block $master clkbuf_$name]
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# leaf groups
+# A group of registers is split in halves by k-means until each part has at most leaf_size of
+# them within leaf_span.
+set leaf_size 28
+set leaf_span [ord::microns_to_dbu 45]
+proc leaf_groups {indices} {
+  global sinks leaf_size leaf_span
+  set xs [lmap index $indices {lindex $sinks $index 1}]
+  set ys [lmap index $indices {lindex $sinks $index 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $indices] <= $leaf_size && $dx + $dy <= $leaf_span} {
+    return [list $indices]
+  }
+  set axis [expr {$dx >= $dy ? 1 : 2}]
+  set ordered [lsort -integer -command [list apply {{axis a b} {
+    global sinks
+    expr {[lindex $sinks $a $axis] - [lindex $sinks $b $axis]}
+  }} $axis] $indices]
+  set half [expr {[llength $ordered] / 2}]
+  set seeds [list [group_middle [lrange $ordered 0 $half-1]] [group_middle [lrange $ordered $half end]]]
+  set parts [kmeans $indices $seeds]
+  if {[llength $parts] < 2} {
+    set parts [list [lrange $ordered 0 $half-1] [lrange $ordered $half end]]
+  }
+  set groups {}
+  foreach part $parts {
+    lappend groups {*}[leaf_groups $part]
+  }
+  return $groups
+}
+
+# tap regions
+# The tree builder alone gave a binary tree over the 238 gates, 6 to 7 levels deep above them at
+# about 27 ps a level, and a tree of 2 to 5 levels under each gate, whose registers spread over
+# up to 190 um. The registers are grouped instead into regions by k-means on their positions,
+# seeded on a grid over the core, and each region gets one tap buffer.
+set tap_columns 8
+set tap_rows 6
+set core [$block getCoreArea]
+set seeds {}
+for {set row 0} {$row < $tap_rows} {incr row} {
+  for {set column 0} {$column < $tap_columns} {incr column} {
+    lappend seeds [list [expr {[$core xMin] + ($column + 0.5) * [$core dx] / $tap_columns}] \
+      [expr {[$core yMin] + ($row + 0.5) * [$core dy] / $tap_rows}]]
+  }
+}
+set regions [kmeans [lsearch -all $sinks *] $seeds]
+set region_of [lrepeat [llength $sinks] 0]
+set taps {}
+set region 0
+foreach group $regions {
+  foreach index $group {
+    lset region_of $index $region
+  }
+  lappend taps [clock_buffer core_clk_tap_$region clknet_core_clk_tap_$region {*}[middle_spot $group] $tree_master]
+  incr region
+}
+
+# gate copies as leaves
+# Each gate's registers in a region are split into leaf groups, and every group gets its own
+# copy of the gate, which stands among its registers, drives them directly and hangs on the
+# region's tap. The copies are of the ICGx5 size, which has the input capacitance of ICGx1 and
+# drives a full group. The ungated registers of a region get one buffer per leaf group on the
+# tap, so that every register sits two stages below its tap.
+set leaf_gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+set by_gate [dict create]
+set index 0
+foreach sink $sinks {
+  dict lappend by_gate [list [lindex $sink 3] [lindex $region_of $index]] $index
+  incr index
+}
+set gate_copies [dict create]
+set leaf_buffers 0
+dict for {key indices} $by_gate {
+  lassign $key gate region
+  set tap_net [[[lindex $taps $region] findITerm Y] getNet]
+  foreach group [leaf_groups $indices] {
+    if {$gate eq ""} {
+      incr leaf_buffers
+      set leaf [clock_buffer core_clk_leaf_$leaf_buffers clknet_core_clk_leaf_$leaf_buffers {*}[middle_spot $group] $tree_master]
+      [$leaf findITerm A] connect $tap_net
+      set leaf_net [[$leaf findITerm Y] getNet]
+    } else {
+      dict incr gate_copies $gate
+      set copy [dict get $gate_copies $gate]
+      if {$copy == 1} {
+        set leaf $gate
+        $leaf swapMaster $leaf_gate_master
+        [$leaf findITerm CLK] disconnect
+      } else {
+        set leaf [odb::dbInst_create $block $leaf_gate_master [$gate getName]_copy$copy]
+        foreach pin {ENA SE} {
+          [$leaf findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set copy_net [odb::dbNet_create $block [[[$gate findITerm GCLK] getNet] getName]_copy$copy]
+        $copy_net setSigType CLOCK
+        [$leaf findITerm GCLK] connect $copy_net
+      }
+      [$leaf findITerm CLK] connect $tap_net
+      set leaf_net [[$leaf findITerm GCLK] getNet]
+      $leaf setLocation {*}[middle_spot $group]
+      $leaf setPlacementStatus PLACED
+    }
+    foreach index $group {
+      set iterm [lindex $sinks $index 0]
+      if {[$iterm getNet] ne $leaf_net} {
+        $iterm disconnect
+        $iterm connect $leaf_net
+      }
+    }
+  }
+}
+utl::info FLW 54 [format "%d tap regions, %d clock gates as %d leaves, %d ungated leaf buffers" [llength $taps] \
+  [dict size $gate_copies] [tcl::mathop::+ {*}[dict values $gate_copies]] $leaf_buffers]
+
+# trunk
+# The clock pin sits in the middle of the west edge, level with the corridor between the macro
+# rows. Trunk buffers stand along that line every trunk_step from the pin, up to one step short
+# of the east-most tap. Each tap is fed by a rib buffer of its own, which stands beside a trunk
+# buffer and drives the wire to the tap, so that the trunk nets carry little more than the trunk.
+set trunk_step [ord::microns_to_dbu 100]
+set pin_box [[lindex [$clock_net getBTerms] 0] getBBox]
+set trunk_y [$pin_box yCenter]
+set trunk_start [$core xMin]
+set trunk_end [expr {[tcl::mathfunc::max {*}[lmap tap $taps {lindex [$tap getLocation] 0}]] - $trunk_step}]
+set trunk_count [expr {max(2, round(double($trunk_end - $trunk_start) / $trunk_step) + 1)}]
+set trunk {}
+set feed $clock_net
+for {set node 0} {$node < $trunk_count} {incr node} {
+  set x [expr {$trunk_start + $node * ($trunk_end - $trunk_start) / ($trunk_count - 1)}]
+  set buffer [clock_buffer core_clk_trunk_$node clknet_core_clk_trunk_$node $x $trunk_y $tree_master]
+  [$buffer findITerm A] connect $feed
+  set feed [[$buffer findITerm Y] getNet]
+  lappend trunk $buffer
+}
+
+proc tap_distance {tap buffer} {
+  lassign [$tap getLocation] x y
+  lassign [$buffer getLocation] trunk_x trunk_y
+  return [ord::dbu_to_microns [expr {abs($x - $trunk_x) + abs($y - $trunk_y)}]]
+}
+
+proc hang_rib {rib buffer} {
+  set input [$rib findITerm A]
+  $input disconnect
+  $input connect [[$buffer findITerm Y] getNet]
+  $rib setLocation {*}[$buffer getLocation]
+  $rib setPlacementStatus PLACED
+}
+
+set ribs {}
+set region 0
+foreach tap $taps {
+  set rib [clock_buffer core_clk_rib_$region clknet_core_clk_rib_$region 0 0 $tree_master]
+  [$tap findITerm A] connect [[$rib findITerm Y] getNet]
+  hang_rib $rib [lindex [lsort -real -index 0 \
+    [lmap buffer $trunk {list [tap_distance $tap $buffer] $buffer}]] 0 1]
+  lappend ribs $rib
+  incr region
+}
+
+# A trunk stage costs about 60 ps at SS, and a rib wire of L um about r c L^2 / 2, or L^2 / 600
+# ps with the M5 values of the platform, so a tap is often reached sooner from a trunk buffer
+# west of it than from the nearest one. With the trunk timed, each rib moves to the trunk buffer
+# from which its tap is reached first.
+set_propagated_clock [get_clocks core_clk]
+estimate_parasitics -placement
+set trunk_arrivals [lmap buffer $trunk {get_property [get_pins [$buffer getName]/Y] arrival_max_rise}]
+foreach tap $taps rib $ribs {
+  set best_arrival 1e30
+  foreach buffer $trunk arrival $trunk_arrivals {
+    set reach [expr {$arrival + [tap_distance $tap $buffer] ** 2 / 600.0}]
+    if {$reach < $best_arrival} {
+      set best_arrival $reach
+      set best $buffer
+    }
+  }
+  hang_rib $rib $best
+}
+
+# other clocks
+# apb_clk and the nets behind its gates are left to the tree builder.
+set other_nets {}
+foreach clock [all_clocks] {
+  if {[get_name $clock] eq "core_clk"} continue
+  foreach source [get_property $clock sources] {
+    set net [$block findNet [get_full_name $source]]
+    lappend other_nets [$net getName]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend other_nets [[[$inst findITerm GCLK] getNet] getName]
+      }
+    }
+  }
+}
+clock_tree_synthesis -clk_nets [join $other_nets] -root_buf BUFx24_ASAP7_75t_SL \
   -buf_list {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
@@ -44,12 +327,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # clock slew on wide leaves
-# The registers behind some clock gates are spread over 100 um by their data, so one leaf
-# buffer drives a long net, and the clock slew at SS reached 190 ps. A leaf net of registers
-# whose worst clock slew is over 60 ps at SS is split by position between its buffer and a
-# second one of the same kind from the same parent net, in rounds. Both buffers move to the
-# middle of their registers, since the tree builder leaves some leaf buffers 50 um or more
-# from their registers, beside a dummy load that stays on the first net.
+# A leaf net of registers whose worst clock slew is over 60 ps at SS is split by position between
+# its buffer and a second one of the same kind from the same parent net, in rounds. Both buffers
+# move to the middle of their registers. The leaf groups above are bounded, so that this mostly
+# serves the leaves that the tree builder makes for apb_clk.
 proc split_slow_leaves {round} {
   global block
   set split 0
@@ -112,13 +393,59 @@ foreach round {1 2 3} {
   if {$split == 0} break
 }
 
+# tap balance
+# The taps near the pin see the clock up to about 200 ps before the east ones. Each tap whose
+# registers arrive on average at least 20 ps before those of the latest tap gets delay buffers
+# in front, one a round, each chosen by the gap so that it does not overshoot. The target stays
+# that of the first round, because an overshoot would otherwise raise it round by round.
+proc tap_means {} {
+  global regions sinks
+  set means {}
+  foreach group $regions {
+    set sum 0.0
+    foreach index $group {
+      set sum [expr {$sum + [get_property [sta::find_pin [[lindex $sinks $index 0] getName]] arrival_max_rise]}]
+    }
+    lappend means [expr {$sum / [llength $group]}]
+  }
+  return $means
+}
+
+set padded 0
+set tap_target [tcl::mathfunc::max {*}[tap_means]]
+utl::info FLW 55 [format "tap balance target %.1f ps" $tap_target]
+foreach round {1 2 3 4 5 6 7 8} {
+  set added 0
+  foreach tap $taps mean [tap_means] {
+    set gap [expr {$tap_target - $mean}]
+    if {$gap < 20.0} continue
+    if {$gap < 32.0} {
+      set pad_master BUFx6f_ASAP7_75t_SL
+    } elseif {$gap < 50.0} {
+      set pad_master BUFx4_ASAP7_75t_SL
+    } else {
+      set pad_master BUFx4_ASAP7_75t_R
+    }
+    incr padded
+    incr added
+    lassign [$tap getLocation] x y
+    set pad [clock_buffer core_clk_pad_$padded clknet_core_clk_pad_$padded $x $y [[ord::get_db] findMaster $pad_master]]
+    set input [$tap findITerm A]
+    [$pad findITerm A] connect [$input getNet]
+    $input disconnect
+    $input connect [[$pad findITerm Y] getNet]
+  }
+  utl::info FLW 56 "tap balance round $round: $added buffers"
+  estimate_parasitics -placement
+  if {$added == 0} break
+}
+
 # leaf balance
-# The builder balances each clock gate's subtree only roughly against the others and against
-# the ungated registers. A leaf net whose registers arrive more than 12 ps before the 85th
-# percentile of all registers gets a buffer between its driver and those registers, and the
-# check repeats until none is left below. The buffer is chosen by the gap, because a BUFx4 of
-# RVT takes about 58 ps at SS and overshot most gaps. Clock buffers on the net stay where they
-# are, so that a lift never delays a subtree below it.
+# Leaf groups differ in size and spread, and a tap balanced on its mean leaves some of its leaves
+# early. A leaf net whose registers arrive more than 12 ps before the 85th percentile of all
+# registers gets a buffer between its driver and those registers, and the check repeats until
+# none is left below. The buffer is chosen by the gap, because a BUFx4 of RVT takes about 58 ps
+# at SS and overshot most gaps. Clock buffers on the net stay where they are.
 proc register_leaf_nets {} {
   set sums [dict create]
   foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_register_clock==1"] {
@@ -277,8 +604,8 @@ foreach entry $macro_buffers {
 }
 
 # trunk rule
-# Every core_clk tree net above the leaf level gets double width and double spacing on M6 and
-# M7, where the trunk runs.
+# The port net, the trunk and the ribs get double width and double spacing on M6 and M7, where
+# they run. The tap nets stay on the default rule, as they spread among the registers.
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
@@ -289,8 +616,7 @@ foreach layer {M6 M7} {
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
 set trunk_nets 0
-foreach net [concat [$block findNet core_clk] [lmap entry $tree_nets {lindex $entry 0}]] {
-  if {[string match *leaf* [$net getName]] || [string match clknet_macro_* [$net getName]]} continue
+foreach net [concat $clock_net [lmap buffer [concat $trunk $ribs] {[$buffer findITerm Y] getNet}]] {
   assign_ndr -ndr clock_trunk -net [$net getName]
   incr trunk_nets
 }
