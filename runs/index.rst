@@ -244,3 +244,13 @@ fakeram views and are estimates.
      - not routed
      - 108,242 cells synthesized
      - ``ci-time.rst``
+   * - own core_clk trunk, gate leaves, trial
+     - 3805b95 (placed database)
+     - tree, scan order and repair
+     - -23.3
+     - -0.207
+     - -24.4
+     -
+     - not routed
+     - 126,905 instances, 3,483 hold buffers
+     - ``clock-tree-trunk.rst``
