@@ -1024,36 +1024,40 @@ supply pins. Signals route on M1 to M7.
 Clocks, resets and test
 -----------------------
 
-``core_clk`` enters at the middle of the west edge. Its tree runs as a trunk
-along the corridor between the macro rows. Every tree net above the leaf level
-carries a rule of double width and double spacing on M6 and M7. Clock nets
-route on M4 to M7, and the tree is sized with the resistance of M5. The tree
-uses SLVT BUFx24, BUFx16f and BUFx12, and the clock gates are SLVT, because
-smaller or slower cells made the insertion delay, and the 5% OCV on it, much
-larger (about 707 ps at SS with RVT, 519 ps with SLVT).
+``core_clk`` enters at the middle of the west edge. The flow builds its tree
+itself. The register clock pins are grouped into regions by k-means on their
+positions, from 8 by 6 seeds over the core (44 regions on the placement of
+commit 3805b95), and each region has one tap buffer. Trunk buffers stand every
+100 um along the corridor between the macro rows, at the height of the clock
+pin, and each tap is fed by a rib buffer of its own beside the trunk buffer
+from which it is reached first. Under a tap, each clock gate is copied once
+for every leaf group of its registers (at most 28 within 45 um), and the copy
+drives that group directly. The ungated registers get a buffer for each leaf
+group. Every register therefore sits two stages below its tap. The port net,
+the trunk and the ribs carry a rule of double width and double spacing on M6
+and M7. Clock nets route on M4 to M7, and the tree is sized with the
+resistance of M5. The tree uses SLVT BUFx24, and every ``core_clk`` gate
+becomes the first of its own copies, all SLVT ICGx5, because slower cells made
+the insertion delay, and the 5% OCV on it, much larger.
 
-The tree builder balances each clock gate's subtree only roughly against the
-others and against the ungated registers. After the tree, every leaf net whose
-registers arrive more than 12 ps before the 85th percentile of all
-``core_clk`` registers gets a buffer between its driver and its registers, in
-rounds until none is left: BUFx6f SLVT for a gap under 35 ps, BUFx4 SLVT
-under 50 ps and BUFx4 RVT above. Early leaves are lifted in this way, while
-late ones are left as they are.
+The taps near the pin see the clock about 200 ps before the east ones. Each
+tap whose registers arrive on average 20 ps or more before those of the latest
+tap gets delay buffers in front, one a round, chosen by the gap: BUFx6f SLVT
+under 32 ps, BUFx4 SLVT under 50 ps and BUFx4 RVT above. After that, every
+leaf net whose registers arrive more than 12 ps before the 85th percentile of
+all ``core_clk`` registers gets a buffer between its driver and its
+registers, in rounds until none is left: BUFx6f SLVT for a gap under 35 ps,
+BUFx4 SLVT under 50 ps and BUFx4 RVT above. Early leaves are lifted in this
+way, while late ones are left as they are. A leaf net of registers whose
+clock slew exceeds 60 ps at SS is split in two by position, with a second
+buffer of the same kind from the same parent net.
 
-The registers behind some clock gates are spread by their data over 100 um,
-and the tree builder leaves some leaf buffers 50 um or more from their
-registers. Before and after the lift, every leaf net of registers whose clock
-slew exceeds 60 ps at SS is split in two by position, with a second buffer of
-the same kind from the same parent net, and both buffers are moved to the
-middle of their registers.
-
-The macros' clock pins are taken off the net before the tree is built, because
-the tree builder would otherwise put them on a macro tree of their own, clocked
-well before the registers. Afterwards each macro gets its own BUFx6f SLVT beside its
-clock pin, fed from the tree net within 50 um whose arrival clocks the macro
-closest to 50 ps before the register mean. That is the fakeram hold time, so
-the macro inputs need no hold buffer chains. The choice is measured and made
-again twice.
+The tree builder of the flow builds only ``apb_clk``. The macros' clock pins
+are taken off the net before the ``core_clk`` tree is built. Afterwards each
+macro gets its own BUFx6f SLVT beside its clock pin, fed from the ungated
+tree net within 50 um whose arrival clocks the macro closest to 50 ps before
+the register mean. That is the fakeram hold time, so the macro inputs need no
+hold buffer chains. The choice is measured and made again twice.
 
 The registers at the ports stay within 30 ps of the mean arrival (the limit
 is 50 ps, 5% of the period). ``apb_clk`` is a small tree in the north-west
@@ -1075,10 +1079,11 @@ Clock gates are explicit ``dtc_clock_gate`` instances of the kit's
 reset, and their test enable is ``scan_en``. The forcing term comes from a flop
 inside each gate that holds its own copy of the domain reset. The copy is
 loaded from the second stage of the reset synchronizer, so it equals the reset
-in every cycle and its path to the gate stays short. A gate sits at the root of
-its own subtree and is clocked ahead of the registers that it drives, so its
-enable comes from registers through at most two simple gates and covers every
-cycle in which those registers can load. The exact load condition is a hold mux
+in every cycle and its path to the gate stays short. The tree stage copies a
+gate for each leaf group of its registers, and every copy shares the gate's
+enable and test enable. A gate is clocked ahead of the registers that it
+drives, so its enable comes from registers through at most two simple gates
+and covers every cycle in which those registers can load. The exact load condition is a hold mux
 on their data.
 
 Scan uses 16 chains of ``SDFHx1_ASAP7_75t_R`` flops, which have only an
