@@ -242,7 +242,8 @@ Not checked
 -----------
 
 Global routing, detailed routing and extraction of the new tree were not
-run, nor the sign-off command, so its clock, equivalence and rtl checks have
+run (a global route of the database after repair was started and stopped
+during pin access after 15 minutes), nor the sign-off command, so its clock, equivalence and rtl checks have
 not seen the gate copies, and the scan shift check has not run on this
 netlist. Legalization of the new clock cells, which stand on top of
 registers until ``flow/cts_repair.tcl``, was only seen through the figures
