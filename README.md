@@ -144,12 +144,19 @@ every item.
   repair stage (`flow/route_repair.tcl`: extraction, slew, setup and hold
   repair, legalization of new and resized cells only, incremental route),
   which has not yet completed a run.
-- Clock tree: the mean core_clk register arrival is 505.9 ps at SS. The tree
-  has 15 to 17 levels at about 25 ps each, 6 to 7 of them a binary tree above
-  the clock gates, and the builder's latency balance adds about 105 delay
-  buffers behind the deepest gated branches (`runs/clock-tree-levels.rst`).
-  None of the builder's settings tried shortened it; a flatter tree built by
-  the flow is the open fix, and the aim of about 400 ps is not met.
+- Clock tree: the builder's tree put the mean core_clk register arrival at
+  505.9 ps at SS, with 15 to 17 levels at about 25 ps each and about 105
+  delay buffers behind the deepest gated branches
+  (`runs/clock-tree-levels.rst`). The tree stage now builds its own trunk
+  along the corridor with a tap per register region and a copy of each clock
+  gate per group of at most 28 registers (`runs/clock-tree-trunk.rst`): on
+  the placed database of 3805b95 the mean is 387.0 ps and the skew 46.5 ps at
+  SS, the macros are early, and the hold buffers fall from 8,911 to 3,483,
+  with setup -23.3 ps and hold -24.4 ps (one egress register at FF, 28 ps
+  late there) after repair, and 34 port registers more than 30 ps from the
+  mean at FF. It has not been routed or extracted, and read with the
+  platform's clock wire resistance it puts far more port registers outside
+  the window, so global routing must confirm it first.
 - Detailed placement no longer stops on a cell left inside a macro, and the
   divergence of global placement is traced and repeatable
   (`runs/placement-repeat.rst`); the flow keeps its placement settings.
