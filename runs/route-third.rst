@@ -41,6 +41,11 @@ Figures
      - -42.1
      - -71.8
      - no overflow after 11 extra iterations, 1,654,183 um; 171 nets repaired for slew with 341 buffers; setup repair left 818 endpoints; hold TNS -17.5 ns
+   * - detailed route
+     -
+     -
+     -
+     - 0 violations after the last optimization iteration, 1,404,857 um of wire, 1 h 35 min on 12 threads, peak 21.2 GB; no antenna violation reported
    * - global route, hold repair (trial, below)
      - -81.5 (see below)
      -
