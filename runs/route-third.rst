@@ -46,6 +46,11 @@ Figures
      -
      -
      - 0 violations after the last optimization iteration, 1,404,857 um of wire, 1 h 35 min on 12 threads, peak 21.2 GB; no antenna violation reported
+   * - routed, own extraction (``route_before_repair`` of ``flow/route_repair.tcl``)
+     - -75.5
+     - -19.2
+     - -75.1
+     - hold TNS -15.7 ns; 148 pins over the 320 ps slew limit, the worst the scan enable pins of the reassembly's second stage (471 ps)
    * - global route, hold repair (trial, below)
      - -81.5 (see below)
      -
@@ -100,7 +105,17 @@ session that only loads the saved database and times it reads the same:
 
 So the global-route parasitics of the stage itself, after its incremental
 routes, and those estimated from the saved routes differ by 47 ps on this
-path. Which of the two is nearer the extracted layout was not yet measured. So the global-route stage repairs hold again (``flow/global_route.tcl``), and
+path. After detailed routing, the extraction of the routed layout with the
+platform's rules reads that endpoint at -75.5 ps, nearer the reloaded
+estimate:
+
+.. code-block:: text
+
+   u_egress.u_slice.out_data[145]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R) 1393.40 1468.92  -75.52 (VIOLATED)
+
+The in-stage estimate after the incremental routes is thus about 50 ps
+pessimistic on this path, and the repair of the global-route stage aimed at
+it. So the global-route stage repairs hold again (``flow/global_route.tcl``), and
 a repair that stops at its buffer limit fails the stage, as in the tree
 stage. The worst hold endpoints before it were the reassembly's second stage
 (``u_reassembly.s2_data``) and scan inputs behind the long clock nets of
