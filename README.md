@@ -32,8 +32,8 @@ routing; these have reached global routing in a trial but not sign-off.
 | target | limit | result | run |
 |---|---|---|---|
 | clock | core_clk 1.0 GHz, apb_clk 100 MHz | met at placement with ideal clocks; after routing, func setup -386.4 ps at SS | `runs/signoff-second.rst` |
-| setup and hold in every mode | met at SS and FF with OCV | not met: setup -386.4 ps (SS), hold -110.6 ps (SS) and -133.7 ps (FF), the same in shift and capture | `runs/signoff-second.rst` |
-| slew, capacitance | within Liberty limits | not met: 757 pins over 0.32 ns at SS, one pin over its capacitance | `runs/signoff-second.rst` |
+| setup and hold in every mode | met at SS and FF with OCV | not met: setup -386.4 ps (SS), hold -110.6 ps (SS) and -133.7 ps (FF), the same in shift and capture; third pass (register stages, 3805b95), routed and extracted by the flow before its routed repair, func: setup -75.5 ps, hold -75.1 ps | `runs/signoff-second.rst`, `runs/route-third.rst` |
+| slew, capacitance | within Liberty limits | not met: 757 pins over 0.32 ns at SS, one pin over its capacitance; third pass before its routed repair: 148 pins over the slew limit, every output port driven by a BUFx2 (limit 92.2 fF, load 5 fF) | `runs/signoff-second.rst`, `runs/route-third.rst` |
 | line rate on the workload | at least 42 Gb/s | 42.05 Gb/s | bench `test=workload` |
 | allocation structure to grant | at most 9 cycles | 6 cycles (18 with 16 grants waiting) | bench `test=grants` |
 | header-position recurrence | 1 cycle | 1 cycle | bench `test=headers` |
