@@ -1,5 +1,4 @@
 source flow/common.tcl
-set block [ord::get_db_block]
 
 # The routed database is timed on its own extraction, and the constraints are read after it,
 # because the port budgets count from the mean register arrival on these parasitics.
@@ -48,6 +47,7 @@ proc report_routed {name} {
 }
 
 load_routed 5_2_route.odb $flow_build/5_2_route.spef
+set block [ord::get_db_block]
 report_routed route_before_repair
 
 # cells as routed, to find afterwards what the repair added, resized or moved
