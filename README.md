@@ -24,8 +24,13 @@ the slew limit, the clock check finds port skew of 69 ps and clock slew of
 with a known cause (`signoff/pending`). Run records: `runs/signoff-second.rst`,
 `runs/clock-tree-balance.rst` and the earlier ones in `runs/index.rst`.
 Since that pass, the main line has register stages on the long core_clk
-paths, an SLVT clock tree and setup repair after the tree and after global
-routing; these have reached global routing in a trial but not sign-off.
+paths, the fix of review row P1 in the reassembly, an own core_clk trunk
+with gate copies as leaves, hold repair after global routing and a repair
+stage on the routed database. The third pass took the register-stage RTL
+(before P1 and the new tree) through detailed routing without violation;
+extracted by the flow, it read setup -75.5 ps and hold -75.1 ps before its
+routed repair (`runs/route-third.rst`). No whole sign-off run has been made
+of the current main line.
 
 ## Targets and results
 
