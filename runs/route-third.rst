@@ -51,6 +51,11 @@ Figures
      - -19.2
      - -75.1
      - hold TNS -15.7 ns; 148 pins over the 320 ps slew limit, the worst the scan enable pins of the reassembly's second stage (471 ps)
+   * - routed, sign-off's own extraction and timing (``--only slack,clocks,electrical,parasitics,corners``, below)
+     - -77.2 (func, SS)
+     -
+     - -16.9 at SS, -85.2 at FF
+     - the same database with row fill
    * - global route, hold repair (trial, below)
      - -81.5 (see below)
      -
@@ -120,6 +125,58 @@ a repair that stops at its buffer limit fails the stage, as in the tree
 stage. The worst hold endpoints before it were the reassembly's second stage
 (``u_reassembly.s2_data``) and scan inputs behind the long clock nets of
 ``runs/clock-tree-levels.rst``.
+
+Sign-off timing of the routed database
+--------------------------------------
+
+The routed database of this run, with row fill from ``flow/final.tcl`` and
+before the routed repair stage, went through ``signoff run signoff/dtc.toml
+--only slack,clocks,electrical,parasitics,corners`` in a checkout of
+3805b95. Its extraction took two minutes. The worst slack of the paths in
+each mode's and corner's report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup (ps)
+     - hold (ps)
+     - worst endpoint
+   * - func, SS
+     - -77.2
+     - -16.9
+     - ``u_egress.u_slice.out_data[145]`` (setup), ``u_reassembly.s2_data[150]`` (hold)
+   * - func, FF
+     - +71.9
+     - -85.2
+     - ``u_reassembly.s2_data[140]`` (hold)
+   * - shift, SS
+     - +167.5
+     - -16.9
+     -
+   * - capture, SS
+     - -77.2
+     - -16.9
+     -
+
+The flow's extraction with the platform's rules read the same setup endpoint
+at -75.5 ps, 1.7 ps from sign-off, so the routed repair stage works on
+figures that sign-off confirms. The shift and capture runs at FF and the
+verdict of that partial run were not finished when this record was written.
+
+Routed repair stage
+-------------------
+
+The first run of ``flow/route_repair.tcl`` on this database repaired 69
+slew violations with 52 buffers, took setup from -75.5 to -70.8 ps by
+resizing 123 cells (383 endpoints left), and mended 1,005 hold endpoints
+with 2,616 buffers (+5.0 ps). It then destroyed the wires of the 2,348 nets
+on the 2,750 added or resized cells and routed again. The incremental global
+route rewrote the guides, and the detailed router's first iteration found
+over two million violations by 30% of the die, so it was routing far more
+than the changed nets. That stage had not finished when this record was
+written, and its result is not known. The stage needs the ECO routing of
+``signoff help closing`` checked step by step on a small change first.
 
 Not done in this run
 --------------------
