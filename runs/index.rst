@@ -284,3 +284,13 @@ fakeram views and are estimates.
      - not routed
      - 126,905 instances, 3,483 hold buffers
      - ``clock-tree-trunk.rst``
+   * - third pass, routed; sign-off timing; routed repair stage, first run
+     - 3805b95
+     - detailed route; repair stage unfinished
+     - -77.2 (sign-off, func SS); -75.5 (flow extraction)
+     - -19.2 (flow extraction)
+     - -16.9 at SS, -85.2 at FF (sign-off)
+     - 0
+     - 0 violations before the repair stage
+     - 1,404,857 um of wire
+     - ``route-third.rst``

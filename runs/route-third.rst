@@ -160,8 +160,9 @@ each mode's and corner's report:
      -
 
 The flow's extraction with the platform's rules read the same setup endpoint
-at -75.5 ps, 1.7 ps from sign-off, so the routed repair stage works on
-figures that sign-off confirms. The shift and capture runs at FF and the
+at -75.5 ps, 1.7 ps from sign-off, and hold at -75.1 ps against sign-off's
+-85.2 ps at FF, so hold needs about 10 ps more margin in the routed repair
+than the 5 ps it has. The shift and capture runs at FF and the
 verdict of that partial run were not finished when this record was written.
 
 Routed repair stage

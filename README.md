@@ -28,8 +28,10 @@ paths, the fix of review row P1 in the reassembly, an own core_clk trunk
 with gate copies as leaves, hold repair after global routing and a repair
 stage on the routed database. The third pass took the register-stage RTL
 (before P1 and the new tree) through detailed routing without violation;
-extracted by the flow, it read setup -75.5 ps and hold -75.1 ps before its
-routed repair (`runs/route-third.rst`). No whole sign-off run has been made
+sign-off's timing of that routed database read setup -77.2 ps and hold
+-85.2 ps (FF), and the flow's own extraction agreed within 2 ps on setup
+(`runs/route-third.rst`). The first run of the routed repair stage mended
+hold and slew but its incremental detailed route went wrong. No whole sign-off run has been made
 of the current main line.
 
 ## Targets and results
@@ -37,7 +39,7 @@ of the current main line.
 | target | limit | result | run |
 |---|---|---|---|
 | clock | core_clk 1.0 GHz, apb_clk 100 MHz | met at placement with ideal clocks; after routing, func setup -386.4 ps at SS | `runs/signoff-second.rst` |
-| setup and hold in every mode | met at SS and FF with OCV | not met: setup -386.4 ps (SS), hold -110.6 ps (SS) and -133.7 ps (FF), the same in shift and capture; third pass (register stages, 3805b95), routed and extracted by the flow before its routed repair, func: setup -75.5 ps, hold -75.1 ps | `runs/signoff-second.rst`, `runs/route-third.rst` |
+| setup and hold in every mode | met at SS and FF with OCV | not met: setup -386.4 ps (SS), hold -110.6 ps (SS) and -133.7 ps (FF), the same in shift and capture; third pass (register stages, 3805b95), routed, before its routed repair, sign-off's timing: func setup -77.2 ps at SS, hold -16.9 ps at SS and -85.2 ps at FF | `runs/signoff-second.rst`, `runs/route-third.rst` |
 | slew, capacitance | within Liberty limits | not met: 757 pins over 0.32 ns at SS, one pin over its capacitance; third pass before its routed repair: 148 pins over the slew limit, every output port driven by a BUFx2 (limit 92.2 fF, load 5 fF) | `runs/signoff-second.rst`, `runs/route-third.rst` |
 | line rate on the workload | at least 42 Gb/s | 42.05 Gb/s | bench `test=workload` |
 | allocation structure to grant | at most 9 cycles | 6 cycles (18 with 16 grants waiting) | bench `test=grants` |
@@ -147,8 +149,11 @@ every item.
   +5.0 ps (the earlier judgment came from a log that had not been flushed),
   and is back in the global-route stage. The routed database gets its own
   repair stage (`flow/route_repair.tcl`: extraction, slew, setup and hold
-  repair, legalization of new and resized cells only, incremental route),
-  which has not yet completed a run.
+  repair, legalization of new and resized cells only, incremental route).
+  Its first run mended 1,005 hold endpoints and 69 slew violations on the
+  third pass, but its incremental detailed route found over two million
+  violations in its first iteration, so the ECO routing steps are wrong as
+  written and are the next fix.
 - Clock tree: the builder's tree put the mean core_clk register arrival at
   505.9 ps at SS, with 15 to 17 levels at about 25 ps each and about 105
   delay buffers behind the deepest gated branches
