@@ -126,6 +126,9 @@ stage. The worst hold endpoints before it were the reassembly's second stage
 (``u_reassembly.s2_data``) and scan inputs behind the long clock nets of
 ``runs/clock-tree-levels.rst``.
 
+The routed layout with its row fill (``flow/routed_image.tcl`` on that
+database) is ``dtc-routed-third.png``.
+
 Sign-off timing of the routed database
 --------------------------------------
 
