@@ -177,9 +177,8 @@ resizing 123 cells (383 endpoints left), and mended 1,005 hold endpoints
 with 2,616 buffers (+5.0 ps). It then destroyed the wires of the 2,348 nets
 on the 2,750 added or resized cells and routed again. The incremental global
 route rewrote the guides, and the detailed router's first iteration found
-over two million violations by 30% of the die, so it was routing far more
-than the changed nets. That stage had not finished when this record was
-written, and its result is not known. The stage needs the ECO routing of
+2,180,168 violations by 30% of the die, so it was routing far more than
+the changed nets. It was stopped there by hand, and left no database. The stage needs the ECO routing of
 ``signoff help closing`` checked step by step on a small change first.
 
 Not done in this run
