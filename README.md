@@ -140,7 +140,10 @@ every item.
   worst at the egress slice's output data. Global-route parasitics read those
   paths about 110 ps worse than the placement estimate, mostly on a few long
   nets behind weak drivers; the estimate of the earlier stages is not yet
-  corrected for it.
+  corrected for it. Routed, sign-off's timing read -77.2 ps at the same
+  endpoint, so the in-stage global-route estimate is about 50 ps pessimistic
+  there. The register-stage fix of review row P1 and the new tree have not
+  been through the flow.
 - Hold: the third pass needed 8,911 hold buffers at the tree and read
   -71.8 ps on global-route parasitics. The repair there, which an earlier
   trial took to be stuck, finished in 12 minutes with 2,707 buffers and
