@@ -63,6 +63,63 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   if {$layer ni $obstructed} { fail "the abstract has no obstruction on $layer" }
 }
 
+# signal pins against the pin map, by bus and edge
+set width [$abstract getWidth]
+set height [$abstract getHeight]
+set placed {}
+foreach mterm [$abstract getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} continue
+  set bus [regsub {\[\d+\]$} [$mterm getName] {}]
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box xMin] <= 0} {
+        set edge west
+        set along [expr {([$box yMin] + [$box yMax]) / 2}]
+      } elseif {[$box xMax] >= $width} {
+        set edge east
+        set along [expr {([$box yMin] + [$box yMax]) / 2}]
+      } elseif {[$box yMin] <= 0} {
+        set edge south
+        set along [expr {([$box xMin] + [$box xMax]) / 2}]
+      } elseif {[$box yMax] >= $height} {
+        set edge north
+        set along [expr {([$box xMin] + [$box xMax]) / 2}]
+      } else {
+        fail "[$mterm getName] has a shape off the die edge"
+        continue
+      }
+      dict lappend placed "$bus $edge" [list [[$box getTechLayer] getName] [ord::dbu_to_microns $along]]
+    }
+  }
+}
+set lef_rows {}
+dict for {key shapes} $placed {
+  set positions [lsort -real [lmap shape $shapes { lindex $shape 1 }]]
+  dict set lef_rows $key [list [llength $shapes] [join [lsort -unique [lmap shape $shapes { lindex $shape 0 }]] ", "] \
+    [format %.3f [lindex $positions 0]] [format %.3f [lindex $positions end]]]
+}
+set pin_map doc/pin_map.rst
+if {![file exists $pin_map]} { stop "$pin_map is missing" }
+set source [open $pin_map]
+set entries [regexp -all -inline -line {^   [* ] - (.*)$} [read $source]]
+close $source
+set entries [lmap {line entry} $entries { set entry }]
+set map_rows {}
+foreach {port bits edge layers from to} [lrange $entries 6 end] {
+  dict set map_rows "[string trim $port `] $edge" [list $bits $layers $from $to]
+}
+set moved 0
+foreach key [lsort -unique [concat [dict keys $lef_rows] [dict keys $map_rows]]] {
+  set lef [expr {[dict exists $lef_rows $key] ? [dict get $lef_rows $key] : "none"}]
+  set map [expr {[dict exists $map_rows $key] ? [dict get $map_rows $key] : "none"}]
+  if {$lef ne $map} {
+    incr moved
+    if {$moved <= 5} { fail "pins $key: abstract {$lef}, pin map {$map} (bits, layers, from, to)" }
+  }
+}
+puts "lef: [dict size $lef_rows] pin groups by edge against [dict size $map_rows] rows of $pin_map, $moved differ"
+if {$moved > 5} { fail "[expr {$moved - 5}] more pin groups differ from $pin_map" }
+
 # timing models
 read_libraries
 # the models of one block share their cell name, so the timer compares their arcs as corners
@@ -83,6 +140,7 @@ proc port_bits {cell} {
   $ports finish
   return [lsort $bits]
 }
+set arc_counts {}
 foreach mode $modes {
   foreach corner $corners process {slow fast} {
     set library ${name}_${mode}_$corner
@@ -97,6 +155,21 @@ foreach mode $modes {
     set differ [differ [port_bits $model] $lef_pins]
     if {[llength $differ]} { fail "$library.lib and the abstract differ in the pins $differ" }
     if {0 in $counts} { fail "$library.lib lacks setup, hold or clock-to-output arcs" }
+    dict set arc_counts $mode $corner $counts
+    if {![dict exists $arc_counts $mode [lindex $corners 0]] || [dict get $arc_counts $mode [lindex $corners 0]] ne $counts} {
+      fail "$library.lib has other arcs than the [lindex $corners 0] model of $mode"
+    }
+
+    # write_timing_model counts the clock port's driving cell into every arc
+    set model_sdc $dir/model/${mode}_$corner.sdc
+    if {![file exists $model_sdc]} {
+      fail "$model_sdc, the constraints of $library.lib, is missing"
+      continue
+    }
+    set source [open $model_sdc]
+    set drivers [regexp -all -line {^\s*set_driving_cell\s} [read $source]]
+    close $source
+    if {$drivers} { fail "$library.lib was written with $drivers set_driving_cell commands in $model_sdc" }
   }
 }
 
