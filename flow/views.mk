@@ -1,10 +1,14 @@
 # Another build's views (the ECO: VIEWS_BUILD=build/eco/dtc VIEWS_NAME=dtc_eco) are named by
 # VIEWS_BUILD, because DTC_BUILD on the command line would point every flow stage at that
-# folder. Only the frozen design's database and GDS have rules here.
+# folder.
 VIEWS_BUILD ?= $(DTC_BUILD)
 VIEWS_NAME ?= dtc
-VIEWS_DB ?= $(VIEWS_BUILD)/6_final.odb
-VIEWS_GDS ?= $(VIEWS_BUILD)/6_final.gds
+
+# The views take the database and GDS as they stand (make route gds first). Their absolute
+# paths match no flow rule, so a views run never starts a flow stage with its 8 or 12 threads.
+# Every step below is one single-threaded session, so make -j2 views runs on two cores.
+VIEWS_DB ?= $(abspath $(VIEWS_BUILD)/6_final.odb)
+VIEWS_GDS ?= $(abspath $(VIEWS_BUILD)/6_final.gds)
 VIEWS_DIR := build/views/$(VIEWS_NAME)
 VIEWS_STAMPS := $(VIEWS_DIR)/stamps
 VIEWS_LOGS := $(VIEWS_DIR)/logs
@@ -117,35 +121,68 @@ $(VIEWS_DIR)/check.txt: $(VIEWS_FILES) $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR
 	mv $@.tmp $@
 	cat $@
 
-# the corner check must fail on a fast model written with the slow corner loaded as well
-views-fault: $(VIEWS_FILES)
-	@mkdir -p $(VIEWS_DIR)/fault $(VIEWS_LOGS)
+# Bad inputs that the checks must reject, each in a folder of its own with links to the good
+# views, so that make -j2 runs two of them at once.
+VIEWS_FAULT := $(VIEWS_DIR)/fault
+define views_fault_folder
+	rm -rf $(VIEWS_FAULT)/$(1)
+	mkdir -p $(VIEWS_FAULT)/$(1)/model $(VIEWS_LOGS)
+	ln -s $(abspath $(VIEWS_FILES)) $(VIEWS_FAULT)/$(1)/
+	ln -s $(abspath $(VIEWS_DIR))/model/*_*.sdc $(VIEWS_FAULT)/$(1)/model/
+endef
+
+.PHONY: views-fault-corners views-fault-netlist views-fault-read views-fault-sdc
+views-fault: views-fault-corners views-fault-netlist views-fault-read views-fault-sdc
+
+# the corner check on a fast model written with the slow corner loaded as well
+views-fault-corners: $(VIEWS_FILES)
+	@mkdir -p $(VIEWS_FAULT)/corners $(VIEWS_LOGS)
 	$(VIEWS_ENV) $(foreach corner,$(VIEWS_CORNERS),VIEWS_SPEF_$(corner)=$(VIEWS_PREFIX)_$(corner).spef) \
-	  VIEWS_MODEL_SDC=$(VIEWS_DIR)/model/func_SS.sdc VIEWS_LIB=$(VIEWS_DIR)/fault/func_FF.lib \
-	  $(VIEWS_OPENROAD) -log $(VIEWS_LOGS)/fault.log tests/cases/views_both_corners.tcl
-	if python3 scripts/check_view_corners.py $(VIEWS_PREFIX)_func_SS.lib $(VIEWS_DIR)/fault/func_FF.lib \
+	  VIEWS_MODEL_SDC=$(VIEWS_DIR)/model/func_SS.sdc VIEWS_LIB=$(VIEWS_FAULT)/corners/func_FF.lib \
+	  $(VIEWS_OPENROAD) -log $(VIEWS_LOGS)/fault_corners_model.log tests/cases/views_both_corners.tcl
+	if python3 scripts/check_view_corners.py $(VIEWS_PREFIX)_func_SS.lib $(VIEWS_FAULT)/corners/func_FF.lib \
 	    > $(VIEWS_LOGS)/fault_corners.log; then \
 	  echo "check_view_corners passed a fast model written with both corners loaded"; exit 1; \
 	fi
 	grep FAIL $(VIEWS_LOGS)/fault_corners.log
 
-# the read-back must fail on views whose plain netlist is the one with taps and supplies,
-	rm -rf $(VIEWS_DIR)/fault/views
-	mkdir -p $(VIEWS_DIR)/fault/views
-	ln -s $(abspath $(VIEWS_FILES)) $(VIEWS_DIR)/fault/views/
-	ln -sf $(abspath $(VIEWS_PREFIX)_power.v) $(VIEWS_DIR)/fault/views/$(VIEWS_NAME).v
-	if VIEWS_DIR=$(VIEWS_DIR)/fault/views VIEWS_NAME=$(VIEWS_NAME) $(VIEWS_OPENROAD) scripts/check_views.tcl \
-	    > $(VIEWS_LOGS)/fault_views.log 2>&1; then \
+# the read-back on a plain netlist that is the one with taps and supplies
+views-fault-netlist: $(VIEWS_FILES)
+	$(call views_fault_folder,netlist)
+	ln -sf $(abspath $(VIEWS_PREFIX)_power.v) $(VIEWS_FAULT)/netlist/$(VIEWS_NAME).v
+	if VIEWS_DIR=$(VIEWS_FAULT)/netlist VIEWS_NAME=$(VIEWS_NAME) $(VIEWS_OPENROAD) scripts/check_views.tcl \
+	    > $(VIEWS_LOGS)/fault_netlist.log 2>&1; then \
 	  echo "check_views passed a plain netlist with taps"; exit 1; \
 	fi
-	grep "FAIL .* cells without a signal pin" $(VIEWS_LOGS)/fault_views.log
+	grep "FAIL .* cells without a signal pin" $(VIEWS_LOGS)/fault_netlist.log
 
-# and the constraints check on an SDC view whose reference pin is not in this layout
-	ln -sf $(abspath $(VIEWS_PREFIX).v) $(VIEWS_DIR)/fault/views/$(VIEWS_NAME).v
-	rm $(VIEWS_DIR)/fault/views/$(VIEWS_NAME)_func.sdc
+# The read-back on three faults at once, each of which it must name: core_clk moved 20 um along
+# the west edge of the abstract, a driving cell in the constraints of the fast func model, and
+# the first net left out of the fast SPEF.
+views-fault-read: $(VIEWS_FILES)
+	$(call views_fault_folder,read)
+	rm $(VIEWS_FAULT)/read/$(VIEWS_NAME).lef $(VIEWS_FAULT)/read/model/func_FF.sdc $(VIEWS_FAULT)/read/$(VIEWS_NAME)_FF.spef
+	awk '/^  PIN core_clk$$/ { pin = 1 } pin && $$1 == "RECT" { $$3 += 20; $$5 += 20 } /^  END core_clk$$/ { pin = 0 } { print }' \
+	  $(VIEWS_PREFIX).lef > $(VIEWS_FAULT)/read/$(VIEWS_NAME).lef
+	{ cat $(VIEWS_DIR)/model/func_FF.sdc; echo 'set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]'; } \
+	  > $(VIEWS_FAULT)/read/model/func_FF.sdc
+	awk '/^\*D_NET / && !dropped { dropped = 1; skip = 1 } skip && /^\*END/ { skip = 0; next } !skip' \
+	  $(VIEWS_PREFIX)_FF.spef > $(VIEWS_FAULT)/read/$(VIEWS_NAME)_FF.spef
+	if VIEWS_DIR=$(VIEWS_FAULT)/read VIEWS_NAME=$(VIEWS_NAME) $(VIEWS_OPENROAD) scripts/check_views.tcl \
+	    > $(VIEWS_LOGS)/fault_read.log 2>&1; then \
+	  echo "check_views passed a moved pin, a driven model and a missing net"; exit 1; \
+	fi
+	grep "FAIL pins core_clk west" $(VIEWS_LOGS)/fault_read.log
+	grep "FAIL .* set_driving_cell" $(VIEWS_LOGS)/fault_read.log
+	grep "FAIL .* have no parasitics in $(VIEWS_NAME)_FF.spef" $(VIEWS_LOGS)/fault_read.log
+
+# the constraints check on an SDC view whose reference pin is not in this layout
+views-fault-sdc: $(VIEWS_FILES)
+	$(call views_fault_folder,sdc)
+	rm $(VIEWS_FAULT)/sdc/$(VIEWS_NAME)_func.sdc
 	sed 's|-reference_pin \[get_pins {[^}]*}\]|-reference_pin [get_pins {u_moved/CLK}]|' $(VIEWS_PREFIX)_func.sdc \
-	  > $(VIEWS_DIR)/fault/views/$(VIEWS_NAME)_func.sdc
-	if VIEWS_DIR=$(VIEWS_DIR)/fault/views VIEWS_NAME=$(VIEWS_NAME) VIEWS_MODE=func $(VIEWS_OPENROAD) scripts/check_view_sdc.tcl \
+	  > $(VIEWS_FAULT)/sdc/$(VIEWS_NAME)_func.sdc
+	if VIEWS_DIR=$(VIEWS_FAULT)/sdc VIEWS_NAME=$(VIEWS_NAME) VIEWS_MODE=func $(VIEWS_OPENROAD) scripts/check_view_sdc.tcl \
 	    > $(VIEWS_LOGS)/fault_sdc.log 2>&1; then \
 	  echo "check_view_sdc passed a reference pin that is not in the netlist"; exit 1; \
 	fi
