@@ -205,6 +205,9 @@ foreach corner $corners process {slow fast} {
   close $source
   tee -quiet -variable log [list read_spef -corner $process $spef]
   set unknown [regexp -all -line {^\[WARNING STA-\d+\].*not found} $log]
+  # report_parasitic_annotation covers only the command scene, which is set to each corner in
+  # turn. Left at the first corner, it missed a net dropped from the fast SPEF.
+  sta::set_cmd_scene [sta::find_scene $process]
   tee -quiet -variable annotation [list report_parasitic_annotation -report_unannotated]
   # drivers whose net reaches no other pin (the tree's dummy loads, unused outputs) need none
   set bare 0
