@@ -63,7 +63,9 @@ south edges lie on M5 or M7. Each pin is one small shape on the die edge,
 
 The table is written by ``scripts/pin_map.tcl`` (``make pin-map``) and
 committed with it. This copy was written from the tree-stage database of
-commit 3805b95, whose pins are those of the floorplan.
+commit 3805b95, whose pins are those of the floorplan. ``make views`` checks
+the abstract's pins against it, and the abstract of the routed database of
+that commit matched every row.
 
 The abstract obstructs every layer from M1 to M9 over the whole outline, so
 the top must route no signal over the block. M8 and M9 carry power only.
@@ -100,11 +102,42 @@ bridge in the north-west corner.
 The insertion delay of each tree is part of the timing models, as the clock
 tree path arcs (``max_clock_tree_path`` and ``min_clock_tree_path``) of the
 clock pin, and the SDC views state the mean arrival at the registers beside
-the reference pin. On the tree-stage database of commit 3805b95 with
-estimated parasitics (``make views`` with ``VIEWS_PARASITICS=estimate``), the
-views gave a mean ``core_clk`` arrival of 569.8 ps at SS and 428.4 ps at FF, and a
-mean ``apb_clk`` arrival of 150.7 ps at SS and 98.4 ps at FF. These are
-estimates until the views are built from the routed database.
+the reference pin. The table gives them for the routed and filled database
+of commit 3805b95 (before the routed repair stage), with sign-off's
+extraction, in ``func``. That database is not signed off, and the figures
+will change with the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean arrival at the registers
+     - clock tree path arcs, min to max
+   * - ``core_clk``
+     - SS
+     - 488.3 ps
+     - 384.1 to 555.5 ps
+   * - ``core_clk``
+     - FF
+     - 344.5 ps
+     - 276.8 to 436.1 ps
+   * - ``apb_clk``
+     - SS
+     - 142.7 ps
+     - 109.6 to 132.8 ps
+   * - ``apb_clk``
+     - FF
+     - 92.1 ps
+     - 74.1 to 93.0 ps
+
+In ``shift`` the mean ``core_clk`` arrival is 491.6 ps (SS) and 345.6 ps
+(FF), because OpenSTA passes no clock edge through a clock gate whose test
+enable is held at 1 and so averages over fewer registers. Views built from the tree-stage
+database of the same commit with estimated parasitics gave a mean
+``core_clk`` arrival of 569.8 ps at SS and 428.4 ps at FF, over 80 ps later
+than the routed layout. A top must therefore be balanced to the views of the
+routed database only.
 
 Modes
 -----
@@ -235,7 +268,8 @@ Each model is written by ``write_timing_model`` in an OpenROAD session that
 holds only its own corner's Liberty and parasitics. With a second corner
 loaded, the fast model takes the slow corner's clock-to-output delays, which
 would hide hold misses at the top. ``make views`` checks that every
-clock-to-output arc of the fast model stays under 90% of the slow one.
+clock-to-output arc of the fast model stays under 90% of the slow one. On the
+routed database of commit 3805b95 the largest ratio was 0.668 in every mode.
 
 .. list-table::
    :header-rows: 1
@@ -283,10 +317,10 @@ pattern through every chain of a database. Clock gates are open while
 Supply
 ------
 
-``VDD`` and ``VSS`` are the block's only supply pins, each as 20 vertical M9
+``VDD`` and ``VSS`` are the block's only supply pins, each as 19 vertical M9
 straps 1.6 um wide at a pitch of 21.6 um, running from y = 4.311 to
-210.609 um. The first ``VSS`` strap starts at x = 7.556 um and the first
-``VDD`` strap at x = 11.156 um. M9 is the top layer of the kit, so the top
+210.609 um. The ``VSS`` straps start at x = 7.556 um and the last one at
+x = 396.356 um, and the ``VDD`` straps at x = 11.156 um and 399.956 um. M9 is the top layer of the kit, so the top
 feeds the straps where they are, and every strap must be fed.
 
 Sign-off limits the block's static drop to 2% per rail, with the supply fed at
@@ -313,35 +347,80 @@ same footprint, pins and timing take their place.
 Rebuilding the views
 --------------------
 
+The views are made from the flow's final database and GDS as they stand, so
+the flow must have run first (``make route gds``). ``make views`` never
+starts a flow stage. Every step below is one OpenROAD session on one thread,
+so ``make -j2 views`` keeps two cores busy and no more. From the routed and
+filled database of commit 3805b95 (123,954 cells with a signal pin and 1.14
+million with taps and fill, 445 MB) it took 24 minutes, and no session held
+more than 4.3 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - step
+     - reads
+     - time each
+   * - ``dtc.gds``
+     - copy of ``6_final.gds``, which ``make gds`` streams from the DEF with KLayout
+     - the flow's GDS
+     - seconds
+   * - ``dtc.lef``, ``dtc.v``, ``dtc_power.v``
+     - ``flow/views_layout.tcl``: ``write_abstract_lef -bloat_occupied_layers``, then ``write_verilog`` without the cells that have no signal pin, and with supplies
+     - database
+     - 1 min
+   * - ``dtc_SS.spef``, ``dtc_FF.spef``
+     - copies of sign-off's ``SS.spef`` and ``FF.spef``, or ``flow/views_parasitics.tcl``
+     - sign-off's extraction, or the database
+     - seconds
+   * - ``dtc_MODE.sdc``
+     - ``flow/views_sdc.tcl``: ``constraints/MODE.sdc`` with its sourced files written in place, and each ``at_mean_arrival`` replaced by the register clock pin that it picks on this layout
+     - database, Liberty and SPEF of both corners
+     - 5 min
+   * - ``dtc_MODE_CORNER.lib``
+     - ``flow/views_model.tcl``: ``write_timing_model`` from a copy of the SDC view without ``set_driving_cell`` (``model/MODE_CORNER.sdc``)
+     - database, Liberty and SPEF of that corner only
+     - 2 to 4 min
+
+The parasitics come from sign-off's extraction (``build/signoff/NAME/parasitics/``)
+when its SPEF files are newer than the database. Otherwise the target
+extracts its own with the kit's rules, which are the same at both corners,
+and ``build/views/NAME/parasitics.txt`` says which was used. On the routed
+database of commit 3805b95 the own extraction took 1.5 minutes and gave a
+SPEF that differs from sign-off's only in its date line. On a database
+without wires, ``VIEWS_PARASITICS=estimate`` serves to try the targets, and
+its SPEF is not for hand-off.
+
+Every view is read back in a fresh session (``scripts/check_views.tcl``, 3 to
+4 minutes). The abstract is read by ``read_lef``, and its signal pins must
+match the pin map above in count, layers and first and last position for every
+bus on every edge. Every model is read by ``read_liberty``, with its pins
+against the abstract's, and the SS and FF models of a mode must have the same
+numbers of setup, hold and clock-to-output arcs. The constraints from which
+each model was written must hold no ``set_driving_cell``. The netlist is read
+by ``read_verilog`` and ``link_design`` with its ports against the abstract's,
+and each SPEF by ``read_spef`` on that netlist, with every loaded net
+annotated at that SPEF's corner. Each SDC view is then read on the netlist and
+parasitics views alone (``scripts/check_view_sdc.tcl``, 3 to 4 minutes a
+mode), and every name in it must match. ``scripts/check_view_corners.py`` last
+compares the clock-to-output arcs of the two corners. The target fails when a
+view is missing, empty or fails one of these checks, and
+``build/views/NAME/check.txt`` keeps the result.
+
 .. list-table::
    :header-rows: 1
 
    * - command
      - result
    * - ``make -j2 views``
-     - the views of the frozen design in ``build/views/dtc/``, after the flow to ``6_final.odb`` and ``6_final.gds``, and their checks in ``build/views/dtc/check.txt``
+     - the views of the frozen design in ``build/views/dtc/``, from ``build/dtc/6_final.odb`` and ``6_final.gds``, with their checks in ``build/views/dtc/check.txt``
    * - ``make -j2 views VIEWS_BUILD=build/eco/dtc VIEWS_NAME=dtc_eco``
-     - the views of the ECO in ``build/views/dtc_eco/``, from the ECO's own database and GDS, which must exist
-   * - ``make views-fault``
-     - three bad inputs that the checks must reject: a fast model written with both corners loaded, the netlist with taps as the plain one, and an SDC view with a reference pin that is not in the layout
+     - the views of the ECO in ``build/views/dtc_eco/``, from the ECO's own database and GDS
+   * - ``make -j2 views-fault``
+     - six bad inputs in four runs (8 minutes), each of which a check must reject: a fast model written with both corners loaded, the netlist with taps as the plain one, ``core_clk`` moved 20 um in the abstract, a driving cell in a model's constraints together with a net left out of the fast SPEF, and an SDC view with a reference pin that is not in the layout
    * - ``make pin-map``
      - ``doc/pin_map.rst`` from the floorplan database
-
-The parasitics come from sign-off's extraction (``build/signoff/NAME/parasitics/``)
-when its SPEF files are newer than the database. Otherwise the target
-extracts its own with the kit's rules, which are the same at both corners,
-and ``build/views/NAME/parasitics.txt`` says which was used. On a database
-without wires, ``VIEWS_PARASITICS=estimate`` serves to try the targets, and
-its SPEF is not for hand-off.
-
-Every view is read back in a fresh session (``scripts/check_views.tcl``): the
-abstract by ``read_lef``, every model by ``read_liberty`` with its pins
-against the abstract's, the netlist by ``read_verilog`` and ``link_design``
-with its ports against the abstract's, and each SPEF by ``read_spef`` on that
-netlist, with every loaded net annotated. Each SDC view is then read on the
-netlist and parasitics views alone (``scripts/check_view_sdc.tcl``), and every
-name in it must match. The target fails when a view is missing, empty or
-fails one of these checks.
 
 ECO revision
 ------------

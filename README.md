@@ -87,7 +87,7 @@ Debian package `rumur`, and the picture targets need `xvfb`.
 | `make placed-image`, `make routed-image` | the layout pictures in `runs/` (need `xvfb`) |
 | `make model` | the Murphi models of the context protocol |
 | `make size-table` | cells, flops and area per unit of the synthesized database, for the specification's size table |
-| `make -j2 views` | the hand-off views in `build/views/dtc/` (GDS, LEF, Liberty per mode and corner, netlists, SPEF, SDC per mode), each read back; `doc/integration.rst` |
+| `make -j2 views` | the hand-off views in `build/views/dtc/` (GDS, LEF, Liberty per mode and corner, netlists, SPEF, SDC per mode) from the database and GDS as they stand, each read back, two single-threaded sessions at a time; `doc/integration.rst` |
 | `scripts/check_reset_x.sh` | four-state reset simulation |
 | `scripts/check_scan.sh DB` | scan shift through every chain of a database |
 
@@ -224,10 +224,12 @@ every item.
   numbered reassembly registers (`_181751_`, `_181754_` to `_181759_`) whose
   data inputs still differ in value, so the patch is not yet complete there
   and `equiv` is expected to fail. The sign-off run of the ECO has not been started.
-- The hand-off views (`make views`) have been built and read back only from
-  the tree-stage database with estimated parasitics, not yet from a routed
-  one, and the target's own extraction (used when sign-off has no newer SPEF)
-  has not run on a routed database. The ECO's views have not been built.
+- The hand-off views (`make -j2 views`) have been built and read back from
+  the routed and filled database of 3805b95 (before its routed repair stage)
+  with sign-off's extraction, in 24 minutes, and every check passed. On that
+  database the target's own extraction gave the same SPEF as sign-off's. The
+  views have not been built from the current main line, which has no routed
+  database yet, and the ECO's views have not been built.
 - The design review of the register stages (rows P1 and P2) found that an
   egress ring read was refused for as long as a burst of headers dropped for
   room lasted. The refusal now uses only the registered room checks
