@@ -363,7 +363,7 @@ more than 4.3 GB.
      - reads
      - time each
    * - ``dtc.gds``
-     - copy of ``6_final.gds``, which ``make gds`` streams from the DEF with KLayout
+     - copy of ``6_final.gds``, which ``make gds`` streams from the DEF with KLayout in under a minute, and which must be newer than the database
      - the flow's GDS
      - seconds
    * - ``dtc.lef``, ``dtc.v``, ``dtc_power.v``

@@ -33,9 +33,10 @@ VIEWS_ENV := VIEWS_NAME=$(VIEWS_NAME) VIEWS_DB=$(VIEWS_DB)
 
 views: $(VIEWS_DIR)/check.txt
 
-# GDS
-$(VIEWS_PREFIX).gds: $(VIEWS_GDS)
+# GDS, which must have been streamed from this database
+$(VIEWS_PREFIX).gds: $(VIEWS_GDS) $(VIEWS_DB)
 	@mkdir -p $(VIEWS_DIR)
+	[ $(VIEWS_GDS) -nt $(VIEWS_DB) ] || { echo "views: $(VIEWS_GDS) is older than $(VIEWS_DB) (make gds)"; exit 1; }
 	cp $< $@.tmp
 	cmp $< $@.tmp
 	mv $@.tmp $@

@@ -92,7 +92,7 @@ Debian package `rumur`, and the picture targets need `xvfb`.
 | `scripts/check_scan.sh DB` | scan shift through every chain of a database |
 
 Each own check has a bad-input case: `make check-floorplan-fault`,
-`make check-vt-fault`, `make check-clock-tree-fault`,
+`make check-vt-fault`, `make check-clock-tree-fault`, `make -j2 views-fault`,
 `tests/scan/break_chain.tcl` and the records in `runs/`.
 `build/` holds every generated file and is not committed.
 
