@@ -131,10 +131,10 @@ will change with the release.
      - 92.1 ps
      - 74.1 to 93.0 ps
 
-In ``shift`` the mean ``core_clk`` arrival is 491.6 ps (SS) and 345.6 ps
-(FF), because OpenSTA passes no clock edge through a clock gate whose test
-enable is held at 1 and so averages over fewer registers. Views built from the tree-stage
-database of the same commit with estimated parasitics gave a mean
+In ``shift`` the mean ``core_clk`` arrival is 491.6 ps (SS) and 345.6 ps (FF),
+because OpenSTA passes no clock edge through a clock gate whose test enable is
+held at 1 and so averages over fewer registers. Views built from the
+tree-stage database of the same commit with estimated parasitics gave a mean
 ``core_clk`` arrival of 569.8 ps at SS and 428.4 ps at FF, over 80 ps later
 than the routed layout. A top must therefore be balanced to the views of the
 routed database only.
@@ -318,10 +318,11 @@ Supply
 ------
 
 ``VDD`` and ``VSS`` are the block's only supply pins, each as 19 vertical M9
-straps 1.6 um wide at a pitch of 21.6 um, running from y = 4.311 to
-210.609 um. The ``VSS`` straps start at x = 7.556 um and the last one at
-x = 396.356 um, and the ``VDD`` straps at x = 11.156 um and 399.956 um. M9 is the top layer of the kit, so the top
-feeds the straps where they are, and every strap must be fed.
+straps 1.6 um wide at a pitch of 21.6 um, running from y = 4.311 to 210.609
+um. The ``VSS`` straps start at x = 7.556 um and the last one at x = 396.356
+um, and the ``VDD`` straps at x = 11.156 um and 399.956 um. M9 is the top
+layer of the kit, so the top feeds the straps where they are, and every strap
+must be fed.
 
 Sign-off limits the block's static drop to 2% per rail, with the supply fed at
 all its M9 straps, at the typical corner (2% of 0.7 V is 14 mV) and the power
@@ -418,7 +419,7 @@ view is missing, empty or fails one of these checks, and
    * - ``make -j2 views VIEWS_BUILD=build/eco/dtc VIEWS_NAME=dtc_eco``
      - the views of the ECO in ``build/views/dtc_eco/``, from the ECO's own database and GDS
    * - ``make -j2 views-fault``
-     - six bad inputs in four runs (8 minutes), each of which a check must reject: a fast model written with both corners loaded, the netlist with taps as the plain one, ``core_clk`` moved 20 um in the abstract, a driving cell in a model's constraints together with a net left out of the fast SPEF, and an SDC view with a reference pin that is not in the layout
+     - six bad inputs in four runs (7 minutes), each of which a check must reject: a fast model written with both corners loaded, the netlist with taps as the plain one, ``core_clk`` moved 20 um in the abstract, a driving cell in a model's constraints together with a net left out of the fast SPEF, and an SDC view with a reference pin that is not in the layout
    * - ``make pin-map``
      - ``doc/pin_map.rst`` from the floorplan database
 
