@@ -132,12 +132,11 @@ will change with the release.
      - 74.1 to 93.0 ps
 
 In ``shift`` the mean ``core_clk`` arrival is 491.6 ps (SS) and 345.6 ps (FF),
-because OpenSTA passes no clock edge through a clock gate whose test enable is
-held at 1 and so averages over fewer registers. Views built from the
-tree-stage database of the same commit with estimated parasitics gave a mean
-``core_clk`` arrival of 569.8 ps at SS and 428.4 ps at FF, over 80 ps later
-than the routed layout. A top must therefore be balanced to the views of the
-routed database only.
+with another reference pin, and the cause of the difference was not traced.
+Views built from the tree-stage database of the same commit with estimated
+parasitics gave a mean ``core_clk`` arrival of 569.8 ps at SS and 428.4 ps at
+FF, over 80 ps later than the routed layout. A top must therefore be balanced
+to the views of the routed database only.
 
 Modes
 -----
