@@ -30,13 +30,16 @@ eco-bench: eco-rtl
 eco-synth: eco-rtl
 	$(MAKE) synth DESIGN_JSON=designs/dtc_eco.json DTC_BUILD=$(ECO_BUILD)/dtc FLOW_BUILD=$(ECO_BUILD)/flow
 
-# The ECO stage takes the cones of the changed registers from the patched netlist into a copy
-# of the frozen database, then routes, repairs and fills it incrementally.
+# The ECO stage compares the frozen and the patched synthesized netlists, takes the changed
+# cones into a copy of the frozen database, then repairs and routes it incrementally. The start
+# is the routed database; its SPEF is read where given, and extracted otherwise.
 ECO_START ?= $(DTC_BUILD)/6_final.odb
 ECO_START_NETLIST ?= $(DTC_BUILD)/1_synth.v
+ECO_START_SPEF ?=
 ECO_THREADS ?= 4
 ECO_ENV = DTC_BUILD=$(ECO_BUILD)/dtc FLOW_BUILD=$(ECO_BUILD)/flow
 ECO_OPENROAD = openroad -exit -no_init -threads $(ECO_THREADS)
+PLATFORM_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 .PHONY: eco-patch eco-route eco-gds
 
@@ -46,17 +49,23 @@ eco-route: $(ECO_BUILD)/dtc/6_final.odb
 $(ECO_BUILD)/dtc/1_synth.v: $(ECO_BUILD)/rtl/.patched
 	$(MAKE) eco-synth
 
-$(ECO_BUILD)/dtc/eco_1_patch.odb: $(ECO_BUILD)/dtc/1_synth.v $(ECO_START) $(ECO_START_NETLIST) \
-		eco/patch.tcl eco/compare.tcl eco/netlist.tcl eco/stage.tcl $(FLOW_COMMON)
+$(ECO_BUILD)/flow/eco_patch.tcl: $(ECO_BUILD)/dtc/1_synth.v $(ECO_START_NETLIST) eco/compare.py eco/rtl.patch
+	@mkdir -p $(ECO_BUILD)/flow/reports
+	python3 eco/compare.py --old $(ECO_START_NETLIST) --new $(ECO_BUILD)/dtc/1_synth.v \
+	  --liberty $(PLATFORM_LIBERTY) --rtl-patch eco/rtl.patch --top-rtl rtl/dtc.sv --patch $@.tmp --record $(ECO_BUILD)/flow/reports/eco_compare.txt
+	mv $@.tmp $@
+
+$(ECO_BUILD)/dtc/eco_1_patch.odb: $(ECO_BUILD)/flow/eco_patch.tcl $(ECO_START) eco/patch.tcl eco/stage.tcl $(FLOW_COMMON)
 	@mkdir -p $(ECO_BUILD)/flow/logs
-	$(ECO_ENV) ECO_START=$(ECO_START) ECO_START_NETLIST=$(ECO_START_NETLIST) \
-	  $(ECO_OPENROAD) -log $(ECO_BUILD)/flow/logs/eco_1_patch.log eco/patch.tcl
+	$(ECO_ENV) ECO_START=$(ECO_START) ECO_START_SPEF=$(ECO_START_SPEF) \
+	  $(ECO_OPENROAD) eco/patch.tcl > $(ECO_BUILD)/flow/logs/eco_1_patch.log 2>&1
 
 $(ECO_BUILD)/dtc/eco_2_repair.odb: $(ECO_BUILD)/dtc/eco_1_patch.odb eco/repair.tcl eco/stage.tcl
-	$(ECO_ENV) $(ECO_OPENROAD) -log $(ECO_BUILD)/flow/logs/eco_2_repair.log eco/repair.tcl
+	$(ECO_ENV) $(ECO_OPENROAD) eco/repair.tcl > $(ECO_BUILD)/flow/logs/eco_2_repair.log 2>&1
 
+ECO_CLEAR_GUIDES ?= 1
 $(ECO_BUILD)/dtc/6_final.odb: $(ECO_BUILD)/dtc/eco_2_repair.odb eco/route.tcl eco/stage.tcl
-	$(ECO_ENV) $(ECO_OPENROAD) -log $(ECO_BUILD)/flow/logs/eco_3_route.log eco/route.tcl
+	$(ECO_ENV) ECO_CLEAR_GUIDES=$(ECO_CLEAR_GUIDES) $(ECO_OPENROAD) eco/route.tcl > $(ECO_BUILD)/flow/logs/eco_3_route.log 2>&1
 
 # the frozen design's stream step on the ECO build; -o keeps make from rebuilding the ECO
 # database by the frozen flow's rule

@@ -1,20 +1,23 @@
 source flow/tree.tcl
 source eco/stage.tcl
-source eco/netlist.tcl
 set start $::env(ECO_START)
-set old_netlist $::env(ECO_START_NETLIST)
-set new_netlist $build_dir/1_synth.v
-set rtl_patch eco/rtl.patch
-set top_rtl rtl/dtc.sv
+set start_spef [expr {[info exists ::env(ECO_START_SPEF)] ? $::env(ECO_START_SPEF) : ""}]
 set record [open $report_dir/eco.txt w]
+
+# new cells and rewired endpoints from eco/compare.py
+set patch_cells {}
+set patch_rewired {}
+source $flow_build/eco_patch.tcl
+set compare [open $report_dir/eco_compare.txt]
+foreach line [split [string trim [read $compare]] \n] {
+  if {![string match "  changed *" $line]} { note $line }
+}
+close $compare
+
 read_libraries
 read_db $start
 set db [ord::get_db]
 set block [ord::get_db_block]
-set fillers [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] FILLER*]]
-if {$fillers} {
-  remove_fillers
-}
 set routed 0
 set guided 0
 foreach net [$block getNets] {
@@ -23,108 +26,68 @@ foreach net [$block getNets] {
   if {$routed && $guided} break
 }
 load_timing
-note "start $start, [llength [$block getInsts]] instances, $fillers fillers removed"
-note "parasitics before: [update_parasitics]"
+if {$start_spef ne "" && [file exists $start_spef]} {
+  read_spef $start_spef
+  set parasitics $start_spef
+} else {
+  set parasitics [update_parasitics]
+}
+note "start $start, [llength [$block getInsts]] instances, parasitics: $parasitics"
 report_slack eco_before "before the patch"
+
+# the same on global-route parasitics, which the repair step compares with
+if {$guided} {
+  estimate_parasitics -global_routing
+  report_slack eco_before_grt "before the patch, global-route parasitics"
+}
+set file [open $report_dir/eco_start_slack.txt w]
+puts $file [format "%.1f %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+close $file
 set_dont_use $dont_use
 
-# changed endpoints
-source eco/compare.tcl
-note "endpoints: $proved_by_structure equal in structure, $equal_by_value equal in value, [dict size $changed] changed"
-
-# old nets by structure and by value, for the cones to read where they can
-set by_structure [dict create]
-foreach {net id} [array get old_sig] {
-  dict lappend by_structure $id $net
+# The global router follows every edit from here. On a routed start it must be opened before
+# the first edit, or the detailed router takes every net again.
+if {$guided} {
+  set_global_routing_layer_adjustment M2-M7 0.25
+  global_route -start_incremental
 }
-set by_value [dict create]
-foreach {net value} [array get old_value] {
-  if {[is_balanced $value]} { dict lappend by_value [zlib crc32 [format %llx $value]] $net }
+set fillers [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] FILLER*]]
+if {$fillers} {
+  remove_fillers
 }
+note "fillers removed: $fillers"
 
-# the database net of an old net, through its driver's name
-proc database_net {old_net} {
-  global old_driver block
-  if {![info exists old_driver($old_net)]} { return "" }
-  lassign $old_driver($old_net) cell pin
-  if {$cell eq ""} {
-    set bterm [$block findBTerm $pin]
-    return [expr {$bterm eq "NULL" ? "" : [$bterm getNet]}]
+# database net of a source: a frozen net by its driver, a port, or a constant
+proc database_net {source} {
+  global block
+  set kind [lindex $source 0]
+  if {$kind eq "port"} {
+    return [[$block findBTerm [lindex $source 1]] getNet]
   }
-  set inst [$block findInst [db_name $cell]]
-  if {$inst eq "NULL"} { return "" }
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return "" }
-  return [$iterm getNet]
+  foreach {cell pin} [lindex $source 1] {
+    if {$cell eq ""} {
+      set bterm [$block findBTerm $pin]
+      if {$bterm ne "NULL"} { return [$bterm getNet] }
+      continue
+    }
+    set inst [$block findInst [db_name $cell]]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+  }
+  utl::error FLW 70 "no net in the database for [lindex $source 1]"
 }
 
-# A net of the new netlist is read from the database where an old net has its structure or,
-# for a net that reads nothing of the patched instances, its value on every pattern.
-# Otherwise its driver is taken in.
 set taken {}
-proc cone {net} {
-  global cone_source new_driver new_master new_pins by_structure by_value taken
-  if {[info exists cone_source($net)]} { return $cone_source($net) }
-  if {$net in {const0 const1}} { return [set cone_source($net) $net] }
-  set candidates {}
-  set id [net_id new $net]
-  if {[dict exists $by_structure $id]} { set candidates [dict get $by_structure $id] }
-  set value [net_value new $net]
-  set hash [zlib crc32 [format %llx $value]]
-  if {[is_balanced $value] && ![reads_patch $net] && [dict exists $by_value $hash]} {
-    lappend candidates {*}[dict get $by_value $hash]
-  }
-  foreach candidate $candidates {
-    if {[net_value old $candidate] != $value} continue
-    set found [database_net $candidate]
-    if {$found ne ""} { return [set cone_source($net) [list db $found]] }
-  }
-  if {![info exists new_driver($net)] || [lindex $new_driver($net) 0] eq ""} {
-    utl::error FLW 70 "net $net of the new netlist has no source in the database"
-  }
-  set cell [lindex $new_driver($net) 0]
-  set function [cell_function $new_master($cell)]
-  if {$function eq "TIELO"} { return [set cone_source($net) const0] }
-  if {$function eq "TIEHI"} { return [set cone_source($net) const1] }
-  if {$function eq "DFFHQN" && ![string match new:* [register_name new $cell]]} {
-    utl::error FLW 71 "register $cell has no output net in the database"
-  }
-  set cone_source($net) [list new $net]
-  if {$cell ni $taken} {
-    lappend taken $cell
-    foreach {pin input} $new_pins($cell) {
-      if {![is_output $pin] && $pin ne "CLK"} { cone $input }
-    }
-  }
-  return $cone_source($net)
+foreach entry $patch_cells {
+  lassign $entry cell master inputs outputs clock
+  lappend taken $cell
+  set new_master($cell) $master
+  set new_inputs($cell) $inputs
+  set new_outputs($cell) $outputs
+  set new_clock($cell) $clock
 }
-
-# endpoints to rewire, and the cones behind them
-set rewired {}
-dict for {name entry} $changed {
-  lassign $entry cell pin net
-  if {$cell in $new_registers} continue
-  if {$pin in {CLK SE}} {
-    utl::error FLW 72 "the clock or scan enable of $name differs, which this stage does not change"
-  }
-  if {$cell eq ""} {
-    utl::error FLW 73 "output $pin differs, which this stage does not change"
-  }
-  set source [cone $net]
-  if {[cell_function $new_master($cell)] eq "DFFHQN"} {
-    set cell [string range [register_name new $cell] 4 end]
-  }
-  lappend rewired [list [db_name $cell] $pin $source]
-}
-foreach cell $new_registers {
-  if {$cell ni $taken} {
-    lappend taken $cell
-    foreach {pin input} $new_pins($cell) {
-      if {![is_output $pin] && $pin ne "CLK"} { cone $input }
-    }
-  }
-}
-note "cells taken from the new netlist: [llength $taken], endpoints rewired: [llength $rewired]"
+note "cells taken from the patched netlist: [llength $taken], endpoints rewired: [llength $patch_rewired]"
 
 # spare cells, free where their data inputs still sit on their island's tie
 set spares [dict create]
@@ -149,30 +112,33 @@ proc add_point {cell point} {
   global fixed_points
   dict lappend fixed_points $cell $point
 }
-set loads [dict create]
+set neighbours [dict create]
+proc source_point {source} {
+  set net [database_net $source]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return "" }
+  return [location [$driver getInst]]
+}
 foreach cell $taken {
-  foreach {pin net} $new_pins($cell) {
-    if {[is_output $pin] || $pin eq "CLK"} continue
-    set source $cone_source($net)
-    if {[lindex $source 0] eq "db"} {
-      set driver [[lindex $source 1] getFirstOutput]
-      if {$driver ne "NULL"} { add_point $cell [location [$driver getInst]] }
-    } elseif {[lindex $source 0] eq "new"} {
-      dict lappend loads [lindex $new_driver([lindex $source 1]) 0] $cell
+  foreach {pin source} $new_inputs($cell) {
+    switch -- [lindex $source 0] {
+      db - port {
+        set point [source_point $source]
+        if {$point ne ""} { add_point $cell $point }
+      }
+      new {
+        dict lappend neighbours $cell [lindex $source 1]
+        dict lappend neighbours [lindex $source 1] $cell
+      }
     }
   }
 }
-foreach entry $rewired {
+foreach entry $patch_rewired {
   lassign $entry name pin source
+  set endpoint [$block findInst [db_name $name]]
+  if {$endpoint eq "NULL"} { utl::error FLW 75 "rewired endpoint $name is not in the database" }
   if {[lindex $source 0] eq "new"} {
-    add_point [lindex $new_driver([lindex $source 1]) 0] [location [$block findInst $name]]
-  }
-}
-set neighbours [dict create]
-dict for {driver cells} $loads {
-  foreach cell $cells {
-    dict lappend neighbours $driver $cell
-    dict lappend neighbours $cell $driver
+    add_point [lindex $source 1] [location $endpoint]
   }
 }
 array unset place
@@ -193,11 +159,6 @@ foreach cell $taken {
   if {![info exists place($cell)]} { utl::error FLW 74 "no place found for $cell" }
 }
 
-# The global router follows every edit from here, where the start has been routed.
-if {$guided} {
-  set_global_routing_layer_adjustment M2-M7 0.25
-  global_route -start_incremental
-}
 set touched [dict create]
 proc touch {net} {
   global touched
@@ -273,28 +234,28 @@ foreach line $from_spares {
 set net_index 0
 foreach cell $taken {
   set inst [dict get $created $cell]
-  foreach {pin net} $new_pins($cell) {
-    if {![is_output $pin]} continue
+  foreach {pin net} $new_outputs($cell) {
     set iterm [$inst findITerm $pin]
     set db_net [$iterm getNet]
     if {$db_net eq "NULL"} {
       set db_net [odb::dbNet_create $block eco_net_[incr net_index]]
       $iterm connect $db_net
     }
-    set new_net($net) $db_net
+    set new_net($cell/$pin) $db_net
   }
 }
 
 proc source_net {source near} {
   global new_net block db created tie_index
   switch -- [lindex $source 0] {
-    db { return [lindex $source 1] }
-    new { return $new_net([lindex $source 1]) }
+    db - port { return [database_net $source] }
+    new { return $new_net([lindex $source 1]/[lindex $source 2]) }
   }
-  set master [expr {$source eq "const0" ? "TIELOx1_ASAP7_75t_R" : "TIEHIx1_ASAP7_75t_R"}]
+  set low [expr {[lindex $source 1] == 0}]
+  set master [expr {$low ? "TIELOx1_ASAP7_75t_R" : "TIEHIx1_ASAP7_75t_R"}]
   set tie [odb::dbInst_create $block [$db findMaster $master] eco_tie_[incr tie_index]]
   set net [odb::dbNet_create $block eco_tie_net_$tie_index]
-  [$tie findITerm [expr {$source eq "const0" ? "L" : "H"}]] connect $net
+  [$tie findITerm [expr {$low ? "L" : "H"}]] connect $net
   $tie setLocation {*}$near
   $tie setPlacementStatus PLACED
   lappend ::added $tie
@@ -305,16 +266,18 @@ set tie_index 0
 # inputs of the taken cells
 foreach cell $taken {
   set inst [dict get $created $cell]
-  foreach {pin net} $new_pins($cell) {
-    if {[is_output $pin] || $pin eq "CLK"} continue
-    [$inst findITerm $pin] connect [source_net $cone_source($net) $place($cell)]
+  foreach {pin source} $new_inputs($cell) {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    $iterm connect [source_net $source $place($cell)]
   }
 }
 
 # rewired endpoints
 set swept {}
-foreach entry $rewired {
+foreach entry $patch_rewired {
   lassign $entry name pin source
+  set name [db_name $name]
   set iterm [[$block findInst $name] findITerm $pin]
   lappend swept [$iterm getNet]
   touch [$iterm getNet]
@@ -335,7 +298,7 @@ proc clock_root {net} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
-      set root [$inst getName]
+      regsub {_copy\d+$} [$inst getName] "" root
     } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
       set root [clock_root [[$inst findITerm A] getNet]]
     }
@@ -371,15 +334,14 @@ foreach cell $taken {
   set function [cell_function $new_master($cell)]
   if {$function ni {DFFHQN ICG}} continue
   set inst [dict get $created $cell]
-  set clock_net [dict get $new_pins($cell) CLK]
-  set clock_driver [lindex $new_driver($clock_net) 0]
-  if {$clock_driver ne "" && [dict exists $created $clock_driver]} {
+  lassign $new_clock($cell) kind clock_driver
+  if {$kind eq "gate" && [dict exists $created $clock_driver]} {
     set gate_net [[[dict get $created $clock_driver] findITerm GCLK] getNet]
     [$inst findITerm CLK] disconnect
     [$inst findITerm CLK] connect $gate_net
     set chain_root core_clk
   } else {
-    set root [expr {$clock_driver eq "" ? $clock_net : [db_name $clock_driver]}]
+    set root $clock_driver
     set current [[$inst findITerm CLK] getNet]
     if {$current eq "NULL" || [clock_root $current] ne $root} {
       lassign [nearest_leaf $root $place($cell)] leaf_net
@@ -509,6 +471,9 @@ dict for {net flag} $touched {
   }
 }
 note "nets touched: [dict size $touched], of them with wires taken off: $unrouted"
+
+# the patched netlist before global routing, for an early equivalence check
+write_db $build_dir/eco_1_edit.odb
 if {$guided} {
   global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 }
@@ -516,8 +481,13 @@ if {$guided} {
 global_connect
 check_supplies
 check_timing_setup
-note "parasitics after the patch: [update_parasitics]"
-report_slack eco_patch "after the patch"
+if {$guided} {
+  estimate_parasitics -global_routing
+  report_slack eco_patch "after the patch, global-route parasitics"
+} else {
+  estimate_parasitics -placement
+  report_slack eco_patch "after the patch, placement parasitics"
+}
 
 note "cells added: [llength $added]"
 foreach inst $added {

@@ -8,12 +8,22 @@ load_timing
 set_dont_use $dont_use
 set_global_routing_layer_adjustment M2-M7 0.25
 
-# repair on the global route of the patched nets
+# Repair runs only where the patch made setup or hold worse than at the start, because a
+# repair of the whole block would move and reroute far more than the change itself.
+set file [open $report_dir/eco_start_slack.txt]
+lassign [read $file] start_setup start_hold
+close $file
 estimate_parasitics -global_routing
 report_slack eco_grt "patched, global-route parasitics"
-repair_round grt 0
-estimate_parasitics -global_routing
-report_slack eco_repair "repaired, global-route parasitics"
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$setup < $start_setup - 5 || $hold < $start_hold - 5} {
+  repair_round grt 0
+  estimate_parasitics -global_routing
+  report_slack eco_repair "repaired, global-route parasitics"
+} else {
+  note [format "no repair: setup %.1f ps and hold %.1f ps against %.1f and %.1f ps at the start" $setup $hold $start_setup $start_hold]
+}
 check_placement -verbose
 global_connect
 check_supplies

@@ -8,6 +8,22 @@ load_timing
 set_dont_use $dont_use
 set_global_routing_layer_adjustment M2-M7 0.25
 
+# The detailed router routes every net that has guides again, on top of its wires, so the nets
+# that kept their wires lose their guides and stay as routed.
+set clear_guides [expr {![info exists ::env(ECO_CLEAR_GUIDES)] || $::env(ECO_CLEAR_GUIDES)}]
+set open_nets 0
+set kept 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[$net getWire] eq "NULL"} {
+    incr open_nets
+  } elseif {$clear_guides && [llength [$net getGuides]]} {
+    $net clearGuides
+    incr kept
+  }
+}
+note "nets without wires: $open_nets; routed nets whose guides were cleared: $kept"
+
 # detailed route, then one more repair on the extracted wires where slack is still short
 route first
 note "parasitics: [update_parasitics]"

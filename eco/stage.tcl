@@ -9,6 +9,12 @@ proc db_name {name} {
   string map {[ \\[ ] \\]} $name
 }
 
+# function of a cell without drive strength and threshold flavour
+proc cell_function {master} {
+  regsub {x[0-9p]+f?_ASAP7_75t_(R|L|SL)$} $master "" base
+  return $base
+}
+
 proc location {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
