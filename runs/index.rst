@@ -294,3 +294,13 @@ fakeram views and are estimates.
      - 0 violations before the repair stage
      - 1,404,857 um of wire
      - ``route-third.rst``
+   * - ECO patch step on the routed third pass
+     - 3805b95 with ``eco/rtl.patch``
+     - patch edits; incremental global route unfinished
+     - -69.2 before the patch (SPEF of the routed database)
+     - -13.9 before the patch
+     - -75.1 before the patch
+     -
+     - not routed
+     - 38 endpoints rewired, 2,482 cells taken, 2,125 removed, 16 spares
+     - ``eco-patch.rst``

@@ -1,0 +1,118 @@
+ECO patch step on the routed third pass
+=======================================
+
+The patch step of the ECO stage ran on the routed database of the third pass
+(``5_2_route.odb`` of commit 3805b95, before its routed repair stage) with that
+run's SPEF, three threads for the comparison and two for the patch. The frozen
+netlist is the third pass's own ``1_synth.v``. The patched netlist is the RTL
+of 3805b95 with ``eco/rtl.patch``, synthesized by the frozen revision's
+synthesis (``make eco-synth``). The run was made by hand with the make
+variables ``ECO_START``, ``ECO_START_NETLIST`` and ``ECO_START_SPEF`` pointing
+there and ``ECO_THREADS=2``.
+
+Cause of the seven differing registers
+--------------------------------------
+
+The earlier comparison (``eco/compare.tcl``) left seven registers of the
+reassembly, ``_181751_`` and ``_181754_`` to ``_181759_``, whose data inputs
+differed from the resynthesized RTL. They are registers that synthesis
+numbers. Their output nets carry RTL names (``u_reassembly.tail_plus[0]``,
+``u_reassembly.u_context_table.head_plus[12]`` and the like), and the patched
+synthesis numbers the same registers differently, while its ``_181751_`` to
+``_181759_`` are output buffers of ``scan_out``. The Tcl comparison paired
+such registers by the value of their data input with every other unpaired
+register held at 0, which cannot tell apart the bits of one pointer, and the
+cones that it took for them then read the wrong registers.
+
+``eco/compare.py`` replaces it. It pairs registers by instance name, then by
+the RTL name of their output net, and checks every pair on the value of its
+data input, so the seven registers now pair with ``_181716_``, ``_181718_``
+and the others of the same output net. Their data inputs were then proved
+equal, so the patch no longer touches them.
+
+Comparison
+----------
+
+Every endpoint is compared in structure, then on 4,096 random patterns, then
+by exhaustive simulation (up to 22 free inputs) or by z3. Nets of the patched
+netlist are merged into frozen nets once proved equal, from the registers
+forward. An endpoint that no query could prove equal counts as changed inside
+the patched instances (``u_port_filter``, ``u_regs``) or where it reads a new
+register. Elsewhere it is taken as equal on its random patterns, and only the
+equivalence check of sign-off decides it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - Tcl comparison (global-route database)
+     - ``eco/compare.py`` (routed database)
+   * - registers paired by name or output net
+     - not recorded
+     - 22,978 of 23,039
+   * - new registers and clock gates
+     - 43
+     - 42 and 1
+   * - endpoints equal in structure
+     - 39,352 of 50,456
+     - 16,827 of 27,158 (763 nets merged)
+   * - endpoints proved equal
+     - none (9,255 equal in value only)
+     - 1,555
+   * - endpoints equal on random patterns only
+     - 9,255
+     - 8,694, all outside the patched instances
+   * - endpoints rewired
+     - 1,762
+     - 38
+   * - cells taken from the patched netlist
+     - 5,992
+     - 2,482
+   * - dead cells removed
+     - 5,922
+     - 2,125
+
+The endpoint counts differ between the columns because the Tcl comparison
+counted the clock pins of registers, gates and macros too. The 38 endpoints are
+the expected ones: the 32 bits of ``u_regs.hold_rdata`` and
+``u_regs.hold_error`` (read data and error of the new address 0x0C4, the
+counter 21 and the new block ID), the four ``u_port_filter.pf_lane_keep`` bits
+(the key check) and ``u_reassembly.s1_lost`` (the loss flag that a key drop
+with LF = 0 raises). The comparison took 9 minutes on one thread plus z3,
+with 22,366 solver and 12,711 exhaustive queries, 7 of them undecided.
+
+The 2,482 cells are mostly the APB read mux behind ``hold_rdata``. The
+patched synthesis builds the 22-way counter select anew, so none of its inner
+nets equals a frozen one, and the whole mux is taken. A patch that reuses the
+frozen mux and only selects the new sources ahead of it would take a few
+hundred cells, but the comparison does not construct such logic.
+
+Patch step
+----------
+
+.. code-block:: text
+
+   before the patch: setup WNS -69.2 ps, TNS -13878.4 ps, hold WNS -75.1 ps, TNS -15745.2 ps
+   before the patch, global-route parasitics: setup WNS -77.9 ps, TNS -15203.5 ps, hold WNS -71.8 ps, TNS -17481.0 ps
+   spares used: 16, of them swapped to another master: 4
+   dead cells removed: 2125
+   legalized: 2467 of 2471 new or resized cells moved, at most 12.1 um
+   nets touched: 4224, of them with wires taken off: 1743
+
+The spares used are seven gates and both flops of the register file island
+(the flops became ``KEY_VALID``) and seven gates of the lane 2 island. The new flops joined the
+``core_clk`` chains next to the nearest flop of their clock, and the 32 flops
+of the new counter hang on one buffer below their new gate.
+
+Open
+----
+
+The patch step saves its edited database before the incremental global route
+(``eco_1_edit.odb``). ``global_route -end_incremental`` then had not finished
+after 20 minutes on a first trial with 5,619 taken cells, and the trial was
+stopped. The routing step, the repair step and the timing after the patch
+have therefore not been measured on this database, and neither the plain
+order nor the cleared guides of ``eco/route.tcl`` has been tried with
+``detailed_route``. The routed repair stage's run on the same database saw
+1,504,786 violations at 20% of iteration 0 and 2,180,168 at 30% with every
+net's guides in place (``runs/route-third.rst``).

@@ -70,7 +70,7 @@ of the time.
 Tools needed: the installed `signoff` command (the project's sign-off),
 OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys with
 read_slang, Verilator, Icarus Verilog and Python 3. `make model` also needs the
-Debian package `rumur`, and the picture targets need `xvfb`.
+Debian package `rumur`, `make eco-patch` needs `z3`, and the picture targets need `xvfb`.
 
 | target | what it does |
 |---|---|
@@ -82,7 +82,7 @@ Debian package `rumur`, and the picture targets need `xvfb`.
 | `make signoff` | the flow to GDS, the whole sign-off run and the own checks with their bad inputs (`scripts/signoff.sh`) |
 | `make check-clock-tree` | skew and insertion delay per clock, the macros' lead and the port registers against their 30 ps |
 | `make check-floorplan`, `make check-vt` | floorplan, pin, chain and SLVT targets on the placed database |
-| `make eco-synth`, `make eco-patch` | the patched RTL synthesized, and its changed cones taken into a copy of the frozen database (`build/eco/dtc/eco_1_patch.odb`) |
+| `make eco-synth`, `make eco-patch` | the patched RTL synthesized, its netlist compared with the frozen one, and the changed cones taken into a copy of the frozen database (`build/eco/dtc/eco_1_patch.odb`) |
 | `make eco-route`, `make eco-gds` | repair on the global route, incremental detailed routing, repair on the extracted wires, fill, and the ECO's GDS |
 | `make placed-image`, `make routed-image` | the layout pictures in `runs/` (need `xvfb`) |
 | `make model` | the Murphi models of the context protocol |
@@ -205,25 +205,26 @@ every item.
   the six survivors of the frozen bench and no mutant in the key check
   (`runs/eco-bench.rst`). Gate-level simulation and coverage of the ECO revision
   have not been run.
-- The ECO stage (`eco/patch.tcl`, `eco/repair.tcl`, `eco/route.tcl`,
-  record in `build/eco/flow/reports/eco.txt`) has run its patch step on
-  copies of the tree and global-route databases of 3805b95, not yet on a
-  routed one, and its detailed routing has not been run. On the global-route
-  database it took 5,992 cells from the patched netlist (42 flops, one clock
-  gate, 15 spare cells), rewired 1,762 endpoints and removed 5,922 dead cells.
-  The cone is large because the new address decode reaches every written
-  register of the register file and synthesis maps it differently, and only
-  cells equal in structure are reused inside the patched instances. Setup
-  after the patch was -11.4 ns before any repair, from one APB address
-  register that drives 1,061 new gates directly. On global-route parasitics
-  `repair_design` brought it to -591 ps (1,492 buffers in 438 nets), and
-  `repair_timing` in `make eco-route`'s repair step to -148.3 ps (TNS
-  -9.9 ns, 583 endpoints, 1,733 cells added and 943 resized in all), with
-  hold at -125.6 ps left for the repair on extracted wires. A comparison of the patched database's netlist
-  with the resynthesized one by the same method, outside the flow, left seven
-  numbered reassembly registers (`_181751_`, `_181754_` to `_181759_`) whose
-  data inputs still differ in value, so the patch is not yet complete there
-  and `equiv` is expected to fail. The sign-off run of the ECO has not been started.
+- The ECO stage compares the frozen and the patched synthesized netlists
+  (`eco/compare.py`, with z3 and exhaustive simulation as the solver), takes
+  only the cones that differ into a copy of the frozen database
+  (`eco/patch.tcl`), then repairs where the patch made slack worse and
+  routes (`eco/repair.tcl`, `eco/route.tcl`), with its record in
+  `build/eco/flow/reports/eco.txt`. On the routed database of 3805b95 the
+  comparison rewired 38 endpoints (the read data and error of the register
+  file, the four lane keep bits and the reassembly's loss flag) and took
+  2,482 cells, most of them the register file's read mux, which the patched
+  synthesis builds anew. 16 spare cells were used, 2,125 dead cells removed
+  and 4,224 nets touched (`runs/eco-patch.rst`). The seven reassembly
+  registers that the earlier Tcl comparison left different were numbered
+  registers paired by value with the others held at 0; they are now paired
+  by the RTL names of their output nets and proved unchanged. 8,694 endpoints
+  outside the patched instances are equal on random patterns only, so the
+  patch rests on sign-off's `equiv` for them. `global_route -end_incremental`
+  on the routed database did not finish within 20 minutes in a trial, so the
+  repair, the detailed routing (with the guides of unchanged nets cleared)
+  and the timing after the patch have not been run, and `equiv` has not yet
+  given a verdict on the patched database.
 - The hand-off views (`make views`) have been built and read back only from
   the tree-stage database with estimated parasitics, not yet from a routed
   one, and the target's own extraction (used when sign-off has no newer SPEF)
