@@ -110,7 +110,11 @@ Open
 The patch step saves its edited database before the incremental global route
 (``eco_1_edit.odb``). ``global_route -end_incremental`` then had not finished
 after 20 minutes on a first trial with 5,619 taken cells, and the trial was
-stopped. The routing step, the repair step and the timing after the patch
+stopped. On this run it was still busy after 12 minutes, on one thread, in
+the maze routing of the changed nets (``GlobalRouter::updateDirtyRoutes`` and
+``FastRouteCore::mazeRouteMSMD`` in a stack taken with gdb), so the
+incremental route keeps iterating on congestion and needs a bound on its
+iterations, which is not yet set. The routing step, the repair step and the timing after the patch
 have therefore not been measured on this database, and neither the plain
 order nor the cleared guides of ``eco/route.tcl`` has been tried with
 ``detailed_route``. The routed repair stage's run on the same database saw
