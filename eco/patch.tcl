@@ -474,8 +474,13 @@ note "nets touched: [dict size $touched], of them with wires taken off: $unroute
 
 # the patched netlist before global routing, for an early equivalence check
 write_db $build_dir/eco_1_edit.odb
+
+# The incremental route is bounded and may leave congestion, because on the routed database
+# it kept maze routing the changed nets for over 20 minutes. The detailed router takes what is
+# left.
 if {$guided} {
-  global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+  global_route -end_incremental -congestion_iterations 10 -allow_congestion \
+    -congestion_report_file $report_dir/eco_congestion.rpt
 }
 
 global_connect

@@ -113,8 +113,11 @@ after 20 minutes on a first trial with 5,619 taken cells, and the trial was
 stopped. On this run it was still busy after 12 minutes, on one thread, in
 the maze routing of the changed nets (``GlobalRouter::updateDirtyRoutes`` and
 ``FastRouteCore::mazeRouteMSMD`` in a stack taken with gdb), so the
-incremental route keeps iterating on congestion and needs a bound on its
-iterations, which is not yet set. The routing step, the repair step and the timing after the patch
+incremental route keeps iterating on congestion. The step now bounds it to
+10 congestion iterations and allows congestion to remain. A second run with
+that bound was still in the same maze routing 6 minutes after the edits, so
+each iteration takes minutes on the whole block, and whether the bound is
+enough has not been shown. The routing step, the repair step and the timing after the patch
 have therefore not been measured on this database, and neither the plain
 order nor the cleared guides of ``eco/route.tcl`` has been tried with
 ``detailed_route``. The routed repair stage's run on the same database saw
