@@ -123,3 +123,8 @@ order nor the cleared guides of ``eco/route.tcl`` has been tried with
 ``detailed_route``. The routed repair stage's run on the same database saw
 1,504,786 violations at 20% of iteration 0 and 2,180,168 at 30% with every
 net's guides in place (``runs/route-third.rst``).
+
+The equivalence check of sign-off (``signoff run signoff/dtc_eco.toml -j 1
+--only equiv``) was started on the edited database, linked as the ECO's
+``6_final.odb``, and had given no verdict after 30 minutes. Until it passes,
+the 8,694 endpoints that are equal on random patterns only are not proved.
