@@ -78,7 +78,15 @@ $(eval $(call stage,4_2_scan_order,4_1_cts,scan_order,$(FLOW_DIR)/tree.tcl))
 $(eval $(call stage,4_cts,4_2_scan_order,cts_repair,$(FLOW_DIR)/tree.tcl))
 $(eval $(call stage,5_1_grt,4_cts,global_route,$(FLOW_DIR)/tree.tcl))
 $(eval $(call stage,5_2_route,5_1_grt,detail_route,$(FLOW_DIR)/tree.tcl,$(ROUTE_OPENROAD)))
-$(eval $(call stage,5_3_repair,5_2_route,route_repair,,$(ROUTE_OPENROAD)))
+# extraction of the routed database, in a session of its own (see flow/route_extract.tcl)
+$(FLOW_STAMPS)/5_2_extract.sum: $(DTC_BUILD)/5_2_route.odb FORCE
+	$(call hash_inputs,$@,$(DTC_BUILD)/5_2_route.odb $(FLOW_DIR)/route_extract.tcl $(FLOW_DIR)/common.tcl,)
+
+$(FLOW_BUILD)/5_2_route.spef: $(FLOW_STAMPS)/5_2_extract.sum
+	@mkdir -p $(FLOW_LOGS)
+	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/5_2_extract.log $(FLOW_DIR)/route_extract.tcl
+
+$(eval $(call stage,5_3_repair,5_2_route,route_repair,$(FLOW_BUILD)/5_2_route.spef,$(ROUTE_OPENROAD)))
 $(eval $(call stage,6_final,5_3_repair,final,$(FLOW_DIR)/tree.tcl))
 
 include $(FLOW_DIR)/gds.mk

@@ -1,7 +1,7 @@
 source flow/common.tcl
 
-# The routed database is timed on its own extraction, and the constraints are read after it,
-# because the port budgets count from the mean register arrival on these parasitics.
+# The routed database is timed on the extraction of its own stage, and the constraints are read
+# after it, because the port budgets count from the mean register arrival on these parasitics.
 proc load_routed {odb spef} {
   global platform build_dir dont_use
   read_libraries
@@ -10,7 +10,7 @@ proc load_routed {odb spef} {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
   set_routing_layers -signal M2-M7 -clock M4-M7
-  extract_routed $spef
+  read_spef $spef
   set ::clock_tree_built 1
   tee -variable sdc_log {read_sdc constraints/flow.sdc}
   if {[regexp -line {^\[WARNING STA-\d+\].*not found} $sdc_log line]} {
@@ -50,19 +50,79 @@ load_routed 5_2_route.odb $flow_build/5_2_route.spef
 set block [ord::get_db_block]
 report_routed route_before_repair
 
-# cells as routed, to find afterwards what the repair added, resized or moved
+# cells and connections as routed, to find afterwards what the repair changed
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before_nets [$net getName] [net_pins $net]
   }
 }
 
+# Every edit from here on is inside one incremental global route.
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
+
+# port capture lift
+# Input budgets count from the mean register arrival, while a setup check takes the capture clock
+# at its early, derated arrival, which on this tree is 40 to 65 ps before that mean. Registers that capture
+# a failing path from an input port get a delay buffer in front of their clock pins, chosen so that
+# their latest arrival stays within 45 ps of the mean (the port skew limit is 50 ps).
+set arrivals {}
+foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_register_clock==1"] {
+  lappend arrivals [get_property $pin arrival_max_rise]
+}
+set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set port_capture [dict create]
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 2000 -endpoint_path_count 1] {
+  set start [get_property $path startpoint]
+  if {![$start is_top_level_port]} continue
+  set end [get_property $path endpoint]
+  if {[$end is_top_level_port]} continue
+  set register [$end instance]
+  set clock_pin [get_pins [get_full_name $register]/CLK]
+  if {[llength $clock_pin] != 1} continue
+  set leaf [get_full_name [get_nets -of_objects $clock_pin]]
+  dict lappend port_capture $leaf $clock_pin
+}
+set lift_count 0
+dict for {leaf pins} $port_capture {
+  set pins [lsort -unique $pins]
+  set latest [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+  set headroom [expr {$register_mean + 45.0 - $latest}]
+  if {$headroom >= 40.0} {
+    set lift_master BUFx4_ASAP7_75t_SL
+  } elseif {$headroom >= 26.0} {
+    set lift_master BUFx6f_ASAP7_75t_SL
+  } else {
+    continue
+  }
+  incr lift_count
+  set driver [[[$block findNet $leaf] getFirstOutput] getInst]
+  lassign [$driver getLocation] x y
+  insert_buffer -net $leaf -load_pins $pins -buffer_cell $lift_master \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name clkbuf_port_lift_$lift_count -net_name clknet_port_lift_$lift_count
+  [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+}
+utl::info FLW 64 [format "%d port capture leaves lifted, register mean %.1f ps" $lift_count $register_mean]
+
 # slew and capacitance, setup, then hold with setup protected
+# The hold margin covers the 10 ps by which this extraction reads hold at FF better than
+# sign-off's.
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 4
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 5} message]} {
+if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 5} message]} {
   set report [open $report_dir/route_hold.txt w]
   puts $report "FAIL hold repair stopped: $message"
   close $report
@@ -70,44 +130,55 @@ if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 5} message]} 
 }
 
 # Only new and resized cells move in legalization, so the rest of the routing stays valid.
-set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name]} {
-    lappend changed $inst
-    continue
-  }
-  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    $inst setPlacementStatus PLACED
-    lappend changed $inst
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
   }
 }
 legalize
+set touched {}
 foreach inst [$block getInsts] {
+  set name [$inst getName]
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
+    continue
+  }
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    lappend touched $inst
   }
 }
-utl::info FLW 62 "[llength $changed] cells added or resized by the repair"
 
-# every net on a changed cell is routed again
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -start_incremental
-set rerouted 0
-foreach inst $changed {
+# every net whose pins changed or whose cells moved loses its wire
+set dirty [dict create]
+foreach inst $touched {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set dirty [$net getName] $net
     }
   }
 }
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+    dict set dirty $name $net
+  }
+}
+set rerouted 0
+dict for {name net} $dirty {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+utl::info FLW 62 "[llength $touched] cells added, resized or moved, [dict size $dirty] nets changed, $rerouted wires removed"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_route_repair.rpt
-utl::info FLW 63 "$rerouted nets rerouted after the repair"
 detailed_route -output_drc $report_dir/route_repair_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $report_dir/route_repair_antennas.txt
 
 global_connect
 check_supplies
