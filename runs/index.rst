@@ -304,3 +304,23 @@ fakeram views and are estimates.
      - not routed
      - 38 endpoints rewired, 2,482 cells taken, 2,125 removed, 16 spares
      - ``eco-patch.rst``
+   * - placement estimate against extraction on the routed third pass
+     - 3805b95
+     - analysis of the routed database
+     - -68.2 estimated, -73.6 extracted
+     -
+     -
+     -
+     -
+     - 4,850 nets, 600 endpoints compared
+     - ``estimate-correlation.rst``
+   * - routed repair, incremental routing trials
+     - 3805b95
+     - detailed route, first iterations only
+     -
+     -
+     -
+     - 0 (trial 4, global route from scratch)
+     - 1.5 million at 20% after an in-session extraction; 0 through 40% without edits
+     - 5,566 cells added or resized in trial 4
+     - ``route-repair-trials.rst``
