@@ -68,6 +68,24 @@ else
   record scan-fault 1
 fi
 
+# hand-off views of the frozen design, with sign-off's parasitics
+step views make -j2 views
+
+# the late change as an ECO on the frozen database, its sign-off, own checks and views
+eco=build/eco/dtc/6_final.odb
+eco_own=$own/eco
+mkdir -p "$eco_own"
+step eco-flow make eco-rtl eco-synth eco-route eco-gds ECO_START_SPEF="$spef_slow"
+step eco-sign-off signoff run signoff/dtc_eco.toml -j "$jobs" --out build/signoff/dtc_eco ${SIGNOFF_ARGS:-}
+eco_slow=$(ls build/signoff/dtc_eco/parasitics/*SS*.spef 2> /dev/null | head -n 1)
+eco_fast=$(ls build/signoff/dtc_eco/parasitics/*FF*.spef 2> /dev/null | head -n 1)
+step eco-scan scripts/check_scan.sh "$eco" "$eco_own/scan"
+step eco-reset scripts/check_reset_x.sh "$eco_own/reset_x" build/eco/rtl
+step eco-floorplan make check-floorplan PLACED_DB="$eco"
+step eco-vt env PLACED_DB="$eco" openroad -exit -no_init -threads 1 scripts/check_vt_share.tcl
+step eco-clock-tree make check-clock-tree CLOCK_DB="$eco" CLOCK_SPEF_SLOW="$eco_slow" CLOCK_SPEF_FAST="$eco_fast"
+step eco-views make -j2 views VIEWS_BUILD=build/eco/dtc VIEWS_NAME=dtc_eco
+
 echo "failed steps: ${names[*]:-none}"
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
