@@ -2,7 +2,10 @@
 """Functional difference between the frozen and the patched synthesized netlists.
 
 Writes the patch as Tcl for eco/patch.tcl: the new cells with the source of every input,
-and the endpoints of the frozen design that are rewired.
+and the endpoints of the frozen design that are rewired. Logic written against the frozen
+netlist (eco/fragment.sv) takes the place of the patched cones of the endpoints that it drives.
+The frozen netlist with the patch applied is written as a netlist of its own, and --check
+compares such a netlist with the patched one and fails on any endpoint that differs.
 """
 
 import argparse
@@ -71,6 +74,7 @@ class Netlist:
         self.loads = defaultdict(list)
         self.outputs = []
         self.inputs = []
+        self.ports = []
         cell = None
         with open(path) as file:
             for line in file:
@@ -98,6 +102,7 @@ class Netlist:
                 match = re.match(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+);", line)
                 if match:
                     direction, msb, lsb, port = match.groups()
+                    self.ports.append((direction, msb, lsb, port))
                     bits = [port] if msb is None else [f"{port}[{i}]" for i in range(int(msb), int(lsb) - 1, -1)]
                     for bit in bits:
                         if direction == "input":
@@ -341,16 +346,112 @@ class Model:
         return self.ids[side][net]
 
 
+def read_fragment_map(path):
+    """Port bits of the fragment with their kind and register or port; * is the bit index."""
+    entries = []
+    for line in open(path):
+        line = line.split("#")[0].strip()
+        if not line:
+            continue
+        port, kind, name = line.split()
+        match = re.fullmatch(r"(\w+)(?:\[(\d+)(?::(\d+))?\])?", port)
+        if match is None:
+            sys.exit(f"{path}: cannot read port {port}")
+        base, msb, lsb = match.groups()
+        if msb is None:
+            bits = [(base, None)]
+        elif lsb is None:
+            bits = [(port, int(msb))]
+        else:
+            bits = [(f"{base}[{index}]", index) for index in range(int(lsb), int(msb) + 1)]
+        for bit, index in bits:
+            entries.append((bit, kind, name if index is None else name.replace("*", str(index))))
+    return entries
+
+
+def write_eco_netlist(path, old, new, fragment, taken, fragment_cells, source, fragment_source, rewired):
+    """The frozen netlist with the patch applied, as eco/patch.tcl edits the database, for --check."""
+    port_bits = set(old.inputs) | set(old.outputs)
+
+    def net_of(text):
+        kind, _, rest = text.partition(" ")
+        if kind == "const":
+            return f"const{rest}"
+        if kind == "port":
+            return rest
+        if kind == "db":
+            cell, pin = re.match(r"\{\{([^{}]*)\} ([\w\[\]]+)", rest).groups()
+            return pin if cell == "" else old.pin_net[cell][pin]
+        cell, pin = re.fullmatch(r"\{(.*)\} ([\w\[\]]+)", rest).groups()
+        if cell.startswith("fragment/"):
+            return "fragment." + fragment.pin_net[cell[len("fragment/"):]][pin]
+        return "eco." + new.pin_net[cell][pin]
+
+    def token(net):
+        if net in ("const0", "const1"):
+            return f"1'b{net[-1]}"
+        if net in port_bits or re.fullmatch(r"[A-Za-z_]\w*", net):
+            return net
+        return f"\\{net} "
+
+    def pin_text(pins):
+        groups = []
+        for pin, net in pins:
+            base = re.sub(r"\[\d+\]$", "", pin)
+            if groups and groups[-1][0] == base and base != pin:
+                groups[-1][1].append(net)
+            else:
+                groups.append((base, [net], base != pin))
+        items = []
+        for base, nets, bus in groups:
+            value = "{ " + " , ".join(token(net) for net in nets) + " }" if bus else token(nets[0])
+            items.append(f"    .{base}({value})")
+        return ",\n".join(items)
+
+    rewire = {(cell, pin): net_of(text) for cell, pin, text in rewired}
+    with open(path, "w") as file:
+        file.write("// written by eco/compare.py: the frozen netlist with the ECO patch applied\n")
+        file.write(f"module dtc({', '.join(port for _, _, _, port in old.ports)});\n")
+        for direction, msb, lsb, port in old.ports:
+            file.write(f"  {direction} {'' if msb is None else f'[{msb}:{lsb}] '}{port};\n")
+        for cell, master in old.master.items():
+            pins = [(pin, rewire.get((cell, pin), net)) for pin, net in old.pins[cell]]
+            file.write(f"  {master} {token(cell)} (\n{pin_text(pins)}\n  );\n")
+        for cell in taken:
+            function = new.function[cell]
+            name = cell if function in ("DFFHQN", "ICG") and cell not in old.master else f"eco.{cell}"
+            if function in ("DFFHQN", "ICG") and cell in old.master:
+                name = f"{cell}_eco"
+            pins = []
+            for pin, net in new.pins[cell]:
+                if is_output(pin):
+                    pins.append((pin, f"eco.{net}"))
+                elif pin == "CLK":
+                    driver = new.driver[net][0]
+                    pins.append((pin, net if driver == "" else old.pin_net[driver]["GCLK"] if driver in old.master else f"eco.{net}"))
+                else:
+                    pins.append((pin, net_of(source[net])))
+            file.write(f"  {new.master[cell]} {token(name)} (\n{pin_text(pins)}\n  );\n")
+        for cell in fragment_cells:
+            pins = [(pin, f"fragment.{net}" if is_output(pin) else net_of(fragment_source[net])) for pin, net in fragment.pins[cell]]
+            file.write(f"  {fragment.master[cell]} {token('fragment.' + cell)} (\n{pin_text(pins)}\n  );\n")
+        file.write("endmodule\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--old", required=True)
     parser.add_argument("--new", required=True)
     parser.add_argument("--liberty", required=True)
-    parser.add_argument("--patch", required=True)
+    parser.add_argument("--patch")
     parser.add_argument("--record", required=True)
     parser.add_argument("--rtl-patch", required=True)
     parser.add_argument("--top-rtl", required=True)
     parser.add_argument("--timeout-ms", type=int, default=300)
+    parser.add_argument("--fragment")
+    parser.add_argument("--fragment-map")
+    parser.add_argument("--eco-netlist")
+    parser.add_argument("--check", action="store_true")
     arguments = parser.parse_args()
 
     record = open(arguments.record, "w")
@@ -711,11 +812,23 @@ def main():
          f"({exhaustive['count']} queries by exhaustive simulation, {solver.calls} by the solver, {solver.unknown} undecided)")
     for name in sorted(changed):
         note(f"  changed {name}")
+    if arguments.check:
+        failed = bool(changed or new_registers or open_old)
+        note(f"check: {len(changed)} endpoints differ, {len(new_registers)} registers without a frozen pair, "
+             f"{len(open_old)} frozen registers without a pair: {'FAIL' if failed else 'PASS'}")
+        record.close()
+        sys.exit(1 if failed else 0)
 
     def old_source(nets):
-        """Source of an old net for Tcl: the driver pins that may carry it in the database."""
+        """Source of an old net for Tcl: the driver pins that may carry it in the database. The
+        input of a buffer comes last, because the flow may have removed the buffer."""
+        nets = list(nets[:4])
+        for net in list(nets):
+            while old.driver[net][0] != "" and old.function[old.driver[net][0]] in ("BUF", "HB1", "HB2", "HB3", "HB4"):
+                net = old.pin_net[old.driver[net][0]]["A"]
+                nets.append(net)
         items = []
-        for net in nets[:4]:
+        for net in nets[:8]:
             cell, pin = old.driver[net]
             items.append(f"{{{cell}}} {pin}" if cell else f"{{}} {pin}")
         return "db {" + " ".join(items) + "}"
@@ -774,6 +887,66 @@ def main():
                     if not is_output(input_pin) and input_pin != "CLK":
                         stack.append(input_net)
 
+    # The fragment's inputs are frozen nets, ports or nets of the patched netlist, whose cones
+    # are taken as above. An inverter of the fragment on a register output gives way to one
+    # that the netlists have already.
+    fragment = None
+    fragment_cells = []
+    fragment_source = {}
+    fragment_endpoints = {}
+    if arguments.fragment:
+        fragment = Netlist(arguments.fragment, "fragment")
+        bound = {}
+        for bit, kind, name in read_fragment_map(arguments.fragment_map):
+            if bit in fragment.outputs:
+                if kind != "d" or old.function.get(name) != "DFFHQN":
+                    sys.exit(f"fragment output {bit} must drive the data input of a frozen register, not {kind} {name}")
+                fragment_endpoints[(name, "D")] = bit
+                continue
+            if bit not in fragment.inputs:
+                sys.exit(f"{bit} is not a port of the fragment")
+            if kind == "port" and name in old.inputs:
+                bound[bit] = (f"port {name}", None)
+            elif kind == "d" and old.function.get(name) == "DFFHQN":
+                bound[bit] = (old_source([old.pin_net[name]["D"]]), None)
+            elif kind == "qn" and old.function.get(name) == "DFFHQN":
+                bound[bit] = (old_source([old.pin_net[name]["QN"]]), ("old", old.pin_net[name]["QN"]))
+            elif kind == "qn" and new.function.get(name) == "DFFHQN" and name not in keys:
+                net = new.pin_net[name]["QN"]
+                cone(net)
+                bound[bit] = (source[net], ("new", net))
+            else:
+                sys.exit(f"fragment input {bit}: no {kind} {name} in the netlists")
+        unbound = [bit for bit in fragment.inputs + fragment.outputs if bit not in bound and bit not in fragment_endpoints.values()]
+        if unbound:
+            sys.exit(f"fragment ports without a connection: {' '.join(unbound)}")
+        reused_inverters = 0
+        for cell in fragment.master:
+            pins = fragment.pin_net[cell]
+            if fragment.function[cell] == "INV" and pins["A"] in bound and bound[pins["A"]][1]:
+                side, net = bound[pins["A"]][1]
+                netlist = model.net[side]
+                inverters = [load for load, pin in netlist.loads[net] if netlist.function[load] == "INV"]
+                if inverters:
+                    output = netlist.pin_net[inverters[0]]["Y"]
+                    if side == "new":
+                        cone(output)
+                    fragment_source[pins["Y"]] = old_source([output]) if side == "old" else source[output]
+                    reused_inverters += 1
+                    continue
+            fragment_cells.append(cell)
+            for pin, net in fragment.pins[cell]:
+                if is_output(pin):
+                    fragment_source[net] = f"new {{fragment/{cell}}} {pin}"
+        for bit, (text, _) in bound.items():
+            fragment_source[bit] = text
+        fragment_source["const0"] = "const 0"
+        fragment_source["const1"] = "const 1"
+        for bit in fragment.outputs:
+            if bit not in fragment_source or bit in bound:
+                sys.exit(f"fragment output {bit} is not driven by a cell of the fragment")
+        note(f"fragment: {len(fragment_cells)} cells, {reused_inverters} inverters taken from the netlists instead")
+
     rewired = []
     for name, (cell, pin, net) in sorted(changed.items()):
         if new.function[cell] == "DFFHQN":
@@ -781,7 +954,11 @@ def main():
         if any(entry[:2] == (cell, pin) for entry in rewired):
             sys.exit(f"{cell}/{pin} stands for two changed registers of the patched netlist")
         rewired.append((cell, pin, net))
-        cone(net)
+        if (cell, pin) not in fragment_endpoints:
+            cone(net)
+    unchanged = set(fragment_endpoints) - {entry[:2] for entry in rewired}
+    if unchanged:
+        sys.exit(f"the fragment drives endpoints that did not change: {' '.join(sorted(f'{cell}/{pin}' for cell, pin in unchanged))}")
     for cell in sorted(new_registers) + sorted(cell for cell in new.master if new.function[cell] == "ICG" and cell not in old.master):
         if cell not in taken_set:
             taken_set.add(cell)
@@ -792,9 +969,16 @@ def main():
     by_function = defaultdict(int)
     for cell in taken:
         by_function[new.function[cell]] += 1
-    note(f"cells taken: {len(taken)} ({', '.join(f'{count} {function}' for function, count in sorted(by_function.items()))}); "
-         f"nets read from the frozen design: {reused['structure']}; "
+    for cell in fragment_cells:
+        by_function[fragment.function[cell]] += 1
+    note(f"cells taken: {len(taken) + len(fragment_cells)} ({', '.join(f'{count} {function}' for function, count in sorted(by_function.items()))}); "
+         f"{len(fragment_cells)} of them from the fragment; nets read from the frozen design: {reused['structure']}; "
          f"endpoints rewired: {len(rewired)}; solver calls in all: {solver.calls}, undecided: {solver.unknown}")
+
+    def endpoint_source(cell, pin, net):
+        if (cell, pin) in fragment_endpoints:
+            return fragment_source[fragment_endpoints[(cell, pin)]]
+        return source[net]
 
     with open(arguments.patch, "w") as file:
         file.write("# written by eco/compare.py\n")
@@ -807,8 +991,16 @@ def main():
                 clock_driver = new.driver[new.pin_net[cell]["CLK"]]
                 clock = f"port {clock_driver[1]}" if clock_driver[0] == "" else f"gate {{{clock_driver[0]}}}"
             file.write(f"lappend patch_cells [list {{{cell}}} {new.master[cell]} {{{inputs}}} {{{outputs}}} {{{clock}}}]\n")
+        for cell in fragment_cells:
+            inputs = " ".join(f"{pin} {{{fragment_source[net]}}}" for pin, net in fragment.pins[cell] if not is_output(pin))
+            outputs = " ".join(f"{pin} {{fragment.{net}}}" for pin, net in fragment.pins[cell] if is_output(pin))
+            file.write(f"lappend patch_cells [list {{fragment/{cell}}} {fragment.master[cell]} {{{inputs}}} {{{outputs}}} {{}}]\n")
         for cell, pin, net in rewired:
-            file.write(f"lappend patch_rewired [list {{{cell}}} {pin} {{{source[net]}}}]\n")
+            file.write(f"lappend patch_rewired [list {{{cell}}} {pin} {{{endpoint_source(cell, pin, net)}}}]\n")
+
+    if arguments.eco_netlist:
+        write_eco_netlist(arguments.eco_netlist, old, new, fragment, taken, fragment_cells, source, fragment_source,
+                          [(cell, pin, endpoint_source(cell, pin, net)) for cell, pin, net in rewired])
     record.close()
 
 
