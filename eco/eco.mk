@@ -49,16 +49,52 @@ eco-route: $(ECO_BUILD)/dtc/6_final.odb
 $(ECO_BUILD)/dtc/1_synth.v: $(ECO_BUILD)/rtl/.patched
 	$(MAKE) eco-synth
 
-$(ECO_BUILD)/flow/eco_patch.tcl: $(ECO_BUILD)/dtc/1_synth.v $(ECO_START_NETLIST) eco/compare.py eco/rtl.patch
-	@mkdir -p $(ECO_BUILD)/flow/reports
-	python3 eco/compare.py --old $(ECO_START_NETLIST) --new $(ECO_BUILD)/dtc/1_synth.v \
-	  --liberty $(PLATFORM_LIBERTY) --rtl-patch eco/rtl.patch --top-rtl rtl/dtc.sv --patch $@.tmp --record $(ECO_BUILD)/flow/reports/eco_compare.txt
+# the logic that is written against the frozen netlist, mapped to the cells of the frozen synthesis
+FRAGMENT_LIBERTY = $(foreach library,AO_RVT_SS_nldm_211120 OA_RVT_SS_nldm_211120 SIMPLE_RVT_SS_nldm_211120 \
+  INVBUF_RVT_SS_nldm_220122,-liberty $(PLATFORM_LIBERTY)/asap7sc7p5t_$(library).lib.gz)
+
+$(ECO_BUILD)/flow/eco_fragment.v: eco/fragment.sv
+	@mkdir -p $(ECO_BUILD)/flow/logs
+	yosys -q -l $(ECO_BUILD)/flow/logs/eco_fragment.log -p "read_verilog -sv eco/fragment.sv; \
+	  synth -flatten -top dtc_eco_fragment; abc $(FRAGMENT_LIBERTY) -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7*; \
+	  opt_clean -purge; stat; write_verilog -noattr -noexpr $@.tmp"
 	mv $@.tmp $@
+
+COMPARE = python3 eco/compare.py --liberty $(PLATFORM_LIBERTY) --rtl-patch eco/rtl.patch --top-rtl rtl/dtc.sv
+
+$(ECO_BUILD)/flow/eco_patch.tcl: $(ECO_BUILD)/dtc/1_synth.v $(ECO_START_NETLIST) $(ECO_BUILD)/flow/eco_fragment.v \
+  eco/fragment.map eco/compare.py eco/rtl.patch
+	@mkdir -p $(ECO_BUILD)/flow/reports
+	$(COMPARE) --old $(ECO_START_NETLIST) --new $(ECO_BUILD)/dtc/1_synth.v \
+	  --fragment $(ECO_BUILD)/flow/eco_fragment.v --fragment-map eco/fragment.map \
+	  --patch $@.tmp --eco-netlist $(ECO_BUILD)/flow/eco_netlist.v --record $(ECO_BUILD)/flow/reports/eco_compare.txt
+	mv $@.tmp $@
+
+# The frozen netlist with the patch applied must equal the patched synthesis at every endpoint.
+# The bad input is the frozen netlist itself, which must fail.
+.PHONY: eco-check eco-check-fault
+eco-check: $(ECO_BUILD)/flow/eco_patch.tcl
+	$(COMPARE) --old $(ECO_BUILD)/flow/eco_netlist.v --new $(ECO_BUILD)/dtc/1_synth.v --check \
+	  --record $(ECO_BUILD)/flow/reports/eco_check.txt
+
+eco-check-fault: $(ECO_BUILD)/dtc/1_synth.v
+	@mkdir -p $(ECO_BUILD)/flow/reports
+	if $(COMPARE) --old $(ECO_START_NETLIST) --new $(ECO_BUILD)/dtc/1_synth.v --check \
+	  --record $(ECO_BUILD)/flow/reports/eco_check_fault.txt; then \
+	  echo "the netlist check passed the frozen netlist"; exit 1; \
+	fi
 
 $(ECO_BUILD)/dtc/eco_1_patch.odb: $(ECO_BUILD)/flow/eco_patch.tcl $(ECO_START) eco/patch.tcl eco/stage.tcl $(FLOW_COMMON)
 	@mkdir -p $(ECO_BUILD)/flow/logs
 	$(ECO_ENV) ECO_START=$(ECO_START) ECO_START_SPEF=$(ECO_START_SPEF) \
 	  $(ECO_OPENROAD) eco/patch.tcl > $(ECO_BUILD)/flow/logs/eco_1_patch.log 2>&1
+
+# the edits up to legalization, without timing or the incremental route
+.PHONY: eco-edit
+eco-edit: $(ECO_BUILD)/flow/eco_patch.tcl $(ECO_START) eco/patch.tcl eco/stage.tcl
+	@mkdir -p $(ECO_BUILD)/flow/logs $(ECO_BUILD)/dtc
+	$(ECO_ENV) ECO_START=$(ECO_START) ECO_EDIT_ONLY=1 \
+	  $(ECO_OPENROAD) eco/patch.tcl > $(ECO_BUILD)/flow/logs/eco_1_edit.log 2>&1
 
 $(ECO_BUILD)/dtc/eco_2_repair.odb: $(ECO_BUILD)/dtc/eco_1_patch.odb eco/repair.tcl eco/stage.tcl
 	$(ECO_ENV) $(ECO_OPENROAD) eco/repair.tcl > $(ECO_BUILD)/flow/logs/eco_2_repair.log 2>&1

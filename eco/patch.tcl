@@ -2,7 +2,8 @@ source flow/tree.tcl
 source eco/stage.tcl
 set start $::env(ECO_START)
 set start_spef [expr {[info exists ::env(ECO_START_SPEF)] ? $::env(ECO_START_SPEF) : ""}]
-set record [open $report_dir/eco.txt w]
+set edit_only [expr {[info exists ::env(ECO_EDIT_ONLY)] && $::env(ECO_EDIT_ONLY)}]
+set record [open $report_dir/[expr {$edit_only ? "eco_edit.txt" : "eco.txt"}] w]
 
 # new cells and rewired endpoints from eco/compare.py
 set patch_cells {}
@@ -25,29 +26,35 @@ foreach net [$block getNets] {
   if {[llength [$net getGuides]]} { set guided 1 }
   if {$routed && $guided} break
 }
-load_timing
-if {$start_spef ne "" && [file exists $start_spef]} {
-  read_spef $start_spef
-  set parasitics $start_spef
-} else {
-  set parasitics [update_parasitics]
-}
-note "start $start, [llength [$block getInsts]] instances, parasitics: $parasitics"
-report_slack eco_before "before the patch"
+# The edits alone need no timing and no router, so an edit-only run stops after
+# legalization with the edited database and leaves the slack to the full step.
+if {!$edit_only} {
+  load_timing
+  if {$start_spef ne "" && [file exists $start_spef]} {
+    read_spef $start_spef
+    set parasitics $start_spef
+  } else {
+    set parasitics [update_parasitics]
+  }
+  note "start $start, [llength [$block getInsts]] instances, parasitics: $parasitics"
+  report_slack eco_before "before the patch"
 
-# the same on global-route parasitics, which the repair step compares with
-if {$guided} {
-  estimate_parasitics -global_routing
-  report_slack eco_before_grt "before the patch, global-route parasitics"
+  # the same on global-route parasitics, which the repair step compares with
+  if {$guided} {
+    estimate_parasitics -global_routing
+    report_slack eco_before_grt "before the patch, global-route parasitics"
+  }
+  set file [open $report_dir/eco_start_slack.txt w]
+  puts $file [format "%.1f %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  close $file
+} else {
+  note "start $start, [llength [$block getInsts]] instances, edits only"
 }
-set file [open $report_dir/eco_start_slack.txt w]
-puts $file [format "%.1f %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-close $file
 set_dont_use $dont_use
 
 # The global router follows every edit from here. On a routed start it must be opened before
 # the first edit, or the detailed router takes every net again.
-if {$guided} {
+if {$guided && !$edit_only} {
   set_global_routing_layer_adjustment M2-M7 0.25
   global_route -start_incremental
 }
@@ -474,6 +481,11 @@ note "nets touched: [dict size $touched], of them with wires taken off: $unroute
 
 # the patched netlist before global routing, for an early equivalence check
 write_db $build_dir/eco_1_edit.odb
+if {$edit_only} {
+  note "cells added: [llength $added]"
+  close $record
+  exit
+}
 
 # The incremental route is bounded and may leave congestion, because on the routed database
 # it kept maze routing the changed nets for over 20 minutes. The detailed router takes what is
