@@ -780,6 +780,29 @@ def main():
         new_leaf_memo[net] = False
         return False
 
+    # In a check, a cone of the frozen side that reaches a cell of the patch is never taken as
+    # equal on random patterns alone.
+    patch_memo = {}
+
+    def reads_patch(net):
+        stack = [net]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in seen or model.leaf("old", current) is not None:
+                continue
+            seen.add(current)
+            if patch_memo.get(current):
+                patch_memo[net] = True
+                return True
+            cell = old.driver[current][0]
+            if cell.startswith(("fragment.", "eco.")):
+                patch_memo[net] = True
+                return True
+            stack.extend(input_net for pin, input_net in old.pins[cell] if not is_output(pin))
+        patch_memo[net] = False
+        return False
+
     # Each endpoint is compared in structure first, then on random patterns, then by the
     # solver. Where the solver cannot prove a cone equal, the endpoint counts as changed inside
     # the patched instances or where it reads a new register, because one exact address can be
@@ -799,7 +822,7 @@ def main():
             changed[name] = entry
         elif equal(old_net, new_net):
             counts["proved"] += 1
-        elif not (inside_patch(name) or reads_new_leaf(new_net)):
+        elif not (inside_patch(name) or reads_new_leaf(new_net) or (arguments.check and reads_patch(old_net))):
             counts["random"] += 1
         elif not local_different(old_net, new_net, True, 6000):
             counts["proved"] += 1
