@@ -10,6 +10,10 @@ synthesis (``make eco-synth``). The run was made by hand with the make
 variables ``ECO_START``, ``ECO_START_NETLIST`` and ``ECO_START_SPEF`` pointing
 there and ``ECO_THREADS=2``.
 
+A second run kept the frozen read mux and wrote the changed endpoints'
+logic against the frozen netlist (``eco/fragment.sv``), which took the patch
+from 2,482 cells to 386. It is described under "Read mux kept" below.
+
 Cause of the seven differing registers
 --------------------------------------
 
@@ -87,8 +91,102 @@ nets equals a frozen one, and the whole mux is taken. A patch that reuses the
 frozen mux and only selects the new sources ahead of it would take a few
 hundred cells, but the comparison does not construct such logic.
 
+Read mux kept
+-------------
+
+The change adds two readable registers to the register file, so the frozen
+read mux is still correct at every other address. Both new addresses (0x0C4
+and 0x154) read 0 and are unmapped in the frozen revision, and the block ID
+differs in bits 1 and 0. The new data is therefore ORed into the frozen data
+input of each ``hold_rdata`` register, the error is cleared at the two
+addresses, and the ID bits are forced, all qualified by the access start. The
+lane keep bits take the key check as one more AND term, and the loss flag
+takes the key drop as one more OR term under the core reset. This logic is
+written in ``eco/fragment.sv`` with the frozen registers' outputs and data
+inputs as ports, tied to them by ``eco/fragment.map``, and mapped by Yosys to
+the RVT cells of the frozen synthesis (107 cells). The comparison uses the
+fragment in place of the patched cones of the 38 endpoints, and replaces 10
+of its inverters on register outputs with inverters already in the netlists.
+The new registers, their clock gate and their cones are still taken from the
+patched netlist, reusing frozen nets where the structure matches.
+
+The comparison also writes the frozen netlist with the patch applied
+(``eco_netlist.v``), and ``make eco-check`` compares it with the patched
+synthesis by the same method. Every endpoint must be equal in structure or
+proved, except cones outside the patched modules that reach no cell of the
+patch, which may be equal on random patterns only. The frozen netlist itself
+is the bad input (``make eco-check-fault``), and it fails with the 38
+endpoints and 42 unpaired registers. A first check that let every cone
+outside the patched modules pass on random patterns counted 8,695 such
+endpoints and 1,595 proved. With the rule above the loss flag of the
+reassembly is proved as well, and the figures are those below. Each check
+takes about 10 minutes on one thread plus z3.
+
+.. code-block:: text
+
+   fragment: 97 cells, 10 inverters taken from the netlists instead
+   cells taken: 386 (... 42 DFFHQN, 1 ICG, ...); 97 of them from the fragment; nets read from the frozen design: 142; endpoints rewired: 38
+   endpoints: 27158, 16868 equal in structure (783 nets merged on the way), 1596 proved equal by the solver, 8694 equal on random patterns only, 0 changed on random patterns, 0 unproved inside the patch or behind a new register
+   check: 0 endpoints differ, 0 registers without a frozen pair, 0 frozen registers without a pair: PASS
+
+The first run of the edit step stopped on ``FLW-0070`` (no net for the
+output of ``_141999_``). That buffer drives the frozen data input of
+``hold_rdata[8]`` and was removed by repair in the routed database. A frozen
+source now also lists the input of each buffer in front of it, and the
+netlist written for the check is the same.
+
+The edit step ran with ``make eco-edit``, which stops after legalization
+with ``eco_1_edit.odb`` and reads no parasitics, on one thread in 40 s and
+1.4 GB.
+
+.. code-block:: text
+
+   make -o build/eco/dtc/1_synth.v build/eco/flow/eco_patch.tcl ECO_START_NETLIST=.../rel/dtc/1_synth.v
+   make -o build/eco/dtc/1_synth.v -o build/eco/flow/eco_patch.tcl eco-check ECO_START_NETLIST=.../rel/dtc/1_synth.v
+   make -o build/eco/dtc/1_synth.v eco-check-fault ECO_START_NETLIST=.../rel/dtc/1_synth.v
+   make -o build/eco/dtc/1_synth.v -o build/eco/flow/eco_patch.tcl eco-edit ECO_START_NETLIST=.../rel/dtc/1_synth.v \
+     ECO_START=.../rel/dtc/5_2_route.odb ECO_THREADS=1
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - patched cones
+     - read mux kept
+   * - cells taken
+     - 2,482
+     - 386 (97 from the fragment, 42 flops, 1 clock gate)
+   * - endpoints rewired
+     - 38
+     - 38
+   * - spares used (swapped to another master)
+     - 16 (4)
+     - 10 (4)
+   * - cells added
+     - not recorded
+     - 377, with one clock buffer
+   * - dead cells removed
+     - 2,125
+     - 0
+   * - new or resized cells moved by legalization
+     - 2,467 of 2,471, at most 12.1 um
+     - 377 of 381, at most 16.8 um
+   * - nets touched (wires taken off)
+     - 4,224 (1,743)
+     - 638 (253)
+   * - endpoints proved on the patched netlist
+     - not checked
+     - every endpoint that reaches the patch
+
+No frozen cell dies, because the kept read mux, error, keep and loss logic
+now feeds the fragment. The spares used are the two flops of the register
+file island (as ``KEY_VALID``), three of its gates and two of its inverters,
+and two inverters and one gate of the lane 2 island.
+
 Patch step
 ----------
+
+The figures below are from the first run, with the patched cones.
 
 .. code-block:: text
 
@@ -106,6 +204,17 @@ of the new counter hang on one buffer below their new gate.
 
 Open
 ----
+
+The patch with the read mux kept has been legalized only. Timing, the
+incremental global route, repair and detailed routing have not been run on
+it, and sign-off's ``equiv`` has not been run on its database. The 8,694
+endpoints that the check finds equal on random patterns only lie outside the
+patched modules and reach no cell of the patch. The cones of the new
+registers still copy the patched synthesis's address decode for the write
+enables (about 290 cells with the flops), which a fragment could also cover.
+
+The rest of this section is from the first run.
+
 
 The patch step saves its edited database before the incremental global route
 (``eco_1_edit.odb``). ``global_route -end_incremental`` then had not finished

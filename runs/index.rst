@@ -304,6 +304,16 @@ fakeram views and are estimates.
      - not routed
      - 38 endpoints rewired, 2,482 cells taken, 2,125 removed, 16 spares
      - ``eco-patch.rst``
+   * - ECO patch with the read mux kept, routed third pass
+     - 3805b95 with ``eco/rtl.patch``
+     - patch edits and legalization
+     -
+     -
+     -
+     -
+     - not routed
+     - 38 endpoints rewired, 386 cells taken, none removed, 10 spares
+     - ``eco-patch.rst``
    * - placement estimate against extraction on the routed third pass
      - 3805b95
      - analysis of the routed database

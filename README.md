@@ -82,6 +82,7 @@ Debian package `rumur`, `make eco-patch` needs `z3`, and the picture targets nee
 | `make signoff` | the flow to GDS, the whole sign-off run and the own checks with their bad inputs (`scripts/signoff.sh`) |
 | `make check-clock-tree` | skew and insertion delay per clock, the macros' lead and the port registers against their 30 ps |
 | `make check-floorplan`, `make check-vt` | floorplan, pin, chain and SLVT targets on the placed database |
+| `make eco-check`, `make eco-edit` | the frozen netlist with the patch compared with the patched synthesis (`eco-check-fault` is its bad input), and the patch step up to legalization |
 | `make eco-synth`, `make eco-patch` | the patched RTL synthesized, its netlist compared with the frozen one, and the changed cones taken into a copy of the frozen database (`build/eco/dtc/eco_1_patch.odb`) |
 | `make eco-route`, `make eco-gds` | repair on the global route, incremental detailed routing, repair on the extracted wires, fill, and the ECO's GDS |
 | `make placed-image`, `make routed-image` | the layout pictures in `runs/` (need `xvfb`) |
@@ -215,7 +216,12 @@ every item.
   file, the four lane keep bits and the reassembly's loss flag) and took
   2,482 cells, most of them the register file's read mux, which the patched
   synthesis builds anew. 16 spare cells were used, 2,125 dead cells removed
-  and 4,224 nets touched (`runs/eco-patch.rst`). The seven reassembly
+  and 4,224 nets touched (`runs/eco-patch.rst`). The comparison now keeps
+  the frozen read mux and takes the logic of the changed endpoints from
+  `eco/fragment.sv`, written against the frozen registers, so the patch takes
+  386 cells, uses 10 spares, removes none and touches 638 nets, up to
+  legalization (`make eco-edit`). `make eco-check` compares the frozen
+  netlist with that patch against the patched synthesis and passes. The seven reassembly
   registers that the earlier Tcl comparison left different were numbered
   registers paired by value with the others held at 0; they are now paired
   by the RTL names of their output nets and proved unchanged. 8,694 endpoints
