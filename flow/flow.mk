@@ -30,7 +30,7 @@ FLOW_COMMON = $(FLOW_DIR)/common.tcl constraints/flow.sdc constraints/interfaces
 # and so gets a new date, only when the hashes in it differ.
 define hash_inputs
 	@mkdir -p $(FLOW_STAMPS)
-	@{ sha256sum $(2); echo '$(3)'; } > $(1).new
+	@{ sha256sum $(2) && echo '$(3)'; } > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
@@ -87,6 +87,7 @@ $(FLOW_BUILD)/5_2_route.spef: $(FLOW_STAMPS)/5_2_extract.sum
 	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/5_2_extract.log $(FLOW_DIR)/route_extract.tcl
 
 $(eval $(call stage,5_3_repair,5_2_route,route_repair,$(FLOW_BUILD)/5_2_route.spef,$(ROUTE_OPENROAD)))
+$(FLOW_STAMPS)/5_3_repair.sum: $(FLOW_BUILD)/5_2_route.spef
 $(eval $(call stage,6_final,5_3_repair,final,$(FLOW_DIR)/tree.tcl))
 
 include $(FLOW_DIR)/gds.mk
