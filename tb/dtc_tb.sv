@@ -176,6 +176,13 @@ module dtc_tb;
     cadence_origin = cycle + 2;
   endfunction
 
+  // no data cycle until the next set_cadence
+  function automatic void hold_decoder();
+    cadence_burst = 0;
+    cadence_interval = 1 << 30;
+    cadence_origin = cycle + (1 << 30);
+  endfunction
+
   initial begin
     longint now;
     dec_valid = 0;
@@ -725,7 +732,8 @@ module dtc_tb;
   endfunction
 
   // resets
-  task automatic pulse_core_reset(int cycles, fs_frame restart = null);
+  // with direct set, test_mode is high and the pin acts at once, without the synchronizer
+  task automatic pulse_core_reset(int cycles, fs_frame restart = null, bit direct = 0);
     @(posedge core_clk);
     #(drive_delay);
     core_rst_n = 0;
@@ -748,8 +756,8 @@ module dtc_tb;
     end
     #(drive_delay / 2);
     core_rst_n = 1;
-    // sampled high at the next edge, and the logic runs from the third edge after that
-    reset_release_edge = cycle + 4;
+    // sampled high at the next edge, where the logic runs when direct, else from the third edge after it
+    reset_release_edge = cycle + (direct ? 1 : 4);
   endtask
 
   task automatic wait_core_cycles(int cycles);
@@ -2098,6 +2106,150 @@ module dtc_tb;
     check_irq_status(what);
   endtask
 
+  typedef enum int {LEFT_FREE_QUEUED, LEFT_FREE_WAITING, LEFT_CLOSING, LEFT_OPEN, LEFT_BLOCK} left_e;
+
+  // A core reset of three cycles, the shortest that the specification allows, while all twelve contexts are in one state,
+  // through the synchronizer or with test_mode set. Every context takes part, so the context that the free list hands out
+  // last is among them whatever the order of the list. After the reset the old tails leave as whole SDUs, twelve first
+  // fragments are stored and joined, and the thirteenth finds no context.
+  task automatic reset_with_contexts_left(left_e left, bit direct);
+    string what;
+    string state_text[left_e];
+    fs_frame f;
+    fs_frame restart;
+    xgem_frame firsts[$];
+    xgem_frame later[$];
+    xgem_frame tails[$];
+    xgem_frame x;
+    context_e expected;
+    int count;
+    int held_word;
+    int joined_before;
+    longint dropped;
+
+    state_text[LEFT_FREE_QUEUED] = "stale with its FREE queued";
+    state_text[LEFT_FREE_WAITING] = "stale with its FREE waiting for queue room";
+    state_text[LEFT_CLOSING] = "closing with its JOIN queued";
+    state_text[LEFT_OPEN] = "open, the last first fragment still arriving";
+    state_text[LEFT_BLOCK] = "blocking";
+    what = {"core reset through the synchronizer while every context is ", state_text[left]};
+    if (direct)
+      what = {"core reset with test_mode set while every context is ", state_text[left]};
+    progress({"core_reset: ", what});
+    contexts_idle(what);
+    if (enabled_ports.size() < 17)
+      error({"bench: ", what, ", but fewer than 17 ports are enabled"});
+    set_cadence(0, 1);
+    stream_ready = READY_LOW;
+
+    // a SEND that holds the egress, then a first fragment for every context
+    f = frames.next();
+    void'(add_xgem(f, enabled_ports[0], 1500));
+    for (int i = 0; i < CONTEXTS; i++) begin
+      x = add_xgem(f, enabled_ports[4 + i], (left == LEFT_OPEN && i == CONTEXTS - 1) ? 1800 : $urandom_range(300, 1), 0,
+                   2'($urandom_range(2, 0)));
+      firsts.push_back(x);
+    end
+    f.tail_idle_bytes = 64;
+    f.build();
+    send(f);
+
+    if (left == LEFT_OPEN) begin
+      // the decoder stops in the middle of the last first fragment
+      held_word = (x.first_word() + x.last_word()) / 2;
+      while (!(sending == f && send_index > held_word))
+        @(posedge core_clk);
+      hold_decoder();
+      wait_core_cycles(30);
+      expected = CTX_OPEN;
+    end else begin
+      // the next FS frame sets the state, and the one after it runs while the reset lands
+      f = frames.next();
+      if (left == LEFT_FREE_WAITING)
+        for (int i = 0; i < 48; i++) begin
+          x = add_xgem(f, enabled_ports[1 + i % 3], $urandom_range(8, 1), 1, 2'($urandom_range(2, 0)));
+          x.admission = ADMIT_OR_DROP;
+        end
+      if (left == LEFT_CLOSING || left == LEFT_BLOCK)
+        foreach (firsts[i])
+          void'(add_xgem(f, firsts[i].port, $urandom_range(100, 1), left == LEFT_CLOSING, 2'($urandom_range(2, 0))));
+      f.tail_idle_bytes = 64;
+      f.build();
+      send(f);
+      f = frames.next();
+      f.min_words = 400;
+      f.build();
+      send(f);
+      while (f.word_cycle.size() == 0)
+        @(posedge core_clk);
+      if (left == LEFT_FREE_WAITING) begin
+        read_counter(DROP_DESC, dropped);
+        if (dropped == 0)
+          error({"bench: ", what, ", but the small SDUs did not fill the descriptor queue"});
+      end
+      while (cycle < f.word_cycle[0] + 40)
+        @(posedge core_clk);
+      expected = left == LEFT_CLOSING ? CTX_CLOSING : left == LEFT_BLOCK ? CTX_BLOCK : CTX_STALE;
+    end
+    count = 0;
+    foreach (model.contexts[i])
+      count += model.contexts[i].state == expected;
+    if (count != CONTEXTS)
+      error($sformatf("bench: %s, but the model has %0d contexts in state %s", what, count, expected.name()));
+    if (!axis_tvalid)
+      error({"bench: ", what, ", but no beat waits at the reset"});
+
+    // three cycles of reset; with test_mode set the decoder is held and test_mode changes with ten quiet cycles on either side
+    if (direct) begin
+      hold_decoder();
+      wait_core_cycles(10);
+      #(drive_delay);
+      test_mode = 1;
+      wait_core_cycles(10);
+      pulse_core_reset(3, null, 1);
+      send_queue.delete();
+      sending = null;
+      wait_core_cycles(10);
+      #(drive_delay);
+      test_mode = 0;
+      wait_core_cycles(10);
+    end else begin
+      restart = frames.next();
+      restart.min_words = 8;
+      restart.build();
+      pulse_core_reset(3, restart);
+    end
+    set_cadence(0, 1);
+    stream_ready = READY_HIGH;
+    wait_core_cycles(300);
+    if (axis_tvalid || gnt_valid)
+      error({what, ": axis_tvalid or gnt_valid is high after the reset with nothing sent"});
+
+    // old tails, then a first fragment for every context and one more
+    program_bitmap();
+    while (!(model.sync_state == PRESYNC && frames.counter == model.local_sfc + 1)) begin
+      send(idle_frame());
+      wait_sent();
+    end
+    joined_before = joined_seen;
+    foreach (firsts[i])
+      tails.push_back(tail_of(firsts[i]));
+    foreach (firsts[i])
+      later.push_back(fragment(firsts[i].port, $urandom_range(400, 1), 0, 2'($urandom_range(2, 0))));
+    later.push_back(fragment(enabled_ports[16], $urandom_range(400, 1), 0, 2'($urandom_range(2, 0))));
+    send(content_frame({tails, later}, 1));
+    tails.delete();
+    foreach (later[i])
+      tails.push_back(tail_of(later[i]));
+    send(content_frame(tails, 1));
+    flush(what);
+    if (joined_seen - joined_before != CONTEXTS)
+      error($sformatf("%s: %0d SDUs joined after the reset, expected %0d", what, joined_seen - joined_before, CONTEXTS));
+    expect_status(SYNC, what);
+    check_counters(what);
+    check_irq_status(what);
+  endtask
+
   task automatic test_core_reset();
     fs_frame first;
     fs_frame running;
@@ -2187,6 +2339,9 @@ module dtc_tb;
       reset_at_sync_loss(delta, delta % 2 != 0, 1);
 
     reset_with_stale_contexts();
+    for (int direct = 0; direct < 2; direct++)
+      for (int left = 0; left <= int'(LEFT_BLOCK); left++)
+        reset_with_contexts_left(left_e'(left), direct);
     figure("cycles", real'(cycle));
   endtask
 
