@@ -247,17 +247,24 @@ every item.
   before it is used. The others are a BWmap staging window held at 1, the
   reset of the context-state registers, and an inverted reset copy in a port
   filter gate. The context-state mutant removes the reset of context 11
-  alone. The `core_reset` run now resets the core for three cycles while
-  every context is stale, four with their FREEs queued and eight with their
-  FREEs waiting for queue room, and checks that all twelve contexts are free
-  afterwards. It passes, and it fails when the reset of every context state
-  is removed, but the drawn mutant still survives it (27 of 30 and 17 of 20
-  caught, `signoff run signoff/dtc.toml --only lock,design,bench,mutants` on
-  commit 8b7250d). From the second reset cycle the emptied queue takes the
-  stale context's FREE, which the reset then discards, and any other state
-  that the context keeps acts as free until its next allocation. A core reset
-  of one cycle with `test_mode` set would leave the context stale; no test
-  runs that case yet.
+  alone. The `core_reset` run resets the core for three cycles, the shortest
+  reset that the specification allows, once through the synchronizer and once
+  with `test_mode` set, while all twelve contexts are stale with their FREEs
+  queued, stale with their FREEs waiting for queue room, closing, open with
+  the last first fragment still arriving, or blocking. Each time twelve first
+  fragments are then stored and joined and the thirteenth is refused. The run
+  passes on the RTL, and the drawn mutant still survives it (27 of 30 and
+  17 of 20 caught, `signoff run signoff/dtc.toml -j 2 --only
+  lock,design,bench,coverage,mutants` on commit 277905e, where bench, coverage
+  and mutants pass).
+  Only a stale context can do harm after a reset, through a second FREE of
+  its number. From the second reset edge the emptied queue takes that FREE,
+  which the reset then discards, and every other state acts as free until the
+  next allocation overwrites it. Read from the RTL, a core reset of one cycle
+  with `test_mode` set would leave the context stale, but the specification
+  asks for three cycles in every mode, so the mutant differs only under a
+  reset that the block does not support. No test or simulation has run the
+  one-cycle case.
 - The pipeline model now follows the RTL's reassembly stages (match stage,
   admission, queue write, output slots) and found no counterexample, but
   `make model` runs it with sync loss switched off and two FS frames of
