@@ -167,6 +167,34 @@ foreach net [$block getNets] {
     dict set dirty $name $net
   }
 }
+# Nets of the cells beside a new or moved cell go too, because the detailed router stops with
+# DRT-1231 on a kept net whose pin lost its access point to a new neighbour.
+set bin [ord::microns_to_dbu 4]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend bins "[expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]" $inst
+}
+set neighbours 0
+foreach inst $touched {
+  set box [$inst getBBox]
+  set column [expr {[$box xMin] / $bin}]
+  set row [expr {[$box yMin] / $bin}]
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key "[expr {$column + $dx}] [expr {$row + $dy}]"
+      if {![dict exists $bins $key]} continue
+      foreach other [dict get $bins $key] {
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net isSpecial] || [dict exists $dirty [$net getName]]} continue
+          dict set dirty [$net getName] $net
+          incr neighbours
+        }
+      }
+    }
+  }
+}
 set rerouted 0
 dict for {name net} $dirty {
   set wire [$net getWire]
@@ -175,9 +203,27 @@ dict for {name net} $dirty {
     incr rerouted
   }
 }
-utl::info FLW 62 "[llength $touched] cells added, resized or moved, [dict size $dirty] nets changed, $rerouted wires removed"
+utl::info FLW 62 "[llength $touched] cells added, resized or moved, [dict size $dirty] nets changed or beside them ($neighbours beside), $rerouted wires removed"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_route_repair.rpt
-detailed_route -output_drc $report_dir/route_repair_drc.rpt -droute_end_iter 64 -verbose 1
+
+# A pin that still has no access point (DRT-1231) loses its net's wire, and the route runs
+# again, at most three times.
+foreach attempt {1 2 3 4} {
+  set route_log $report_dir/route_repair_route_$attempt.log
+  if {![catch {tee -file $route_log {detailed_route -output_drc $report_dir/route_repair_drc.rpt -droute_end_iter 64 -verbose 1}} message]} break
+  set file [open $route_log]
+  set text [read $file]
+  close $file
+  if {$attempt == 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
+    utl::error FLW 65 "detailed route after the repair stopped: $message"
+  }
+  set iterm [$block findITerm $pin_name]
+  set net [$iterm getNet]
+  utl::warn FLW 66 "DRT-1231 on $pin_name, net [$net getName] routed again"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 check_antennas -report_file $report_dir/route_repair_antennas.txt
 
 global_connect
