@@ -28,17 +28,23 @@ stage on the routed database. The third pass took the register-stage RTL
 (before P1 and the new tree) through detailed routing without violation;
 sign-off's timing of that routed database read setup -77.2 ps and hold
 -85.2 ps (FF), and the flow's own extraction agreed within 2 ps on setup
-(`runs/route-third.rst`). The first run of the routed repair stage mended
-hold and slew but its incremental detailed route went wrong. No whole sign-off run has been made
-of the current main line.
+(`runs/route-third.rst`). The fourth pass took the current RTL, with the P1
+fix and the new tree, through detailed routing without violation (commit
+28fdb3b, `runs/route-fourth.rst`): mean core_clk arrival 389.0 ps at SS,
+1,377 hold buffers at the tree, and sign-off's timing of the routed database
+before its repair stage read setup -47.6 ps at SS and hold -39.4 ps at FF.
+The routed repair stage now keeps the other wires in its incremental route
+(`runs/route-repair-trials.rst`), but its run on the fourth pass stopped at
+a pin without access point and was started again with a fix at the end of
+the session. No whole sign-off run has been made of the current main line.
 
 ## Targets and results
 
 | target | limit | result | run |
 |---|---|---|---|
 | clock | core_clk 1.0 GHz, apb_clk 100 MHz | met at placement with ideal clocks; after routing, func setup -386.4 ps at SS | `runs/signoff-second.rst` |
-| setup and hold in every mode | met at SS and FF with OCV | not met: setup -386.4 ps (SS), hold -110.6 ps (SS) and -133.7 ps (FF), the same in shift and capture; third pass (register stages, 3805b95), routed, before its routed repair, sign-off's timing: func setup -77.2 ps at SS, hold -16.9 ps at SS and -85.2 ps at FF | `runs/signoff-second.rst`, `runs/route-third.rst` |
-| slew, capacitance | within Liberty limits | not met: 757 pins over 0.32 ns at SS, one pin over its capacitance; third pass before its routed repair: 148 pins over the slew limit, every output port driven by a BUFx2 (limit 92.2 fF, load 5 fF) | `runs/signoff-second.rst`, `runs/route-third.rst` |
+| setup and hold in every mode | met at SS and FF with OCV | not met: setup -386.4 ps (SS), hold -110.6 ps (SS) and -133.7 ps (FF), the same in shift and capture; third pass (register stages, 3805b95), routed, before its routed repair, sign-off's timing: func setup -77.2 ps at SS, hold -16.9 ps at SS and -85.2 ps at FF; fourth pass (28fdb3b, new tree), routed, before its routed repair: func and capture setup -47.6 ps at SS, hold +24.3 ps at SS and -39.4 ps at FF, shift setup +160.8 ps at SS | `runs/signoff-second.rst`, `runs/route-third.rst`, `runs/route-fourth.rst` |
+| slew, capacitance | within Liberty limits | not met: 757 pins over 0.32 ns at SS, one pin over its capacitance; third pass before its routed repair: 148 pins over the slew limit, every output port driven by a BUFx2 (limit 92.2 fF, load 5 fF); fourth pass before its routed repair, sign-off at SS: 392 pins over the slew limit (scan enables, clock pins of gate copies at 0.40 ns, gate enables) | `runs/signoff-second.rst`, `runs/route-third.rst`, `runs/route-fourth.rst` |
 | line rate on the workload | at least 42 Gb/s | 42.05 Gb/s | bench `test=workload` |
 | allocation structure to grant | at most 9 cycles | 6 cycles (18 with 16 grants waiting) | bench `test=grants` |
 | header-position recurrence | 1 cycle | 1 cycle | bench `test=headers` |
@@ -49,7 +55,7 @@ of the current main line.
 | static IR drop | at most 2% per rail | met, sign-off `ir` passes its items | `runs/signoff-second.rst` |
 | power | the locked macro powers with the workload's activity | 96.885 mW | `runs/signoff.csv` |
 | DRC, LVS | clean | clean | `runs/signoff-second.rst` |
-| cells | about 50,000 (limit 100,000) | 105,616 at synthesis of the frozen RTL, 136,163 instances after its tree and hold buffers; 108,242 at synthesis of 3805b95, by unit in the specification's Size section | `runs/signoff-second.rst`, `make size-table` |
+| cells | about 50,000 (limit 100,000) | 105,616 at synthesis of the frozen RTL, 136,163 instances after its tree and hold buffers; 108,242 at synthesis of 3805b95, by unit in the specification's Size section; 108,130 at synthesis of 28fdb3b | `runs/signoff-second.rst`, `make size-table` |
 
 Every figure that involves an SRAM rests on the abstract fakeram views with a
 typical-only timing model and is an estimate.
@@ -65,7 +71,7 @@ empty HOME passed (`ci: 4 passed, 0 failed`) in 43 minutes (2589 s), of
 which the flow took 38, on a machine with a load average of 16 to 24 from
 other runs (`runs/ci-time.rst`). That is over the 20 aimed at, because
 synthesis, the grid stage and global placement of the full block take most
-of the time.
+of the time. The CI run on commit 28fdb3b passed in 1,423 s (24 minutes).
 
 Tools needed: the installed `signoff` command (the project's sign-off),
 OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys with
@@ -79,7 +85,7 @@ Debian package `rumur`, `make eco-patch` needs `z3`, and the picture targets nee
 | `make function` | bench, coverage and mutants |
 | `make synth`, `make floorplan`, `make place` | flow stages into `build/dtc/` |
 | `make cts`, `make grt`, `make route`, `make gds` | clock tree, global and detailed routing with row fill, and the GDS |
-| `make signoff` | the flow to GDS, the whole sign-off run and the own checks with their bad inputs (`scripts/signoff.sh`) |
+| `make signoff` | the flow to GDS, the whole sign-off run and the own checks with their bad inputs, the hand-off views, then the ECO from the frozen database with its own sign-off run, own checks and views (`scripts/signoff.sh`) |
 | `make check-clock-tree` | skew and insertion delay per clock, the macros' lead and the port registers against their 30 ps |
 | `make check-floorplan`, `make check-vt` | floorplan, pin, chain and SLVT targets on the placed database |
 | `make eco-check`, `make eco-edit` | the frozen netlist with the patch compared with the patched synthesis (`eco-check-fault` is its bad input), and the patch step up to legalization |
@@ -117,14 +123,14 @@ that followed the second pass, each with the report line in its commit, give
 
 ## Pending sign-off items
 
-Each miss of the second pass stands in `signoff/pending` with its figure and
-cause.
+Each miss stands in `signoff/pending` with its figure and cause, from the
+latest routed run that measured it.
 
 | row | check | figure |
 |---|---|---|
-| `dtc:slack:*` | slack | setup -386.4 ps at SS (7,547 endpoints), one output -16.7 ps; hold -110.6 ps at SS, -133.7 ps at FF |
-| `dtc:electrical:*` | electrical | 757 pins over the 0.32 ns slew limit at SS; one pin at 91.6 fF against 46.1 |
-| `dtc:clocks:*` | clocks | port skew 68.8 ps against 50 at SS (7 registers); clock slew 342.8 ps against 60 at TT (237 pins) |
+| `dtc:slack:*` | slack | fourth pass before its routed repair: setup -47.6 ps at SS (func and capture); hold -39.4 ps at FF (func and shift) |
+| `dtc:electrical:*` | electrical | fourth pass before its routed repair: 392 pins over the 0.32 ns slew limit at SS |
+| `dtc:clocks:*` | clocks | second pass: port skew 68.8 ps against 50 at SS (7 registers); clock slew 342.8 ps against 60 at TT (237 pins) |
 | `dtc:rtl` | rtl | 36 registers differ and 4,050 are unmatched on the second pass; the new synthesis passes `--only rtl` |
 
 The second pass also failed `gatesim` (4 of 24, testbench defects since fixed)
@@ -134,41 +140,38 @@ every item.
 
 ## Open items
 
-- Setup: the second pass missed by 386.4 ps at SS on the frozen RTL. The
-  register-stage RTL (commit 3805b95) reached global routing in the third
-  pass (`runs/route-third.rst`) with -18.9 ps after the tree and -128.9 ps
-  (TNS -42.1 ns, 818 endpoints) on global-route parasitics after repair, the
-  worst at the egress slice's output data. Global-route parasitics read those
-  paths about 110 ps worse than the placement estimate, mostly on a few long
-  nets behind weak drivers; the estimate of the earlier stages is not yet
-  corrected for it. Routed, sign-off's timing read -77.2 ps at the same
-  endpoint, so the in-stage global-route estimate is about 50 ps pessimistic
-  there. The register-stage fix of review row P1 and the new tree have not
-  been through the flow.
-- Hold: the third pass needed 8,911 hold buffers at the tree and read
-  -71.8 ps on global-route parasitics. The repair there, which an earlier
-  trial took to be stuck, finished in 12 minutes with 2,707 buffers and
-  +5.0 ps (the earlier judgment came from a log that had not been flushed),
-  and is back in the global-route stage. The routed database gets its own
-  repair stage (`flow/route_repair.tcl`: extraction, slew, setup and hold
-  repair, legalization of new and resized cells only, incremental route).
-  Its first run mended 1,005 hold endpoints and 69 slew violations on the
-  third pass, but its incremental detailed route found over two million
-  violations in its first iteration, so the ECO routing steps are wrong as
-  written and are the next fix.
-- Clock tree: the builder's tree put the mean core_clk register arrival at
-  505.9 ps at SS, with 15 to 17 levels at about 25 ps each and about 105
-  delay buffers behind the deepest gated branches
-  (`runs/clock-tree-levels.rst`). The tree stage now builds its own trunk
-  along the corridor with a tap per register region and a copy of each clock
-  gate per group of at most 28 registers (`runs/clock-tree-trunk.rst`): on
-  the placed database of 3805b95 the mean is 387.0 ps and the skew 46.5 ps at
-  SS, the macros are early, and the hold buffers fall from 8,911 to 3,483,
-  with setup -23.3 ps and hold -24.4 ps (one egress register at FF, 28 ps
-  late there) after repair, and 34 port registers more than 30 ps from the
-  mean at FF. It has not been routed or extracted, and read with the
-  platform's clock wire resistance it puts far more port registers outside
-  the window, so global routing must confirm it first.
+- Setup: the fourth pass (commit 28fdb3b, `runs/route-fourth.rst`) read
+  -47.6 ps at SS in sign-off's timing of the routed database before its
+  repair stage, from `axis_tready` to the egress slice's output data. The
+  input budget counts from the mean register arrival, while the check takes
+  the capture clock early and derated, about 64 ps before that mean after the
+  tree, and the ready signal then fans out to 512 registers. The routed
+  repair stage lifts the clock of such port capture registers within the
+  port skew limit before its setup repair. The placement estimate agrees
+  with extraction within 5.3 ps at the median of the worst 600 endpoints,
+  while the global-route estimate reads setup about 50 ps worse, so the
+  repairs at global routing overshoot (`runs/estimate-correlation.rst`).
+- Hold: the new tree needed 1,377 hold buffers at the tree and 2,033 after
+  global routing, against 8,911 in the third pass. Sign-off read hold
+  -39.4 ps at FF on the routed fourth pass, at the enable of a BWmap staging
+  clock gate copy behind a long tap net. The routed repair stage
+  (`flow/route_extract.tcl`, `flow/route_repair.tcl`) now extracts in a
+  session of its own: every earlier run that extracted in the routing session
+  broke the kept wires (1.5 million violations at 20% of the first
+  iteration), and on the fourth pass the new order routed with 3,505 at 30%
+  (`runs/route-repair-trials.rst`). That run then stopped with DRT-1231 on a
+  kept scan enable net; the fix (neighbouring nets and a retry) was started
+  at the end of this session and has no result yet. Its hold repair found
+  3,450 endpoints within its 15 ps margin and inserted only 109 buffers,
+  because most fixes would cost setup.
+- Clock tree: the tree stage builds its own core_clk trunk along the
+  corridor with a tap per register region and a copy of each clock gate per
+  group of at most 28 registers (`runs/clock-tree-trunk.rst`). On the fourth
+  pass the mean register arrival is 389.0 ps at SS (505.9 ps with the
+  builder's tree, `runs/clock-tree-levels.rst`). Some tap nets are too long:
+  the clock pins of the BWmap staging gate copies see 0.40 ns of slew at SS
+  against the 0.32 ns limit, which also gives the worst hold at FF. The tap
+  nets need a slew split like the leaves.
 - Detailed placement no longer stops on a cell left inside a macro, and the
   divergence of global placement is traced and repeatable
   (`runs/placement-repeat.rst`); the flow keeps its placement settings.
@@ -180,9 +183,10 @@ every item.
   limit is 60 ps at TT, not yet measured on a routed tree. Port skew (68.8 ps
   at SS in the second pass) is not yet measured on the SLVT tree, whose
   latest registers are on the east leaves that hold the egress ports.
-- The macros are clocked 22 to 65 ps before the register mean in the third
-  pass, and the two macros of ring bank 1 33 ps after it, against the 50 ps
-  aimed at, where no tree net near a macro has the wanted arrival.
+- The macros are clocked between 9.1 ps after and 78.8 ps before the
+  register mean at the tree stage of the fourth pass (placement
+  parasitics), against the 50 ps early aimed at, where no tree net near a
+  macro has the wanted arrival.
 - The rtl check passes on the synthesized netlist with
   `flow/synth_canonicalize.tcl` (`runs/rtl-check.rst`); the final netlist has
   not been rebuilt and checked with it.
@@ -205,7 +209,10 @@ every item.
   and the mutants check of the ECO revision caught 27 of 30 and 17 of 20, with
   the six survivors of the frozen bench and no mutant in the key check
   (`runs/eco-bench.rst`). Gate-level simulation and coverage of the ECO revision
-  have not been run.
+  have not been run. After the frozen bench gained its new `core_reset` cases
+  (every context in each of five states under three-cycle resets), the ECO
+  bench fails that run at grant 13 of FS frame 222 (15 of 16 items,
+  `make eco-bench` on commit 45c9df2); the cause is not yet known.
 - The ECO stage compares the frozen and the patched synthesized netlists
   (`eco/compare.py`, with z3 and exhaustive simulation as the solver), takes
   only the cones that differ into a copy of the frozen database
@@ -227,10 +234,12 @@ every item.
   by the RTL names of their output nets and proved unchanged. 8,694 endpoints
   outside the patched instances are equal on random patterns only, so the
   patch rests on sign-off's `equiv` for them. `global_route -end_incremental`
-  on the routed database did not finish within 20 minutes in a trial, so the
-  repair, the detailed routing (with the guides of unchanged nets cleared)
-  and the timing after the patch have not been run, and `equiv` has not yet
-  given a verdict on the patched database.
+  on the routed database did not finish within 20 minutes in a trial with the
+  larger patch, so the repair, the detailed routing and the timing after the
+  patch have not been run, and `equiv` has not yet given a verdict on the
+  patched database. The ECO route stage still extracts in its routing session
+  before its second route, which the routed repair trials found to break the
+  kept wires.
 - The hand-off views (`make -j2 views`) have been built and read back from
   the routed and filled database of 3805b95 (before its routed repair stage)
   with sign-off's extraction, in 24 minutes, and every check passed. On that
