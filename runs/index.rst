@@ -334,3 +334,13 @@ fakeram views and are estimates.
      - 1.5 million at 20% after an in-session extraction; 0 through 40% without edits
      - 5,566 cells added or resized in trial 4
      - ``route-repair-trials.rst``
+   * - fourth pass, routed; sign-off timing before the routed repair
+     - 28fdb3b (P1 fix, own trunk tree)
+     - detailed route; repair stage stopped at DRT-1231, started again
+     - -47.6 (sign-off, func SS); -49.0 (flow extraction)
+     - -7.4 (flow extraction)
+     - +24.3 at SS, -39.4 at FF (sign-off)
+     - 0
+     - 0 violations before the repair stage
+     - 1,416,936 um of wire; 1,377 + 2,033 hold buffers
+     - ``route-fourth.rst``
