@@ -70,7 +70,10 @@ check takes the capture clock at its early, derated arrival. After the tree
 and the capture clock of ``out_data[139]`` at 328.8 ps, so the port path
 lost about 64 ps before its logic started. The path then fans the
 ready signal out to 512 data registers through eight buffer stages.
-Sign-off's worst hold endpoint at FF is the enable of a clock gate copy of
+The same registers launch the AXI-Stream outputs, and two of those miss
+setup by up to 11.2 ps at SS (``out_data[30]`` to ``axis_tuser[30]``), so a
+later capture clock on them, as the routed repair stage's lift gives, trades
+the input path against the output path. Sign-off's worst hold endpoint at FF is the enable of a clock gate copy of
 the BWmap staging (``u_bwmap.g_staging[24].u_gate.u_icg_copy6``, -39.4 ps),
 whose clock pin sits at the end of a long tap net. The same tap nets give
 the worst clock-pin slews of the run: 0.40 ns at SS on the staging gate
@@ -92,4 +95,11 @@ resized cells only (total displacement 3,027.6 um, at most 26.8 um), and
 8,449 nets lost their wires (4,254 of them routed). Its detailed route kept
 the other wires: the first iteration reported 3,505 violations at 30% and
 5,472 at 50%, where every run that extracted in the routing session had
-reported 1.5 million at 20% (``route-repair-trials.rst``).
+reported 1.5 million at 20% (``route-repair-trials.rst``). It then stopped
+with DRT-1231 (``Pin u_reassembly.read_valid$_SDFF_PP0_/SE does not have
+access point``) on a scan enable net that had kept its wire, as ``signoff
+help closing`` warns for ECO routes, and left no database. The stage now
+also removes the wires of the nets on every cell within one 4 um bin of a
+new or moved cell, and routes again after removing the wire of a net named
+by DRT-1231, at most three more times. That version was started on the same
+database at the end of this session; its result is not part of this record.

@@ -128,7 +128,7 @@ latest routed run that measured it.
 
 | row | check | figure |
 |---|---|---|
-| `dtc:slack:*` | slack | fourth pass before its routed repair: setup -47.6 ps at SS (func and capture); hold -39.4 ps at FF (func and shift) |
+| `dtc:slack:*` | slack | fourth pass before its routed repair: setup -47.6 ps at SS (func and capture, 472 endpoints), output setup -11.2 ps at SS (2 endpoints); hold -39.4 ps at FF (every mode, 493 endpoints) |
 | `dtc:electrical:*` | electrical | fourth pass before its routed repair: 392 pins over the 0.32 ns slew limit at SS |
 | `dtc:clocks:*` | clocks | second pass: port skew 68.8 ps against 50 at SS (7 registers); clock slew 342.8 ps against 60 at TT (237 pins) |
 | `dtc:rtl` | rtl | 36 registers differ and 4,050 are unmatched on the second pass; the new synthesis passes `--only rtl` |
@@ -147,7 +147,10 @@ every item.
   the capture clock early and derated, about 64 ps before that mean after the
   tree, and the ready signal then fans out to 512 registers. The routed
   repair stage lifts the clock of such port capture registers within the
-  port skew limit before its setup repair. The placement estimate agrees
+  port skew limit before its setup repair, but the same registers drive the
+  AXI-Stream outputs, whose setup already misses by 11.2 ps at SS
+  (`axis_tuser[30]`), so the lift trades one port against the other; a
+  shorter ready fan-out is the lasting fix. The placement estimate agrees
   with extraction within 5.3 ps at the median of the worst 600 endpoints,
   while the global-route estimate reads setup about 50 ps worse, so the
   repairs at global routing overshoot (`runs/estimate-correlation.rst`).
