@@ -102,4 +102,9 @@ help closing`` warns for ECO routes, and left no database. The stage now
 also removes the wires of the nets on every cell within one 4 um bin of a
 new or moved cell, and routes again after removing the wire of a net named
 by DRT-1231, at most three more times. That version was started on the same
-database at the end of this session; its result is not part of this record.
+database at the end of this session. Its neighbour rule took 110,916 nets,
+102,467 of them only because they touch a cell in a bin next to one of the
+4,257 new or resized cells (most of them buffers that the setup repair
+rebuilt under new names), and removed 106,698 wires, so it amounts to a
+second full route. Its result is not part of this record, and the rule
+needs narrowing to cells that abut a changed one.

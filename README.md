@@ -163,8 +163,11 @@ every item.
   broke the kept wires (1.5 million violations at 20% of the first
   iteration), and on the fourth pass the new order routed with 3,505 at 30%
   (`runs/route-repair-trials.rst`). That run then stopped with DRT-1231 on a
-  kept scan enable net; the fix (neighbouring nets and a retry) was started
-  at the end of this session and has no result yet. Its hold repair found
+  kept scan enable net. The fix (nets of neighbouring cells and a retry) was
+  started again at the end of this session, but its neighbour rule took
+  110,916 nets (102,467 of them beside the 4,257 new or resized cells) and
+  removed 106,698 wires, so that run routes almost everything again and has
+  no result yet; the rule must be narrowed to cells that abut a changed one. Its hold repair found
   3,450 endpoints within its 15 ps margin and inserted only 109 buffers,
   because most fixes would cost setup.
 - Clock tree: the tree stage builds its own core_clk trunk along the
