@@ -104,7 +104,7 @@ new or moved cell, and routes again after removing the wire of a net named
 by DRT-1231, at most three more times. That version was started on the same
 database at the end of this session. Its neighbour rule took 110,916 nets,
 102,467 of them only because they touch a cell in a bin next to one of the
-4,257 new or resized cells (most of them buffers that the setup repair
-rebuilt under new names), and removed 106,698 wires, so it amounts to a
+4,257 cells that the stage counted as new or resized, far more than the
+roughly 290 that the repairs report (the cause was not found), and removed 106,698 wires, so it amounts to a
 second full route. Its result is not part of this record, and the rule
 needs narrowing to cells that abut a changed one.

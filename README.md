@@ -165,7 +165,8 @@ every item.
   (`runs/route-repair-trials.rst`). That run then stopped with DRT-1231 on a
   kept scan enable net. The fix (nets of neighbouring cells and a retry) was
   started again at the end of this session, but its neighbour rule took
-  110,916 nets (102,467 of them beside the 4,257 new or resized cells) and
+  110,916 nets (102,467 of them beside 4,257 cells counted as new or resized, far more
+  than the repairs report) and
   removed 106,698 wires, so that run routes almost everything again and has
   no result yet; the rule must be narrowed to cells that abut a changed one. Its hold repair found
   3,450 endpoints within its 15 ps margin and inserted only 109 buffers,
