@@ -179,7 +179,7 @@
          carry = null;
 --- a/tb/dtc_tb.sv
 +++ b/tb/dtc_tb.sv
-@@ -196,6 +196,8 @@
+@@ -203,6 +203,8 @@
        if (sending == null && send_queue.size() > 0 && now >= earliest_start && data_cycle(now)) begin
          sending = send_queue.pop_front();
          send_index = 0;
@@ -188,7 +188,7 @@
          // words that arrive during a core reset are discarded by the design
          if (!core_quiet(now)) begin
            model.frame(sending);
-@@ -225,6 +227,27 @@
+@@ -232,6 +234,27 @@
      send_queue.push_back(f);
    endtask
  
@@ -216,7 +216,7 @@
    task automatic wait_sent();
      while (send_queue.size() > 0 || sending != null)
        @(posedge core_clk);
-@@ -430,6 +453,8 @@
+@@ -437,6 +460,8 @@
      end
      beat_index++;
      if (axis_tlast || beat_index >= current_packet.beats.size()) begin
@@ -225,7 +225,7 @@
        void'(model.packets.pop_front());
        packets_seen += axis_tlast;
        joined_seen += axis_tlast && current_packet.joined;
-@@ -487,14 +512,20 @@
+@@ -494,14 +519,20 @@
    realtime access_start;
    realtime access_phase;
    realtime access_end;
@@ -251,7 +251,7 @@
      @(posedge apb_clk);
      while ($realtime + 2 * APB_PERIOD <= phase_after)
        @(posedge apb_clk);
-@@ -505,6 +536,7 @@
+@@ -512,6 +543,7 @@
      apb_paddr = address;
      apb_pwdata = wdata;
      access_start = $realtime;
@@ -259,7 +259,7 @@
      @(posedge apb_clk);
      #1;
      apb_penable = 1;
-@@ -531,11 +563,13 @@
+@@ -538,11 +570,13 @@
      end
      @(posedge apb_clk);
      access_end = $realtime;
@@ -274,7 +274,7 @@
    endtask
  
    task automatic write_register(logic [11:0] address, logic [31:0] value);
-@@ -1038,6 +1072,7 @@
+@@ -1046,6 +1080,7 @@
      longint first;
      longint counted;
      bit ploam_done;
@@ -282,7 +282,7 @@
      start_up();
      configure();
      set_cadence(1);
-@@ -1045,10 +1080,17 @@
+@@ -1053,10 +1088,17 @@
      stream_ready = READY_SHORT_GAPS;
      grant_ready = READY_SHORT_GAPS;
      grant_timing_exact = 1;
@@ -303,7 +303,7 @@
      send(idle_frame());
      word_cycles.delete();
      record_words = 1;
-@@ -1059,6 +1101,10 @@
+@@ -1067,6 +1109,10 @@
          wait_sent();
          ploam_done = 1;
        end
@@ -314,7 +314,7 @@
        while (!ploam_done || model.ploam_queue.size() > 0) begin
          logic [31:0] waiting;
          wait_apb_cycles(20);
-@@ -1077,7 +1123,10 @@
+@@ -1085,7 +1131,10 @@
          error($sformatf("workload: the model expects %s to move", counter.name()));
      end
      check_irq_status("workload");
@@ -326,7 +326,7 @@
  
      // whole bursts from the first traffic word
      first = word_cycles[0];
-@@ -1786,6 +1835,7 @@
+@@ -1794,6 +1843,7 @@
      list.push_back(frame_with(null, null, null, 2));
      reassembly_case("tails after sync gain", list);
  
@@ -334,16 +334,16 @@
      check_counters("reassembly");
      check_irq_status("reassembly");
      figure("cycles", real'(cycle));
-@@ -2187,6 +2237,8 @@
-       reset_at_sync_loss(delta, delta % 2 != 0, 1);
- 
-     reset_with_stale_contexts();
+@@ -2342,6 +2392,8 @@
+     for (int direct = 0; direct < 2; direct++)
+       for (int left = 0; left <= int'(LEFT_BLOCK); left++)
+         reset_with_contexts_left(left_e'(left), direct);
 +    key_core_reset(1);
 +    key_core_reset(0);
      figure("cycles", real'(cycle));
    endtask
  
-@@ -2476,6 +2528,7 @@
+@@ -2631,6 +2683,7 @@
      check_irq_pin(1, "after the APB reset in test mode");
      expect_register(ADDR_ONU_ID, 32'(model.onu_id), "ONU_ID after the APB reset in test mode");
  
@@ -351,7 +351,7 @@
      check_counters("apb_reset");
      figure("cycles", real'(cycle));
    endtask
-@@ -2884,6 +2937,7 @@
+@@ -3039,6 +3092,7 @@
      room_drops_end("row write during lookups");
      check_row(8'h7E);
  
@@ -359,7 +359,7 @@
      check_counters("filter");
      check_irq_status("filter");
      figure("cycles", real'(cycle));
-@@ -2911,6 +2965,7 @@
+@@ -3066,6 +3120,7 @@
      for (int k = 0; k < 8; k++)
        expect_register(ADDR_BITMAP_DATA + 12'(4 * k), 0, $sformatf("BITMAP_DATA %0d", k));
      expect_register(ADDR_BITMAP_CMD, 0, "BITMAP_CMD");
@@ -367,7 +367,7 @@
      for (int c = 0; c < int'(COUNTER_COUNT); c++) begin
        counter_e counter = counter_e'(c);
        expect_register(counter_address(counter), 0, counter.name());
-@@ -2923,6 +2978,10 @@
+@@ -3078,6 +3133,10 @@
      write_register(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
      expect_register(ADDR_IRQ_ENABLE, 32'h3F, "IRQ_ENABLE written with ones");
      write_register(ADDR_IRQ_ENABLE, 32'h0);
@@ -378,7 +378,7 @@
      for (int i = 0; i < 16; i++)
        write_register(ADDR_ALLOC_ID + 12'(4 * i), 32'hFFFF_FFFF ^ 32'(i));
      for (int i = 0; i < 16; i++)
-@@ -2947,7 +3006,7 @@
+@@ -3102,7 +3161,7 @@
      expect_register(ADDR_ID, ID_VALUE, "ID after a write");
      expect_register(ADDR_SFC, 0, "SFC after a write");
      expect_register(ADDR_PLOAM_COUNT, 0, "PLOAM_COUNT after a write");
@@ -387,7 +387,7 @@
      misaligned = '{12'h001, 12'h006, 12'h009, 12'h043, 12'h0C2, 12'h101};
      foreach (unmapped[i]) begin
        expect_slverr(0, unmapped[i], 0, "read of an unmapped address");
-@@ -3025,6 +3084,7 @@
+@@ -3180,6 +3239,7 @@
      expect_register(ADDR_IRQ_STATUS, 32'h4, "IRQ_STATUS bit 2 cleared while messages keep arriving", 32'h4);
      read_all_ploam("registers");
      flush("clears against running events");
@@ -395,7 +395,7 @@
      write_register(ADDR_IRQ_STATUS, 32'h3F);
      model.irq_status = '0;
      expect_register(ADDR_IRQ_STATUS, 0, "IRQ_STATUS after clearing every bit");
-@@ -3180,6 +3240,650 @@
+@@ -3335,6 +3395,650 @@
      figure("cycles", real'(cycle));
    endtask
  

@@ -113,3 +113,35 @@ Open points:
   affected, so no case sets it up that way.
 - Gate-level simulation, coverage and every layout and timing check of the
   ECO revision have not been run.
+
+Core reset run after the three-cycle reset cases
+------------------------------------------------
+
+With the key cases placed after the new three-cycle reset loops of the
+frozen bench, ``make eco-bench ECO_JOBS=2`` fails one run:
+
+.. code-block:: text
+
+   FAIL  bench        15 of 16 items passed, 287 s
+   fail run/test=core_reset: BENCH FAIL: grant 13 of FS frame 222: expected 0x172929b51a9e7532, seen 0x394c47ac6d41b532
+
+The error comes in the traffic at the start of the first key case, before
+its own reset, and the last reset before it was the one with ``test_mode``
+set. The grants seen are grant 14 first, then entries with superframe
+counters of FS frames long past, so the staging read pointer is one entry
+ahead of the write pointer. Read from the RTL, ``read_select`` in
+``dtc_bwmap`` has no hold mux and loads on every pulse of its gated clock.
+With ``test_mode`` set the reset copy in the gate follows the pin one cycle
+late, so the gate is forced open in the first cycle after the reset and the
+pointer rotates from entry 0 to entry 1. The module is the same in the
+frozen and the ECO revision. The frozen bench sends no grant after a reset
+with ``test_mode`` set, so it does not see this.
+
+The specification asks for a hold mux with the exact load condition on
+gated registers and for an empty grant path after a core reset of three
+cycles, so the RTL is at fault, not the model. The smallest fix is a hold
+mux on ``read_select`` (``else if (select_enable[gnt_ready])``). The RTL is
+left as it is and the run stays failing. The cause was read from the RTL and
+the log; a probe simulation of the pointer was started but did not finish.
+Other gated registers without a hold mux (for example ``cfg_onu_id`` and
+``bm_cmd_row``) may load in the same cycle and have not been checked.
