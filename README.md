@@ -219,7 +219,14 @@ every item.
   have not been run. After the frozen bench gained its new `core_reset` cases
   (every context in each of five states under three-cycle resets), the ECO
   bench fails that run at grant 13 of FS frame 222 (15 of 16 items,
-  `make eco-bench` on commit 45c9df2); the cause is not yet known.
+  `make eco-bench` on commit 45c9df2). The cause, read from the RTL and the
+  log but not yet shown in a simulation, is in the RTL shared by both
+  revisions: the BWmap staging `read_select` loads on every pulse of its
+  gated clock without a hold mux, and after a reset with `test_mode` set the
+  gate stays open for the first cycle, so the read side runs one entry ahead
+  (`runs/eco-bench.rst`). The frozen bench sends no grant after a `test_mode`
+  reset and does not see it. The RTL is not changed and the failing test
+  stays in; other gated registers without a hold mux may behave the same.
 - The ECO stage compares the frozen and the patched synthesized netlists
   (`eco/compare.py`, with z3 and exhaustive simulation as the solver), takes
   only the cones that differ into a copy of the frozen database
