@@ -308,7 +308,7 @@ module dtc_bwmap (
   always_ff @(posedge select_clk) begin
     if (reset) begin
       read_select <= STAGING_ENTRIES'(1);
-    end else begin
+    end else if (select_enable[gnt_ready]) begin
       read_select <= {read_select[STAGING_ENTRIES-2:0], read_select[STAGING_ENTRIES-1]};
     end
   end
