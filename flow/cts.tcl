@@ -393,6 +393,65 @@ foreach round {1 2 3} {
   if {$split == 0} break
 }
 
+# clock slew on tap nets
+# The fourth pass saw 0.40 ns of clock slew at SS on the staging gate copies at the far end of
+# long tap nets, where a tap also drives many copies. A tap net whose worst load slew is over
+# tap_slew_limit is split by position between its tap and a second tap of the same kind on the
+# same rib, in rounds, and both move to the middle of their loads.
+set tap_slew_limit 70.0
+proc split_slow_taps {round} {
+  global block tap_slew_limit
+  set split 0
+  set worst_all 0.0
+  foreach net [$block getNets] {
+    if {![string match clknet_core_clk_tap_* [$net getName]]} continue
+    set driver [[$net getFirstOutput] getInst]
+    set points {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set worst [expr {max($worst, [get_property [sta::find_pin [$iterm getName]] slew_max])}]
+      set box [[$iterm getInst] getBBox]
+      lappend points [list $iterm [$box xCenter] [$box yCenter]]
+    }
+    set worst_all [expr {max($worst_all, $worst)}]
+    if {$worst <= $tap_slew_limit || [llength $points] < 2} continue
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set points [lsort -integer -index $axis $points]
+    set half [expr {[llength $points] / 2}]
+    incr split
+    set sibling [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split$round]
+    set sibling_net [odb::dbNet_create $block [$net getName]_split$round]
+    $sibling_net setSigType CLOCK
+    [$sibling findITerm A] connect [[$driver findITerm A] getNet]
+    [$sibling findITerm Y] connect $sibling_net
+    foreach group [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]] inst [list $driver $sibling] {
+      set sum_x 0
+      set sum_y 0
+      foreach point $group {
+        lassign $point iterm x y
+        incr sum_x $x
+        incr sum_y $y
+        if {$inst eq $sibling} {
+          $iterm disconnect
+          $iterm connect $sibling_net
+        }
+      }
+      $inst setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $inst setPlacementStatus PLACED
+    }
+  }
+  utl::info FLW 57 [format "tap slew round %d: worst %.1f ps, %d tap nets split" $round $worst_all $split]
+  estimate_parasitics -placement
+  return $split
+}
+
+foreach round {1 2 3} {
+  if {[split_slow_taps $round] == 0} break
+}
+
 # tap balance
 # The taps near the pin see the clock up to about 200 ps before the east ones. Each tap whose
 # registers arrive on average at least 20 ps before those of the latest tap gets delay buffers
@@ -430,10 +489,18 @@ foreach round {1 2 3 4 5 6 7 8} {
     incr added
     lassign [$tap getLocation] x y
     set pad [clock_buffer core_clk_pad_$padded clknet_core_clk_pad_$padded $x $y [[ord::get_db] findMaster $pad_master]]
-    set input [$tap findITerm A]
-    [$pad findITerm A] connect [$input getNet]
-    $input disconnect
-    $input connect [[$pad findITerm Y] getNet]
+    set rib_net [[$tap findITerm A] getNet]
+    set loads {}
+    foreach iterm [$rib_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    [$pad findITerm A] connect $rib_net
+    foreach input $loads {
+      $input disconnect
+      $input connect [[$pad findITerm Y] getNet]
+    }
   }
   utl::info FLW 56 "tap balance round $round: $added buffers"
   estimate_parasitics -placement
