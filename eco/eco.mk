@@ -100,8 +100,13 @@ $(ECO_BUILD)/dtc/eco_2_repair.odb: $(ECO_BUILD)/dtc/eco_1_patch.odb eco/repair.t
 	$(ECO_ENV) $(ECO_OPENROAD) eco/repair.tcl > $(ECO_BUILD)/flow/logs/eco_2_repair.log 2>&1
 
 ECO_CLEAR_GUIDES ?= 1
-$(ECO_BUILD)/dtc/6_final.odb: $(ECO_BUILD)/dtc/eco_2_repair.odb eco/route.tcl eco/stage.tcl
+$(ECO_BUILD)/dtc/5_2_route.odb: $(ECO_BUILD)/dtc/eco_2_repair.odb eco/route.tcl eco/stage.tcl
 	$(ECO_ENV) ECO_CLEAR_GUIDES=$(ECO_CLEAR_GUIDES) $(ECO_OPENROAD) eco/route.tcl > $(ECO_BUILD)/flow/logs/eco_3_route.log 2>&1
+
+# extraction, the routed repair and fill by the frozen flow's own stages; -o keeps that make
+# from rebuilding the routed database by the frozen flow's rule
+$(ECO_BUILD)/dtc/6_final.odb: $(ECO_BUILD)/dtc/5_2_route.odb flow/route_extract.tcl flow/route_repair.tcl flow/final.tcl
+	$(MAKE) --no-print-directory -f flow/flow.mk $(ECO_ENV) $@ -o $<
 
 # the frozen design's stream step on the ECO build; -o keeps make from rebuilding the ECO
 # database by the frozen flow's rule

@@ -24,24 +24,9 @@ foreach net [$block getNets] {
 }
 note "nets without wires: $open_nets; routed nets whose guides were cleared: $kept"
 
-# detailed route, then one more repair on the extracted wires where slack is still short
+# The first route is saved as the stage's routed database. Extraction and the repair on extracted
+# wires follow in sessions of their own, by the frozen flow's rules, because a detailed route
+# after an extraction in the same session found millions of shorts against the kept wires.
 route first
-note "parasitics: [update_parasitics]"
-report_slack eco_route "routed"
-
-if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
-  repair_round routed 1
-  route second
-  note "parasitics: [update_parasitics]"
-  report_slack eco_route_second "routed again"
-}
-
-# row fill as in the frozen flow
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
-  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-check_placement -verbose
-global_connect
-check_supplies
-report_slack eco_final "final"
 close $record
-save_stage 6_final.odb
+save_stage 5_2_route.odb

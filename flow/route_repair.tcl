@@ -100,6 +100,14 @@ dict for {leaf pins} $port_capture {
   set pins [lsort -unique $pins]
   set latest [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
   set headroom [expr {$register_mean + 45.0 - $latest}]
+
+  # A lift delays the launch from the same registers too. On the fourth pass it moved the miss from
+  # axis_tready to axis_tuser, so the lift may take no more than the registers' output slack.
+  foreach pin $pins {
+    foreach output [get_pins -of_objects [$pin instance] -filter "direction==output"] {
+      set headroom [expr {min($headroom, [get_property $output slack_max] - 5.0)}]
+    }
+  }
   if {$headroom >= 40.0} {
     set lift_master BUFx4_ASAP7_75t_SL
   } elseif {$headroom >= 26.0} {
@@ -139,13 +147,23 @@ foreach inst [$block getInsts] {
 }
 legalize
 set touched {}
+set added_count 0
+set resized_count 0
+set moved_count 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
     continue
   }
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  if {![dict exists $before $name]} {
+    incr added_count
+    lappend touched $inst
+  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized_count
+    lappend touched $inst
+  } elseif {[lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+    incr moved_count
     lappend touched $inst
   }
 }
@@ -167,17 +185,27 @@ foreach net [$block getNets] {
     dict set dirty $name $net
   }
 }
-# Nets of the cells beside a new or moved cell go too, because the detailed router stops with
-# DRT-1231 on a kept net whose pin lost its access point to a new neighbour.
+# Nets of the cells that abut a new or moved cell go too, because the detailed router stops with
+# DRT-1231 on a kept net whose pin lost its access point to a new neighbour. A 3 by 3 window of
+# 4 um bins took 110,916 nets on the fourth pass, so only cells within half a micron to the side
+# or one row above or below count.
 set bin [ord::microns_to_dbu 4]
+set side [ord::microns_to_dbu 0.5]
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
 set bins [dict create]
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   dict lappend bins "[expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]" $inst
 }
 set neighbours 0
+set neighbour_cells 0
 foreach inst $touched {
   set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $side}]
+  set x1 [expr {[$box xMax] + $side}]
+  set y0 [expr {[$box yMin] - $row_height}]
+  set y1 [expr {[$box yMax] + $row_height}]
   set column [expr {[$box xMin] / $bin}]
   set row [expr {[$box yMin] / $bin}]
   foreach dx {-1 0 1} {
@@ -185,6 +213,10 @@ foreach inst $touched {
       set key "[expr {$column + $dx}] [expr {$row + $dy}]"
       if {![dict exists $bins $key]} continue
       foreach other [dict get $bins $key] {
+        if {$other eq $inst} continue
+        set other_box [$other getBBox]
+        if {[$other_box xMax] <= $x0 || [$other_box xMin] >= $x1 || [$other_box yMax] <= $y0 || [$other_box yMin] >= $y1} continue
+        incr neighbour_cells
         foreach iterm [$other getITerms] {
           set net [$iterm getNet]
           if {$net eq "NULL" || [$net isSpecial] || [dict exists $dirty [$net getName]]} continue
@@ -203,18 +235,18 @@ dict for {name net} $dirty {
     incr rerouted
   }
 }
-utl::info FLW 62 "[llength $touched] cells added, resized or moved, [dict size $dirty] nets changed or beside them ($neighbours beside), $rerouted wires removed"
+utl::info FLW 62 "$added_count cells added, $resized_count resized, $moved_count moved, $neighbour_cells abutting, [dict size $dirty] nets changed or beside them ($neighbours beside), $rerouted wires removed"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_route_repair.rpt
 
 # A pin that still has no access point (DRT-1231) loses its net's wire, and the route runs
-# again, at most three times.
-foreach attempt {1 2 3 4} {
+# again, at most five times.
+foreach attempt {1 2 3 4 5 6} {
   set route_log $report_dir/route_repair_route_$attempt.log
   if {![catch {tee -file $route_log {detailed_route -output_drc $report_dir/route_repair_drc.rpt -droute_end_iter 64 -verbose 1}} message]} break
   set file [open $route_log]
   set text [read $file]
   close $file
-  if {$attempt == 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
+  if {$attempt == 6 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
     utl::error FLW 65 "detailed route after the repair stopped: $message"
   }
   set iterm [$block findITerm $pin_name]
