@@ -412,7 +412,7 @@ proc split_slow_taps {round} {
       if {[$iterm isOutputSignal]} continue
       set worst [expr {max($worst, [get_property [sta::find_pin [$iterm getName]] slew_max])}]
       set box [[$iterm getInst] getBBox]
-      lappend points [list $iterm [$box xCenter] [$box yCenter]]
+      lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
     set worst_all [expr {max($worst_all, $worst)}]
     if {$worst <= $tap_slew_limit || [llength $points] < 2} continue
