@@ -242,7 +242,7 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_rou
 # again, at most five times.
 foreach attempt {1 2 3 4 5 6} {
   set route_log $report_dir/route_repair_route_$attempt.log
-  if {![catch {tee -file $route_log {detailed_route -output_drc $report_dir/route_repair_drc.rpt -droute_end_iter 64 -verbose 1}} message]} break
+  if {![catch {tee -file $route_log "detailed_route -output_drc $report_dir/route_repair_drc.rpt -droute_end_iter 64 -verbose 1"} message]} break
   set file [open $route_log]
   set text [read $file]
   close $file
