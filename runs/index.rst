@@ -344,3 +344,13 @@ fakeram views and are estimates.
      - 0 violations before the repair stage
      - 1,416,936 um of wire; 1,377 + 2,033 hold buffers
      - ``route-fourth.rst``
+   * - fifth pass, routed; sign-off timing before the routed repair
+     - 2c1f4d4 (read select hold mux), split tap nets
+     - detailed route; repair stage stopped at ODB-0269, started again
+     - -74.8 (sign-off, func SS); -72.1 (flow extraction)
+     - -18.7 (flow extraction)
+     - -8.5 at FF (sign-off)
+     - 0
+     - 0
+     - 126,272 instances, 49 hold buffers at the tree
+     - ``route-fifth.rst``

@@ -33,29 +33,34 @@ fix and the new tree, through detailed routing without violation (commit
 28fdb3b, `runs/route-fourth.rst`): mean core_clk arrival 389.0 ps at SS,
 1,377 hold buffers at the tree, and sign-off's timing of the routed database
 before its repair stage read setup -47.6 ps at SS and hold -39.4 ps at FF.
-The routed repair stage now keeps the other wires in its incremental route
-(`runs/route-repair-trials.rst`), but its run on the fourth pass stopped at
-a pin without access point and was started again with a fix at the end of
-the session. No whole sign-off run has been made of the current main line.
+The fifth pass (commit 2c1f4d4, with the hold mux on the BWmap staging read
+select and split tap nets, `runs/route-fifth.rst`) routed without violation
+in 30 minutes. Its tree needed 49 hold buffers, and sign-off's timing of the
+routed database before its repair stage read hold -8.5 ps at FF, 183 slew
+misses at SS and clock slew 61.5 ps at TT on 2 pins, with port skew met.
+Setup is worse at -74.8 ps (`axis_tready` to the egress slice). The routed
+repair stage with its narrowed neighbour rule stopped on a script fault
+(ODB-0269) and was started again with the fix. No whole sign-off run has been
+made of the current main line.
 
 ## Targets and results
 
 | target | limit | result | run |
 |---|---|---|---|
 | clock | core_clk 1.0 GHz, apb_clk 100 MHz | met at placement with ideal clocks; after routing, func setup -386.4 ps at SS | `runs/signoff-second.rst` |
-| setup and hold in every mode | met at SS and FF with OCV | not met: setup -386.4 ps (SS), hold -110.6 ps (SS) and -133.7 ps (FF), the same in shift and capture; third pass (register stages, 3805b95), routed, before its routed repair, sign-off's timing: func setup -77.2 ps at SS, hold -16.9 ps at SS and -85.2 ps at FF; fourth pass (28fdb3b, new tree), routed, before its routed repair: func and capture setup -47.6 ps at SS, hold +24.3 ps at SS and -39.4 ps at FF, shift setup +160.8 ps at SS | `runs/signoff-second.rst`, `runs/route-third.rst`, `runs/route-fourth.rst` |
-| slew, capacitance | within Liberty limits | not met: 757 pins over 0.32 ns at SS, one pin over its capacitance; third pass before its routed repair: 148 pins over the slew limit, every output port driven by a BUFx2 (limit 92.2 fF, load 5 fF); fourth pass before its routed repair, sign-off at SS: 392 pins over the slew limit (scan enables, clock pins of gate copies at 0.40 ns, gate enables) | `runs/signoff-second.rst`, `runs/route-third.rst`, `runs/route-fourth.rst` |
+| setup and hold in every mode | met at SS and FF with OCV | not met: setup -386.4 ps (SS), hold -110.6 ps (SS) and -133.7 ps (FF), the same in shift and capture; third pass (register stages, 3805b95), routed, before its routed repair, sign-off's timing: func setup -77.2 ps at SS, hold -16.9 ps at SS and -85.2 ps at FF; fourth pass (28fdb3b, new tree), routed, before its routed repair: func and capture setup -47.6 ps at SS, hold +24.3 ps at SS and -39.4 ps at FF, shift setup +160.8 ps at SS; fifth pass (2c1f4d4, split tap nets), routed, before its routed repair: func and capture setup -74.8 ps at SS, hold -8.5 ps at FF | `runs/signoff-second.rst`, `runs/route-third.rst`, `runs/route-fourth.rst`, `runs/route-fifth.rst` |
+| slew, capacitance | within Liberty limits | not met: 757 pins over 0.32 ns at SS, one pin over its capacitance; third pass before its routed repair: 148 pins over the slew limit, every output port driven by a BUFx2 (limit 92.2 fF, load 5 fF); fourth pass before its routed repair, sign-off at SS: 392 pins over the slew limit (scan enables, clock pins of gate copies at 0.40 ns, gate enables); fifth pass, same run: 183 pins at SS, worst 0.41 ns | `runs/signoff-second.rst`, `runs/route-third.rst`, `runs/route-fourth.rst`, `runs/route-fifth.rst` |
 | line rate on the workload | at least 42 Gb/s | 42.05 Gb/s | bench `test=workload` |
 | allocation structure to grant | at most 9 cycles | 6 cycles (18 with 16 grants waiting) | bench `test=grants` |
 | header-position recurrence | 1 cycle | 1 cycle | bench `test=headers` |
 | starting utilization | 54% | 54.0% at the floorplan of the frozen RTL | `make check-floorplan` |
 | SLVT share | at most 25% of cells | 8.7% of 124,877 cells on the routed second pass | `scripts/check_vt_share.tcl`, `runs/signoff-second.rst` |
-| port registers | within 30 ps of the mean arrival (sign-off limit 50) | not met: 10 of 986 core_clk port registers over 30 at SS (worst +68.8 ps, egress), 7 over 50; none at FF; apb_clk within 9.7 ps | `make check-clock-tree`, `runs/signoff-second.rst` |
+| port registers | within 30 ps of the mean arrival (sign-off limit 50) | second pass: 10 of 986 core_clk port registers over 30 at SS (worst +68.8 ps, egress), 7 over 50; fifth pass before its routed repair: sign-off's port skew met at every corner (own 30 ps check not run) | `make check-clock-tree`, `runs/signoff-second.rst`, `runs/route-fifth.rst` |
 | scan | 16 chains, no chain mixes clocks | 16 chains, 20,728 flops, shifted through on the final netlist | `scripts/check_scan.sh`, `runs/signoff-second.rst` |
 | static IR drop | at most 2% per rail | met, sign-off `ir` passes its items | `runs/signoff-second.rst` |
 | power | the locked macro powers with the workload's activity | 96.885 mW | `runs/signoff.csv` |
 | DRC, LVS | clean | clean | `runs/signoff-second.rst` |
-| cells | about 50,000 (limit 100,000) | 105,616 at synthesis of the frozen RTL, 136,163 instances after its tree and hold buffers; 108,242 at synthesis of 3805b95, by unit in the specification's Size section; 108,130 at synthesis of 28fdb3b | `runs/signoff-second.rst`, `make size-table` |
+| cells | about 50,000 (limit 100,000) | 105,616 at synthesis of the frozen RTL, 136,163 instances after its tree and hold buffers; 108,242 at synthesis of 3805b95, by unit in the specification's Size section; 108,130 at synthesis of 28fdb3b; 107,674 at synthesis of 2c1f4d4 | `runs/signoff-second.rst`, `make size-table` |
 
 Every figure that involves an SRAM rests on the abstract fakeram views with a
 typical-only timing model and is an estimate.
@@ -128,9 +133,9 @@ latest routed run that measured it.
 
 | row | check | figure |
 |---|---|---|
-| `dtc:slack:*` | slack | fourth pass before its routed repair: setup -47.6 ps at SS (func and capture, 472 endpoints), output setup -11.2 ps at SS (2 endpoints); hold -39.4 ps at FF (every mode, 493 endpoints) |
-| `dtc:electrical:*` | electrical | fourth pass before its routed repair: 392 pins over the 0.32 ns slew limit at SS |
-| `dtc:clocks:*` | clocks | second pass: port skew 68.8 ps against 50 at SS (7 registers); clock slew 342.8 ps against 60 at TT (237 pins) |
+| `dtc:slack:*` | slack | fifth pass before its routed repair: setup -74.8 ps at SS (func and capture, 515 endpoints); hold -8.5 ps at FF (every mode, 51 endpoints) |
+| `dtc:electrical:*` | electrical | fifth pass before its routed repair: 183 pins over the 0.32 ns slew limit at SS |
+| `dtc:clocks:*` | clocks | fifth pass before its routed repair: clock slew 61.5 ps against 60 at TT (2 pins); port skew met |
 | `dtc:rtl` | rtl | 36 registers differ and 4,050 are unmatched on the second pass; the new synthesis passes `--only rtl` |
 
 The second pass also failed `gatesim` (4 of 24, testbench defects since fixed)
@@ -225,8 +230,12 @@ every item.
   gated clock without a hold mux, and after a reset with `test_mode` set the
   gate stays open for the first cycle, so the read side runs one entry ahead
   (`runs/eco-bench.rst`). The frozen bench sends no grant after a `test_mode`
-  reset and does not see it. The RTL is not changed and the failing test
-  stays in; other gated registers without a hold mux may behave the same.
+  reset and does not see it. Commit 2c1f4d4 gives `read_select` its hold
+  mux. With it, `make eco-bench` passes 16 of 16 and `make bench` 16 of 16,
+  and `make function` passes bench, coverage and mutants (27 of 30 and 17 of
+  20, the same six survivors). The frozen bench still sends no grant after a
+  `test_mode` reset, and the other gated registers without a hold mux have
+  not been checked.
 - The ECO stage compares the frozen and the patched synthesized netlists
   (`eco/compare.py`, with z3 and exhaustive simulation as the solver), takes
   only the cones that differ into a copy of the frozen database
