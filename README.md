@@ -8,7 +8,7 @@ frames, reassembles fragmented SDUs and sends the still-encrypted payload out
 on a 256-bit AXI4-Stream. It is one flat block in ASAP7 at 1.0 GHz, with
 SystemVerilog RTL, ORFS synthesis and the project's own Tcl stages after it.
 
-![routed layout, fourth pass](runs/dtc-routed-fourth.png)
+![routed layout, fifth pass](runs/dtc-routed-fifth.png)
 
 **Status: not signed off.** The second pass ran `make signoff` from a clean
 clone and took the frozen RTL to a GDS: global routing without overflow,
