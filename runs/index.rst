@@ -346,11 +346,11 @@ fakeram views and are estimates.
      - ``route-fourth.rst``
    * - fifth pass, routed; sign-off timing before the routed repair
      - 2c1f4d4 (read select hold mux), split tap nets
-     - detailed route; repair stage stopped at ODB-0269, started again
-     - -74.8 (sign-off, func SS); -72.1 (flow extraction)
+     - routed repair and fill (0 violations)
+     - -74.8 (sign-off, func SS, before repair); -72.1 before and -56.8 after the repair (flow extraction)
      - -18.7 (flow extraction)
-     - -8.5 at FF (sign-off)
+     - -8.5 at FF (sign-off, before repair); +0.3 after the repair (flow extraction)
      - 0
      - 0
-     - 126,272 instances, 49 hold buffers at the tree
+     - 127,662 instances after the repair, 49 hold buffers at the tree
      - ``route-fifth.rst``

@@ -86,10 +86,37 @@ mean 387.9 ps on its extraction), only as far as each register's output slack
 allows, and then counted 1,390 cells added, 103 resized and 0 moved. The
 abutting-neighbour rule took 8,940 cells and 9,583 of their nets, so 12,850
 nets changed and 11,460 wires were removed, against 110,916 nets with the
-3 by 3 bin rule. Its detailed route stopped at once with ODB-0269, because
-the command inside ``tee`` was written in braces and the DRC report path kept
-an unexpanded ``$report_dir``. The fix (commit after fde3f58) was started
-on the same database when this record was written; it has no result here.
+3 by 3 bin rule. Its detailed route first stopped at once with ODB-0269, because the
+command inside ``tee`` was written in braces and the DRC report path kept an
+unexpanded ``$report_dir``. With that fixed (commit ef895b5), the stage ran
+to its end on the same database: the incremental detailed route kept every
+other wire, met no DRT-1231, and ended with 0 violations in 16 min 50 s on
+12 threads (peak 22.9 GB). Row fill followed (``6_final``).
 
-Not run in this pass: the repair stage to its end, sign-off of a repaired
-database, the whole ``make signoff``, the views and the ECO route.
+.. list-table::
+   :header-rows: 1
+
+   * - flow extraction, slow corner for setup, fast for hold
+     - before the repair stage
+     - after it
+   * - setup WNS (ps)
+     - -72.1
+     - -56.8
+   * - setup TNS (ns)
+     - -18.7
+     - -11.2
+   * - hold WNS (ps)
+     - -9.5
+     - +0.3
+   * - instances
+     - 126,272
+     - 127,662
+   * - pins over the slew limit (flow report)
+     - not counted
+     - 26
+
+The repair inserted 45 buffers for 57 slew violations and worked on 495
+setup endpoints. Setup still misses at the egress slice output data (``u_egress.u_slice.out_data[334]``, -56.8 ps). Sign-off
+has not been run on the repaired database.
+
+Not run in this pass: sign-off of the repaired database, the whole ``make signoff``, the views and the ECO route.

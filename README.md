@@ -39,9 +39,12 @@ in 30 minutes. Its tree needed 49 hold buffers, and sign-off's timing of the
 routed database before its repair stage read hold -8.5 ps at FF, 183 slew
 misses at SS and clock slew 61.5 ps at TT on 2 pins, with port skew met.
 Setup is worse at -74.8 ps (`axis_tready` to the egress slice). The routed
-repair stage with its narrowed neighbour rule stopped on a script fault
-(ODB-0269) and was started again with the fix. No whole sign-off run has been
-made of the current main line.
+repair stage with its narrowed neighbour rule then ran to its end, after a
+script fault (ODB-0269) was fixed: its incremental route kept the other wires
+and ended with 0 violations in 17 minutes, and the flow's extraction read
+setup -56.8 ps and hold +0.3 ps after it. Sign-off has not been run on the
+repaired database, and no whole sign-off run has been made of the current
+main line.
 
 ## Targets and results
 
