@@ -17,73 +17,63 @@ module dtc_egress_slice #(
   // The upstream sends a beat only while fewer than four are held or on
   // their way. in_valid therefore never meets a full slice.
 
-  function automatic logic [1:0] next_index(input logic [1:0] index);
-    return (index == 2'd2) ? 2'd0 : index + 2'd1;
-  endfunction
+  localparam int DEPTH = 4;
 
-  logic [WIDTH-1:0] skid [3];
-  logic [1:0]       skid_write;
-  logic [1:0]       skid_read;
-  logic [1:0]       skid_count;
-  logic             main_take;
-  logic             bypass;
-  logic             main_clk;
+  logic [WIDTH-1:0] entry [DEPTH];
+  logic [1:0]       write_index;
+  logic [DEPTH-1:0] read_select;
+  logic [2:0]       count;
+  logic [2:0]       count_next;
+  logic             pop;
 
-  assign main_take = ~out_valid | out_ready;
-  assign bypass    = main_take & (skid_count == 2'd0);
-
-  // skid entries are written on every beat, which keeps out_ready off their gates
-  for (genvar i = 0; i < 3; i++) begin : g_skid
-    logic             skid_clk;
+  // entries are written in turn and never moved, so out_ready reaches only
+  // the read select, the count and the valid flag
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic             entry_clk;
     logic [WIDTH-1:0] value;
 
-    dtc_clock_gate u_skid_gate (
+    dtc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (in_valid && skid_write == 2'(i)),
+      .enable      (in_valid && write_index == 2'(i)),
       .reset_early (reset_early),
       .test_enable (scan_en),
-      .gated_clk   (skid_clk)
+      .gated_clk   (entry_clk)
     );
 
-    always_ff @(posedge skid_clk) begin
+    always_ff @(posedge entry_clk) begin
       value <= in_data;
     end
 
-    assign skid[i] = value;
+    assign entry[i] = value;
   end
+
+  // pointers and count
+  assign pop        = out_valid & out_ready;
+  assign count_next = count + 3'(in_valid) - 3'(pop);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      skid_write <= '0;
-      skid_read  <= '0;
-      skid_count <= '0;
-      out_valid  <= 1'b0;
+      write_index <= '0;
+      read_select <= DEPTH'(1);
+      count       <= '0;
+      out_valid   <= 1'b0;
     end else begin
-      if (in_valid && !bypass) begin
-        skid_write <= next_index(skid_write);
+      if (in_valid) begin
+        write_index <= write_index + 2'd1;
       end
-      if (main_take && skid_count != 2'd0) begin
-        skid_read <= next_index(skid_read);
+      if (pop) begin
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
-      skid_count <= skid_count + 2'(in_valid && !bypass) - 2'(main_take && skid_count != 2'd0);
-      if (main_take) begin
-        out_valid <= (skid_count != 2'd0) | in_valid;
-      end
+      count     <= count_next;
+      out_valid <= count_next != 3'd0;
     end
   end
 
-  // out_ready arrives late, so it selects the data and stays off the gate
-  dtc_clock_gate u_main_gate (
-    .clk         (clk),
-    .enable      ((skid_count != 2'd0) | in_valid),
-    .reset_early (reset_early),
-    .test_enable (scan_en),
-    .gated_clk   (main_clk)
-  );
-
-  always_ff @(posedge main_clk) begin
-    if (main_take) begin
-      out_data <= (skid_count != 2'd0) ? skid[skid_read] : in_data;
+  // output select
+  always_comb begin
+    out_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      out_data |= entry[i] & {WIDTH{read_select[i]}};
     end
   end
 
