@@ -330,7 +330,9 @@ estimate_parasitics -placement
 # A leaf net of registers whose worst clock slew is over 60 ps at SS is split by position between
 # its buffer and a second one of the same kind from the same parent net, in rounds. Both buffers
 # move to the middle of their registers. The leaf groups above are bounded, so that this mostly
-# serves the leaves that the tree builder makes for apb_clk.
+# serves the leaves that the tree builder makes for apb_clk. A clock gate copy is split the same
+# way, with its enable and test enable, because the fifth pass routed two staging registers
+# behind a gate copy at 61.5 ps of clock slew at TT.
 proc split_slow_leaves {round} {
   global block
   set split 0
@@ -339,8 +341,8 @@ proc split_slow_leaves {round} {
     set driver_term [$net getFirstOutput]
     if {$driver_term eq "NULL"} continue
     set driver [$driver_term getInst]
-    set input [$driver findITerm A]
-    if {$input eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set master_name [[$driver getMaster] getName]
+    if {![string match BUF* $master_name] && ![string match ICG* $master_name]} continue
     set points {}
     set worst 0.0
     set registers_only 1
@@ -365,8 +367,12 @@ proc split_slow_leaves {round} {
     set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_split_${round}_$split]
     set split_net [odb::dbNet_create $block clknet_split_${round}_$split]
     $split_net setSigType CLOCK
-    [$buffer findITerm A] connect [$input getNet]
-    [$buffer findITerm Y] connect $split_net
+    foreach term [$driver getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+        [$buffer findITerm [[$term getMTerm] getName]] connect [$term getNet]
+      }
+    }
+    [$buffer findITerm [expr {[string match ICG* $master_name] ? "GCLK" : "Y"}]] connect $split_net
     foreach group [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]] inst [list $driver $buffer] {
       set sum_x 0
       set sum_y 0
