@@ -815,8 +815,8 @@ so every timing, power and drop figure that rests on them is an estimate.
 Size
 ----
 
-The synthesized netlist of commit 3805b95 holds 108,242 standard cells with
-14,540 um2 of cell area, and 20 macros. Synthesis keeps hierarchical names
+The synthesized netlist of commit df03c82 holds 106,029 standard cells with
+14,418 um2 of cell area, and 20 macros. Synthesis keeps hierarchical names
 only on flops, clock gates and macros, so the table charges every other cell
 to the unit whose flops, clock gates, macros or output ports it feeds, or to
 the unit with most of them where it feeds several. The rows of the ring banks
@@ -838,60 +838,60 @@ this point. The table is the output of ``make size-table`` on the database of
      - cell area (um2)
      - macros
    * - ``u_frame_sync``
-     - 5,126
+     - 5,128
      - 1,400
      - 731
-     - 121
+     - 118
      - 5
-     - 798
+     - 800
      - 0
    * - ``u_bwmap``
-     - 14,322
+     - 14,278
      - 2,748
-     - 412
-     - 1,442
+     - 392
+     - 1,453
      - 39
-     - 1,958
+     - 1,959
      - 1
    * - ``u_ploam``
-     - 7,364
+     - 7,439
      - 2,247
-     - 594
-     - 553
+     - 587
+     - 566
      - 27
-     - 1,154
+     - 1,162
      - 1
    * - ``u_delineate``
-     - 13,483
+     - 13,451
      - 3,271
-     - 2,215
-     - 693
+     - 2,204
+     - 700
      - 5
-     - 1,918
+     - 1,920
      - 0
    * - ``u_port_filter``
-     - 8,997
+     - 8,998
      - 2,237
-     - 2,097
-     - 469
+     - 2,100
+     - 467
      - 24
      - 1,158
      - 4
    * - ``u_reassembly.u_context_table``
-     - 5,198
+     - 5,280
      - 642
-     - 120
-     - 503
+     - 116
+     - 522
      - 12
-     - 642
+     - 659
      - 0
    * - ``u_reassembly.u_desc_queue``
-     - 19,170
+     - 19,134
      - 3,800
-     - 1,985
-     - 1,517
+     - 1,940
+     - 1,508
      - 42
-     - 2,476
+     - 2,479
      - 0
    * - ``u_reassembly.g_ring_bank``
      - 342
@@ -910,28 +910,28 @@ this point. The table is the output of ``make size-table`` on the database of
      - 7
      - 6
    * - ``u_reassembly``, the rest
-     - 9,196
+     - 8,992
      - 1,868
-     - 1,263
-     - 527
+     - 1,251
+     - 513
      - 6
-     - 1,246
+     - 1,223
      - 0
    * - ``u_egress``
-     - 16,874
-     - 3,354
-     - 2,258
-     - 1,552
+     - 13,468
+     - 3,357
+     - 1,189
+     - 1,282
      - 28
-     - 2,153
+     - 1,861
      - 0
    * - ``u_regs``
-     - 7,837
+     - 7,868
      - 1,424
-     - 561
-     - 768
+     - 589
+     - 758
      - 50
-     - 999
+     - 1,001
      - 0
    * - reset synchronizers
      - 12
@@ -942,39 +942,41 @@ this point. The table is the output of ``make size-table`` on the database of
      - 2
      - 0
    * - top level and ports
-     - 111
+     - 1,421
      - 0
-     - 95
-     - 16
+     - 97
+     - 184
      - 0
-     - 5
+     - 162
      - 0
    * - driving nothing
-     - 61
+     - 69
      - 0
-     - 10
+     - 14
      - 18
      - 0
-     - 5
+     - 6
      - 0
    * - total
-     - 108,242
-     - 22,997
-     - 12,746
-     - 8,183
+     - 106,029
+     - 23,000
+     - 11,615
+     - 8,093
      - 238
-     - 14,540
+     - 14,418
      - 20
 
 The count is about twice the estimate of 50,000 cells given with the
 requirements. Flops, the inverters behind them and synthesis buffers make up
-43,926 cells (41%). The library's flops have a QN output only, which puts
-12,746 inverters behind them, and the 8,183 buffers are removed before global
+42,708 cells (40%). The library's flops have a QN output only, which puts
+11,615 inverters behind them, and the 8,093 buffers are removed before global
 placement, which buffers the nets again. Most other cells load the flops: the
-32-entry descriptor queue alone takes 19,170 cells with 3,800 flops, and the
+32-entry descriptor queue alone takes 19,134 cells with 3,800 flops, and the
 grant and PLOAM staging buffers (32 and 24 entries of 64 bits) and the
 register stages on the long ``core_clk`` paths add their own multiplexers.
-The 61 cells that drive nothing are left as synthesis wrote them.
+The output select of the egress slice feeds the AXI-Stream ports directly,
+so its cells are charged to the top level. The 69 cells that drive nothing
+are left as synthesis wrote them.
 
 Floorplan
 ---------
