@@ -104,11 +104,20 @@ starts by reading the Liberty files. In a one-thread OpenROAD session at a load
 of about 23, ``read_libraries`` of ``flow/common.tcl`` (SS and FF) took 60 to
 64 s, and the same files of the SS corner alone 29 s.
 
+Clean machine
+-------------
+
+The landing of commit ca06ada ran ``.ci/run`` from a clean checkout with an
+empty ``HOME`` on a machine with no other run, and passed in 911 s (15 min
+11 s), within the 20 minutes aimed at. Its step times were not kept, so the
+split between flow, function and early run is known only from the loaded runs
+above.
+
 Open
 ----
 
-- The 20 minutes are not met. The flow alone took 34 and 38 minutes in these
-  runs. Most of it is global placement, synthesis and the grid stage, which
+- Under load the 20 minutes are not met. The flow alone took 34 and 38
+  minutes in these runs. Most of it is global placement, synthesis and the grid stage, which
   CI runs exactly as ``make place`` does.
 - The floorplan, scan swap, grid, spare-cell and stitching stages read the FF
   libraries as well, although they time nothing. Reading only the SS corner
@@ -118,8 +127,6 @@ Open
   passes) would save most of the time, as the variants in
   ``placement-trial.rst`` show, but CI would then no longer place as the flow
   does.
-- No run was made with the machine to itself, so the gain after the flow is
-  shown only under load.
 - Global placement in the later run diverged and went back to an earlier
   iteration (``Revert to iter:  785 overflow: 0.184``), as in the runs of
   ``timing-pipeline.rst``. It reported ``worst slack max -2.46`` and
