@@ -139,7 +139,7 @@ module dtc_apb_bridge (
   always_ff @(posedge rdata_clk) begin
     if (apb_reset | abort) begin
       apb_prdata <= '0;
-    end else begin
+    end else if (complete) begin
       apb_prdata <= core_rdata;
     end
   end

@@ -214,9 +214,9 @@ module dtc_frame_sync (
   always_ff @(posedge count_clk) begin
     if (reset) begin
       local_count <= '0;
-    end else if (state == HUNT) begin
+    end else if (count_load && state == HUNT) begin
       local_count <= sfc_value;
-    end else begin
+    end else if (count_load) begin
       local_count <= expected_count;
     end
   end

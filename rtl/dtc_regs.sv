@@ -250,7 +250,7 @@ module dtc_regs (
   always_ff @(posedge bitmap_row_clk) begin
     if (core_reset) begin
       bm_cmd_row <= '0;
-    end else begin
+    end else if (write_enable & sel_bitmap_cmd) begin
       bm_cmd_row <= access_wdata[7:0];
     end
   end
@@ -279,7 +279,7 @@ module dtc_regs (
         value <= '0;
       end else if (bitmap_read_done) begin
         value <= bm_rdata[32*k +: 32];
-      end else begin
+      end else if (load) begin
         value <= access_wdata;
       end
     end
@@ -337,7 +337,7 @@ module dtc_regs (
   always_ff @(posedge onu_id_clk) begin
     if (core_reset) begin
       cfg_onu_id <= '0;
-    end else begin
+    end else if (write_enable & sel_onu_id) begin
       cfg_onu_id <= access_wdata[9:0];
     end
   end
