@@ -17,11 +17,12 @@ module dtc_egress_slice #(
   // The upstream sends a beat only while fewer than four are held or on
   // their way. in_valid therefore never meets a full slice.
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH     = 4;
+  localparam int COPIES    = 16;
+  localparam int COPY_BITS = (WIDTH + COPIES - 1) / COPIES;
 
   logic [WIDTH-1:0] entry [DEPTH];
   logic [1:0]       write_index;
-  logic [DEPTH-1:0] read_select;
   logic [2:0]       count;
   logic [2:0]       count_next;
   logic             pop;
@@ -54,26 +55,40 @@ module dtc_egress_slice #(
   always_ff @(posedge clk) begin
     if (reset) begin
       write_index <= '0;
-      read_select <= DEPTH'(1);
       count       <= '0;
       out_valid   <= 1'b0;
     end else begin
       if (in_valid) begin
         write_index <= write_index + 2'd1;
       end
-      if (pop) begin
-        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
-      end
       count     <= count_next;
       out_valid <= count_next != 3'd0;
     end
   end
 
+  // read select copies
+  // The output data leave through a select mux with 350 ps to the port, so
+  // the one-hot read select is kept as one copy per 24 bits instead of one
+  // flop behind a buffer tree of 382 loads.
+  logic [DEPTH-1:0] read_copy [COPIES];
+
+  (* keep *) always_ff @(posedge clk) begin
+    for (int c = 0; c < COPIES; c++) begin
+      if (reset) begin
+        read_copy[c] <= DEPTH'(1);
+      end else if (pop) begin
+        read_copy[c] <= {read_copy[c][DEPTH-2:0], read_copy[c][DEPTH-1]};
+      end
+    end
+  end
+
   // output select
   always_comb begin
-    out_data = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      out_data |= entry[i] & {WIDTH{read_select[i]}};
+    for (int b = 0; b < WIDTH; b++) begin
+      out_data[b] = 1'b0;
+      for (int i = 0; i < DEPTH; i++) begin
+        out_data[b] |= entry[i][b] & read_copy[b / COPY_BITS][i];
+      end
     end
   end
 
