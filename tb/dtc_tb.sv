@@ -1938,6 +1938,28 @@ module dtc_tb;
     check_irq_status(what);
   endtask
 
+  // own grants in both BWmap parts, and PLOAM messages for this ONU and another
+  function automatic fs_frame with_control(fs_frame f);
+    ploam_message message;
+    add_allocs(f, 3, 2, 0);
+    add_allocs(f, 2, 2, 1);
+    message = new(own_onu);
+    f.ploams.push_back(message);
+    message = new(other_onu());
+    f.ploams.push_back(message);
+    f.build();
+    return f;
+  endfunction
+
+  // grants and PLOAM messages of the two FS frames after a reset
+  task automatic check_control(string what, int grants_before);
+    if (grants_seen - grants_before != 10)
+      error($sformatf("%s: %0d grants transferred after the reset, expected 10", what, grants_seen - grants_before));
+    if (model.ploam_waiting != 2)
+      error($sformatf("bench: %s, but the model keeps %0d PLOAM messages, not 2", what, model.ploam_waiting));
+    read_all_ploam(what);
+  endtask
+
   // A core reset of the shortest length while every context is stale. A SEND that axis_tready holds keeps the egress
   // still, so the FREEs of four contexts are queued behind it, and small SDUs then fill the descriptor queue, so the
   // FREEs of the other eight find no room. After the reset no old fragment may leave, and all contexts must be free:
@@ -1959,6 +1981,7 @@ module dtc_tb;
     longint sof_queued;
     int stale_count;
     int joined_before;
+    int grants_before;
     int length;
     logic [31:0] rdata;
     logic [9:0] onu;
@@ -2078,12 +2101,14 @@ module dtc_tb;
     expect_register(ADDR_ONU_ID, 32'(onu), {what, ": ONU_ID written in the first apb_clk cycle after the reset"});
 
     // the FS frame at the first edge was the hunt frame, so the next one gains sync
-    program_bitmap();
+    configure();
     while (!(model.sync_state == PRESYNC && frames.counter == model.local_sfc + 1)) begin
       send(idle_frame());
       wait_sent();
     end
     joined_before = joined_seen;
+    grants_before = grants_seen;
+    grant_timing_exact = 1;
     foreach (queued[i])
       tails.push_back(tail_of(queued[i]));
     foreach (waiting[i])
@@ -2093,14 +2118,16 @@ module dtc_tb;
     foreach (waiting[i])
       firsts.push_back(fragment(waiting[i].port, $urandom_range(400, 1), 0, 2'($urandom_range(2, 0))));
     firsts.push_back(fragment(enabled_ports[24], $urandom_range(400, 1), 0, 2'($urandom_range(2, 0))));
-    send(content_frame({tails, firsts}, 1));
+    send(with_control(content_frame({tails, firsts}, 1)));
     tails.delete();
     foreach (firsts[i])
       tails.push_back(tail_of(firsts[i]));
-    send(content_frame(tails, 1));
+    send(with_control(content_frame(tails, 1)));
     flush(what);
+    grant_timing_exact = 0;
     if (joined_seen - joined_before != CONTEXTS)
       error($sformatf("%s: %0d SDUs joined after the reset, expected %0d", what, joined_seen - joined_before, CONTEXTS));
+    check_control(what, grants_before);
     expect_status(SYNC, what);
     check_counters(what);
     check_irq_status(what);
@@ -2125,6 +2152,7 @@ module dtc_tb;
     int count;
     int held_word;
     int joined_before;
+    int grants_before;
     longint dropped;
 
     state_text[LEFT_FREE_QUEUED] = "stale with its FREE queued";
@@ -2225,26 +2253,31 @@ module dtc_tb;
     if (axis_tvalid || gnt_valid)
       error({what, ": axis_tvalid or gnt_valid is high after the reset with nothing sent"});
 
-    // old tails, then a first fragment for every context and one more
-    program_bitmap();
+    // old tails, then a first fragment for every context and one more, with grants and PLOAM messages
+    configure();
     while (!(model.sync_state == PRESYNC && frames.counter == model.local_sfc + 1)) begin
       send(idle_frame());
       wait_sent();
     end
     joined_before = joined_seen;
+    grants_before = grants_seen;
+    grant_ready = READY_HIGH;
+    grant_timing_exact = 1;
     foreach (firsts[i])
       tails.push_back(tail_of(firsts[i]));
     foreach (firsts[i])
       later.push_back(fragment(firsts[i].port, $urandom_range(400, 1), 0, 2'($urandom_range(2, 0))));
     later.push_back(fragment(enabled_ports[16], $urandom_range(400, 1), 0, 2'($urandom_range(2, 0))));
-    send(content_frame({tails, later}, 1));
+    send(with_control(content_frame({tails, later}, 1)));
     tails.delete();
     foreach (later[i])
       tails.push_back(tail_of(later[i]));
-    send(content_frame(tails, 1));
+    send(with_control(content_frame(tails, 1)));
     flush(what);
+    grant_timing_exact = 0;
     if (joined_seen - joined_before != CONTEXTS)
       error($sformatf("%s: %0d SDUs joined after the reset, expected %0d", what, joined_seen - joined_before, CONTEXTS));
+    check_control(what, grants_before);
     expect_status(SYNC, what);
     check_counters(what);
     check_irq_status(what);
