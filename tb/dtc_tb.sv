@@ -4,6 +4,8 @@ module dtc_tb;
   localparam real APB_PERIOD = 10.0;
   localparam int BURST_WORDS = 57;
   localparam int BURST_PERIOD = 347;
+  localparam logic [9:0] STALE_ONU = 10'h1A5;
+  localparam logic [7:0] SPARE_ROW = 8'hA5;
 
   real core_period;
   real drive_delay;
@@ -163,6 +165,8 @@ module dtc_tb;
   longint  words_sent;
   longint  word_cycles[$];
   bit      record_words;
+  longint  reset_word_first;
+  longint  reset_word_last;
 
   function automatic bit data_cycle(longint edge_number);
     if (cadence_burst)
@@ -196,10 +200,18 @@ module dtc_tb;
     earliest_start = 0;
     words_sent = 0;
     record_words = 0;
+    reset_word_first = 0;
+    reset_word_last = -1;
     forever begin
       @(posedge core_clk);
       #(drive_delay);
       now = cycle + 1;
+      if (now >= reset_word_first && now <= reset_word_last) begin
+        dec_valid = 1;
+        dec_sof = 1;
+        dec_data = reset_word();
+        continue;
+      end
       if (sending == null && send_queue.size() > 0 && now >= earliest_start && data_cycle(now)) begin
         sending = send_queue.pop_front();
         send_index = 0;
@@ -227,6 +239,14 @@ module dtc_tb;
       end
     end
   end
+
+  // a one-word FS frame of the running superframe counter
+  function automatic logic [255:0] reset_word();
+    fs_frame f;
+    f = frames.next();
+    f.build();
+    return f.words[0];
+  endfunction
 
   task automatic send(fs_frame f);
     send_queue.push_back(f);
@@ -654,6 +674,20 @@ module dtc_tb;
     end
   endtask
 
+  // ONU_ID, the bitmap data words, BITMAP_CMD and SFC, then a row written from the data words as they stand
+  task automatic check_held_registers(string what, logic [9:0] onu, logic [255:0] words, logic [7:0] command_row, logic [7:0] row);
+    expect_register(ADDR_ONU_ID, 32'(onu), {what, ": ONU_ID"});
+    for (int k = 0; k < 8; k++)
+      expect_register(ADDR_BITMAP_DATA + 12'(4 * k), words[32 * k +: 32], $sformatf("%s: BITMAP_DATA %0d", what, k));
+    expect_register(ADDR_BITMAP_CMD, 32'(command_row), {what, ": BITMAP_CMD"});
+    expect_register(ADDR_SFC, 32'(model.local_sfc), {what, ": SFC"});
+
+    for (int b = 0; b < 256; b++)
+      model.port_enabled[256 * int'(row) + b] = words[b];
+    write_register(ADDR_BITMAP_CMD, 32'h100 | 32'(row));
+    check_row(int'(row));
+  endtask
+
   task automatic set_port(logic [15:0] port, bit enabled);
     model.port_enabled[port] = enabled;
     write_row(int'(port[15:8]));
@@ -733,9 +767,15 @@ module dtc_tb;
 
   // resets
   // with direct set, test_mode is high and the pin acts at once, without the synchronizer
-  task automatic pulse_core_reset(int cycles, fs_frame restart = null, bit direct = 0);
+  // with sof_words set, every word from the edge that samples the pin low until the logic runs has dec_sof
+  task automatic pulse_core_reset(int cycles, fs_frame restart = null, bit direct = 0, bit sof_words = 0);
     @(posedge core_clk);
-    #(drive_delay);
+    #(drive_delay / 2);
+    if (sof_words) begin
+      reset_word_first = cycle + 1;
+      reset_word_last = cycle + cycles + (direct ? 0 : 3);
+    end
+    #(drive_delay / 2);
     core_rst_n = 0;
     reset_fall_edge = cycle + 1;
     reset_release_edge = 64'h7FFF_FFFF_FFFF_FFFF;
@@ -772,6 +812,8 @@ module dtc_tb;
 
   task automatic start_up();
     own_onu = 10'($urandom_range(1000, 1));
+    if (own_onu == STALE_ONU)
+      own_onu++;
     foreach (own_alloc[i]) begin
       logic [13:0] id;
       do
@@ -1034,6 +1076,32 @@ module dtc_tb;
     while (model.ploam_queue.size() > 0)
       read_ploam_message(when);
     expect_register(ADDR_PLOAM_COUNT, 32'd0, {when, ": PLOAM_COUNT after reading"}, 32'h1F);
+  endtask
+
+  // a processed FS frame with a PLOAM message for STALE_ONU, which ONU_ID does not hold
+  task automatic stale_onu_message(string what);
+    fs_frame f;
+    ploam_message message;
+    int waiting;
+    if (model.onu_id == STALE_ONU)
+      error($sformatf("bench: %s, but ONU_ID is 0x%03h", what, STALE_ONU));
+    while (!(model.sync_state != HUNT && frames.counter == model.local_sfc + 1)) begin
+      send(idle_frame());
+      wait_sent();
+    end
+    waiting = model.ploam_waiting;
+
+    f = frames.next();
+    message = new(STALE_ONU);
+    f.ploams.push_back(message);
+    f.min_words = 8;
+    f.build();
+    send(f);
+    wait_sent();
+    if (model.sync_state != SYNC || model.ploam_waiting != waiting)
+      error($sformatf("bench: %s, but the model did not process the message for ONU-ID 0x%03h as one to filter", what, STALE_ONU));
+    wait_core_cycles(100);
+    expect_register(ADDR_PLOAM_COUNT, 32'(model.ploam_waiting), $sformatf("%s: PLOAM_COUNT after a message for ONU-ID 0x%03h", what, STALE_ONU), 32'h1F);
   endtask
 
   task automatic expect_status(int state, string when);
@@ -2227,14 +2295,19 @@ module dtc_tb;
     if (!axis_tvalid)
       error({"bench: ", what, ", but no beat waits at the reset"});
 
-    // three cycles of reset; with test_mode set the decoder is held and test_mode changes with ten quiet cycles on either side
+    // the last APB access before the reset leaves a non-zero word in the bridge
+    write_register(ADDR_ONU_ID, 32'(STALE_ONU));
+    model.onu_id = STALE_ONU;
+
+    // three cycles of reset, each with a word that has dec_sof
+    // with test_mode set the decoder is held otherwise, and test_mode changes with ten quiet cycles on either side
     if (direct) begin
       hold_decoder();
       wait_core_cycles(10);
       #(drive_delay);
       test_mode = 1;
       wait_core_cycles(10);
-      pulse_core_reset(3, null, 1);
+      pulse_core_reset(3, null, 1, 1);
       send_queue.delete();
       sending = null;
       wait_core_cycles(10);
@@ -2245,7 +2318,7 @@ module dtc_tb;
       restart = frames.next();
       restart.min_words = 8;
       restart.build();
-      pulse_core_reset(3, restart);
+      pulse_core_reset(3, restart, 0, 1);
     end
     set_cadence(0, 1);
     stream_ready = READY_HIGH;
@@ -2253,12 +2326,12 @@ module dtc_tb;
     if (axis_tvalid || gnt_valid)
       error({what, ": axis_tvalid or gnt_valid is high after the reset with nothing sent"});
 
+    // reset values, a row written from the cleared data words, and a message for the old ONU-ID
+    check_held_registers(what, '0, '0, '0, enabled_ports[0][15:8]);
+    stale_onu_message(what);
+
     // old tails, then a first fragment for every context and one more, with grants and PLOAM messages
     configure();
-    while (!(model.sync_state == PRESYNC && frames.counter == model.local_sfc + 1)) begin
-      send(idle_frame());
-      wait_sent();
-    end
     joined_before = joined_seen;
     grants_before = grants_seen;
     grant_ready = READY_HIGH;
@@ -2645,6 +2718,10 @@ module dtc_tb;
     model.onu_id = value[9:0];
     expect_register(ADDR_ID, ID_VALUE, "ID after the APB reset");
 
+    // data words from an empty row, then a last write that leaves a non-zero word in the bridge
+    write_register(ADDR_BITMAP_CMD, 32'h200 | 32'(SPARE_ROW));
+    write_register(ADDR_BITMAP_DATA, 32'(STALE_ONU));
+
     // In capture mode the reset pin bypasses the synchronizer, so irq falls at the first apb_clk edge.
     progress("apb_reset: APB reset with test_mode set");
     check_irq_pin(1, "before the APB reset in test mode");
@@ -2661,6 +2738,10 @@ module dtc_tb;
     wait_apb_cycles(4);
     #1;
     test_mode = 0;
+
+    // the core registers keep their values through an APB reset
+    check_held_registers("APB reset in test mode", model.onu_id, 256'(STALE_ONU), SPARE_ROW, SPARE_ROW);
+    stale_onu_message("APB reset in test mode");
     check_irq_pin(1, "after the APB reset in test mode");
     expect_register(ADDR_ONU_ID, 32'(model.onu_id), "ONU_ID after the APB reset in test mode");
 
