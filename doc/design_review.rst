@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work started,
 and a second reading of the plan raised six more cases (S1 to S6). The
 register stages added to the long ``core_clk`` paths after the second
 sign-off pass were reviewed in the same way against the specification and the
-RTL, which raised P1 and P2. Each row gives the failing case, its severity,
+RTL, which raised P1 and P2. A reading of every register behind a clock gate
+against the reset rules raised G1. Each row gives the failing case, its severity,
 the fix or the reason for none, and the bench run or flow run that covers it.
 Bench runs are named by their plusargs (``test=grants`` and so on).
 
@@ -118,3 +119,8 @@ Bench runs are named by their plusargs (``test=grants`` and so on).
      - minor
      - The specification gives the exact refusal condition and its bound: one cycle, plus one for each word that may be written but writes nothing (a last fragment dropped by the context rules) or whose frame start cuts a running frame. The interface refers to it.
      - ``test=small_burst``, whose limit comes from that bound
+   * - G1
+     - With ``test_mode`` set the reset copy in a clock gate follows the pin one cycle late, so every gate is open on the first edge after a core or APB reset. A register behind a gate without a hold term loads there. After a write of 0x1A5 to ``ONU_ID`` and a three-cycle core reset, ``ONU_ID`` reads 0x1A5, all eight ``BITMAP_DATA`` words read 0x1A5 and a later row command stores them, ``BITMAP_CMD`` reads 0xA5, ``SFC`` holds the counter of a word on the decoder pins during the reset, and after an APB reset ``apb_prdata`` shows the last read word. The BWmap staging read select did the same and put the grants one entry ahead.
+     - serious
+     - Each of these registers loads only under its gate's enable, as the read select does. The other gated registers either load their reset value on that edge, are reloaded before use, or are data words qualified by a reset valid bit.
+     - ``test=core_reset``, which failed on the RTL before the fix at ``ONU_ID``, the ``BITMAP_DATA`` words, ``BITMAP_CMD``, ``SFC``, the stored row and the PLOAM filter. The interface gives ``apb_prdata`` no value outside an access, so no bench check covers that register.
