@@ -1,0 +1,108 @@
+Sixth pass: egress slice with fixed entries, through routing and sign-off
+=========================================================================
+
+This run took main from synthesis to GDS in the main build folder, eight
+threads a stage and twelve for detailed routing. The RTL is that of commit
+23f0ffb, and the flow that of commit b7f4ab5 with the stream step of the
+commit after it.
+
+Cause and fix
+-------------
+
+Sign-off's worst setup path of the fifth pass ran from ``axis_tready`` to the
+egress slice's output data (-74.8 ps at SS in func and capture, 515
+endpoints). The slice moved every beat from its skid entries into one output
+register, and ``axis_tready`` selected that register's next value, so the
+ready input fanned out to the load select of 382 flops within its 350 ps. The
+specification has ``axis_tready`` drive only the slice's control. The slice
+now writes each beat into one of four fixed entries and leaves it there, and
+a one-hot read select picks the entry at the outputs. Ready reaches only the
+read select, the count and the valid flag. The first placement of that RTL
+(commit df03c82) read -64.5 ps from the single read select flop, through a
+buffer tree of 382 loads, to ``axis_tdata[209]``, so the select is kept as 16
+copies of 24 output bits each (commit 23f0ffb).
+
+The same RTL carries the hold terms of design review row G1 (commit b44112c),
+and the tree stage splits a clock gate copy whose registers see more than
+60 ps of clock slew at SS like a buffer leaf (commit b7f4ab5, six leaf nets
+split in the first round).
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - setup TNS (ns)
+     - hold WNS (ps)
+     - figure
+   * - synthesis
+     -
+     -
+     -
+     - 108,212 cells, 14,571.2 um2
+   * - placement (``3_place``), ideal clocks
+     - -5.4
+     - -0.005
+     - -5.2
+     - 119,560 standard cells, 57.2% (fifth pass: -4.0 ps)
+   * - tree (``4_1_cts``)
+     -
+     -
+     -
+     - 48 tap regions, 236 clock gates as 1,859 leaf copies, 56 tap nets split (worst tap load slew 198.9 ps before, 69.3 ps after), 674 leaf balance buffers, mean core_clk register arrival 390.6 ps at SS, macros 28.7 to 68.3 ps before the mean
+   * - tree, after repair (``4_cts``)
+     - -1.3
+     - -0.001
+     - -2.0
+     - 2 hold buffers, 708 slew buffers; 125,258 instances (fifth pass: -63.6 ps)
+   * - global route, after repair
+     - -13.0
+     - -0.07
+     - +0.7
+     - no overflow, 1,617,315 um; 308 slew buffers in 158 nets; 125,749 instances (fifth pass: -65.5 ps)
+   * - detailed route
+     -
+     -
+     -
+     - 0 violations, 1,385,707 um, 28 min 4 s on 12 threads, peak 20.7 GB
+   * - routed, flow extraction, before the repair stage
+     - -23.4
+     - -0.12
+     - -8.1
+     - worst setup at the write data of a port filter bitmap macro (17 endpoints); fifth pass -72.1 ps
+   * - routed, flow extraction, after the repair stage
+     - -39.9
+     - -1.21
+     - -7.4
+     - 38 slew buffers, 19 cells swapped to a faster threshold, 18 hold buffers; incremental route 0 violations in 16 min 55 s (peak 22.4 GB); 126,843 instances
+
+The tree stage now meets setup within 1.3 ps and global routing within
+13.0 ps, against -63.6 and -65.5 ps in the fifth pass.
+
+The repair stage made setup worse. Its setup repair ended at +0.8 ps on its
+own estimate, and its hold repair, with a 15 ps margin at FF, then put two
+hold buffers (``hold30492`` and ``hold30398``, ``BUFx2`` at RVT)
+on the ``axis_tready`` paths to the read select copies. At SS they add 41.3
+and 28.5 ps. After the incremental route the copies read -39.9 ps, while the
+same paths keep 33.2 and 40.0 ps of hold slack at FF::
+
+   axis_tready (in)                              1060.8
+   input24899/Y (BUFx12f_ASAP7_75t_SL)            1082.0
+   _172509_/Y (NAND2x2_ASAP7_75t_SL)               1141.1
+   hold30492/Y (BUFx2_ASAP7_75t_R)                 1251.1
+   _174018_/Y (OA211x2_ASAP7_75t_R)                1299.2
+   hold30398/Y (BUFx2_ASAP7_75t_R)                 1327.8
+   read_copy[11][3]/D  required 1287.4            slack -39.9
+
+At SS the setup check takes the copies' clock at 349.5 ps (early and
+derated) against the 402.7 ps from which the input budget counts. At FF the
+hold check takes it at 284.5 ps against 220.2 ps, which is why the hold
+repair saw these paths. The launch reference reaches its register through
+five padding buffers at RVT and the copies through SLVT taps, which likely
+scale differently between the corners. This was not checked further.
+
+Not run in this pass at the time of writing: the hand-off views and the
+whole ``make signoff``.
