@@ -32,9 +32,7 @@ $(GDS_LYT): $(FLOW_STAMPS)/gds.sum
 
 # A LEF that is not found drops its vias and macros with a warning only, so every warning but
 # the one on DEF units (1000 per um, read onto the 0.25 nm grid) stops the rule. The layer map
-# is the one inside the .lyt, because the platform has no map file. The incremental route of the
-# repair stage leaves M2 wires with a short first or last segment, which the reader joins into
-# one path with a warning. Sign-off's DRC and LVS read the resulting stream.
+# is the one inside the .lyt, because the platform has no map file.
 $(DTC_BUILD)/6_final.gds: $(DTC_BUILD)/6_final.def $(GDS_LYT)
 	@mkdir -p $(FLOW_LOGS)
 	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=dtc -rd in_def=$< \
@@ -42,8 +40,7 @@ $(DTC_BUILD)/6_final.gds: $(DTC_BUILD)/6_final.def $(GDS_LYT)
 	  -rd out_file=$(@:.gds=.tmp.gds) -r $(GDS_STREAM) > $(GDS_LOG) 2>&1 || \
 	  { grep -i error $(GDS_LOG) | head -20; echo "klayout failed, see $(GDS_LOG)"; exit 1; }
 	if grep -i error $(GDS_LOG); then echo "errors in $(GDS_LOG)"; exit 1; fi
-	if grep -i warning $(GDS_LOG) | grep -v -e 'DEF UNITS does not match reader DBU' -e 'Matches GDS_ALLOW_EMPTY' \
-	  -e 'Joining path (or parts of it) because of short-edged begin or end segments'; then \
+	if grep -i warning $(GDS_LOG) | grep -v -e 'DEF UNITS does not match reader DBU' -e 'Matches GDS_ALLOW_EMPTY'; then \
 	  echo "warnings in $(GDS_LOG)"; exit 1; \
 	fi
 	mv $(@:.gds=.tmp.gds) $@
