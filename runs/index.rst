@@ -354,13 +354,13 @@ fakeram views and are estimates.
      - 0
      - 127,662 instances after the repair, 49 hold buffers at the tree
      - ``route-fifth.rst``
-   * - sixth pass, routed, repaired and streamed
+   * - sixth pass, routed, repaired and streamed; whole sign-off run
      - 23f0ffb (slice with fixed entries, G1 hold terms), gate copy split
-     - routed repair, fill and GDS
-     - -13.0 (global route); -23.4 before and -39.9 after the repair (flow extraction)
-     - -0.12 before and -1.21 after the repair (flow extraction)
-     - -8.1 before and -7.4 after the repair (flow extraction, FF)
+     - routed repair, fill and GDS (stream warning let through for this run)
+     - -13.0 (global route); -23.4 before and -39.9 after the repair (flow extraction); -42.7 (sign-off, func SS)
+     - -0.12 before and -1.21 after the repair (flow extraction); -1.406 (sign-off)
+     - -8.1 before and -7.4 after the repair (flow extraction, FF); -6.3 at FF (sign-off)
      - 0
-     - 0
+     - 0 from the router; sign-off drc fails after the repair stage (see the record), passes before it
      - 126,843 instances after the repair, 2 hold buffers at the tree
      - ``route-sixth.rst``

@@ -104,5 +104,106 @@ repair saw these paths. The launch reference reaches its register through
 five padding buffers at RVT and the copies through SLVT taps, which likely
 scale differently between the corners. This was not checked further.
 
-Not run in this pass at the time of writing: the hand-off views and the
-whole ``make signoff``.
+Trial: hold buffers with a setup margin
+---------------------------------------
+
+A second run of the repair stage on the same routed database (own worktree,
+commit on a branch that did not land) gave the hold repair a 20 ps setup
+margin. It then inserted no hold buffer at all (hold -6.1 ps on its own
+estimate), and its incremental route again ended with 0 violations, in
+32 min 41 s on six threads (peak 21.6 GB).
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow extraction after the repair stage
+     - hold margin 15 ps (main)
+     - and setup margin 20 ps (trial)
+   * - setup WNS (ps)
+     - -39.9
+     - -33.6
+   * - setup TNS (ns)
+     - -1.21
+     - -0.53
+   * - hold WNS (ps)
+     - -7.4
+     - -7.2
+   * - pins over the slew limit (flow report)
+     - 52
+     - 71
+
+Without hold buffers the read select copies still miss (-33.6 ps at
+``read_copy[4][3]``, whose clock is 23 ps earlier than that of
+``read_copy[11][3]``), so the buffers were not the whole cause. The copies
+capture ``axis_tready`` and launch the AXI-Stream data, so the port capture
+lift of the repair stage, which may take no more than a register's output
+slack, cannot move them. The margin gains 6 ps of WNS and costs every hold
+buffer, and it was not taken into main.
+
+Sign-off
+--------
+
+Sign-off ran every check on the repaired, filled and streamed database
+(``signoff run signoff/dtc.toml -j 4``, over 2 hours). The stream step was let
+through on its joined-path warning for this run only (see below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+     - figure or cause
+   * - lock, size, structure, design, equiv, bench, coverage, crossings, gatesim, grid, power, ir, placement, mutants, parasitics, corners
+     - PASS
+     - crossings 10 of 10, gatesim 24 of 24, mutants 26 of 30 and 17 of 20
+   * - rtl
+     - FAIL
+     - every item passes; the pending row of the second pass matched nothing and is removed
+   * - slack
+     - open
+     - func and capture setup -42.7 ps at SS, ``axis_tready`` to ``u_egress.u_slice.read_copy[11][3]``, 70 endpoints, -1.406 ns in all; hold -6.3 ps at FF in every mode, ``u_port_filter.g_stage[1].word_value[91]``, 1 endpoint
+   * - electrical
+     - open
+     - slew over 0.32 ns on 52 pins at SS, 23 at TT, 48 at FF, worst ``u_frame_sync.ploam_end[12]`` D at 0.4115 ns (SS)
+   * - drc
+     - FAIL
+     - 18 database wires missing from the GDS; M2.S.6 (576), M3.S.6 (3,674), M4.S.2 (2), V1.M2.EN.2 (33,273) and V1.S.3 (29) in 185 of 924 windows
+   * - lvs
+     - FAIL
+     - the same 18 missing wires
+   * - clocks
+     - open
+     - clock slew 64.9 ps against 60 at TT on 6 register clock pins (worst ``u_ploam.g_staging[8].value[18]``); port skew passes at every corner
+
+The stream step stopped on 22 warnings of the form ``Joining path (or parts
+of it) because of short-edged begin or end segments (layer M2 ...)``. The
+paths are wires of the repair stage's incremental route with a last segment
+of a few nanometres, for example ``( 142500 * ) ( 142497 * 0 )``. The
+missing wires of drc and lvs lie at the same points (M2 at 142.494 72.783 um
+against a joined path at 142.713 72.783 um), so the warning stops the stream
+rule again. The stream of the database before the repair stage has no such
+warning, and that database, filled in its own worktree, passes ``signoff run
+signoff/dtc.toml --only drc`` (3 of 3 items, the same 185 windows), so the
+corner spacing and enclosure markers come from the incremental route too.
+
+Own checks on the same database, with sign-off's SPEF where needed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift (``scripts/check_scan.sh``)
+     - PASS, 16 chains, 23,070 flops
+   * - SLVT share
+     - PASS, 8.4% of 115,558 cells
+   * - floorplan and pins
+     - PASS, 54.66%
+   * - four-state reset
+     - PASS
+   * - clock tree (``make check-clock-tree``)
+     - FAIL: core_clk mean 376.1 ps at SS with 70.4 ps of skew, macros 27.8 to 73.6 ps before the mean; port registers within 30 ps at SS (-26.2 to +16.6 ps) but 480 of 2,229 over at FF (worst +38.8 ps, the read select copies), and 32 of 86 apb_clk port registers over at SS (worst -34.3 ps)
+
+Not run in this pass: the hand-off views, the bad-input cases of the own
+checks, the ECO's route and sign-off (its repair step stopped at RSZ-0074,
+see the README), and ``make signoff`` as one command.
