@@ -143,6 +143,9 @@ buffer, and it was not taken into main.
 Sign-off
 --------
 
+The verdict was ``SIGNOFF FAIL dtc (not signed off): 21 passed; failed: rtl,
+routing, drc, lvs, record; open: slack, clocks, electrical``.
+
 Sign-off ran every check on the repaired, filled and streamed database
 (``signoff run signoff/dtc.toml -j 4``, over 2 hours). The stream step was let
 through on its joined-path warning for this run only (see below).
@@ -153,9 +156,9 @@ through on its joined-path warning for this run only (see below).
    * - check
      - verdict
      - figure or cause
-   * - lock, size, structure, design, equiv, bench, coverage, crossings, gatesim, grid, power, ir, placement, mutants, parasitics, corners
+   * - lock, size, structure, design, equiv, bench, coverage, crossings, gatesim, grid, power, ir, macros, placement, mutants, parasitics, corners, sdc, constrained, exceptions, goals
      - PASS
-     - crossings 10 of 10, gatesim 24 of 24, mutants 26 of 30 and 17 of 20
+     - crossings 10 of 10, gatesim 24 of 24, mutants 26 of 30 and 17 of 20, power 103.09 mW
    * - rtl
      - FAIL
      - every item passes; the pending row of the second pass matched nothing and is removed
@@ -171,6 +174,12 @@ through on its joined-path warning for this run only (see below).
    * - lvs
      - FAIL
      - the same 18 missing wires
+   * - routing
+     - FAIL
+     - corner spacing on M2 (1,342), M3 (9,951), M4 (2,403), M5 (235) and M6 (7), min area on M2 (35,121), end-of-line spacing on M3 and M4; the router reported 0 violations
+   * - record
+     - FAIL
+     - the figures moved from the second pass's record (setup -42.7 against -386.4 ps, hold -6.3 against -133.7 ps, 103.09 against 96.885 mW, 108,212 against 105,616 cells)
    * - clocks
      - open
      - clock slew 64.9 ps against 60 at TT on 6 register clock pins (worst ``u_ploam.g_staging[8].value[18]``); port skew passes at every corner

@@ -13,13 +13,16 @@ SystemVerilog RTL, ORFS synthesis and the project's own Tcl stages after it.
 **Status: not signed off.** The sixth pass (RTL of commit 23f0ffb,
 `runs/route-sixth.rst`) took the current main line from synthesis through
 detailed routing, the routed repair stage, fill and GDS, and sign-off ran
-every check on that database (`signoff run signoff/dtc.toml -j 4`). Lock,
-size, structure, design, equiv, bench, coverage, crossings, gatesim, grid,
-power, placement, parasitics and corners pass, and the rtl check passes every
-item on the rebuilt netlist. Setup misses by 42.7 ps at SS (70 endpoints, from
+every check on that database (`signoff run signoff/dtc.toml -j 4`), with the
+verdict `SIGNOFF FAIL dtc (not signed off): 21 passed; failed: rtl, routing,
+drc, lvs, record; open: slack, clocks, electrical`. Lock, size, structure,
+design, equiv, bench, coverage, mutants, crossings, gatesim, grid, power
+(103.09 mW), ir, macros, placement, parasitics, corners, sdc, constrained,
+exceptions and goals pass, and the rtl check passes every item on the
+rebuilt netlist (it failed only on its stale pending row). Setup misses by 42.7 ps at SS (70 endpoints, from
 `axis_tready` to the egress slice's read select copies), hold by 6.3 ps at FF
-on one endpoint, and 52 pins break the slew limit at SS. DRC and LVS fail on
-the stream of the repaired database, which lost 18 wires where the stream
+on one endpoint, and 52 pins break the slew limit at SS. Routing, DRC and LVS fail on
+the repaired database and its stream, which lost 18 wires where the stream
 reader joined M2 paths with short end segments, and DRC also finds corner
 spacing and via enclosure markers that the second pass did not have
 (`signoff/pending`). The egress slice now writes each beat into one of four
@@ -42,7 +45,7 @@ pass. The earlier passes are in `runs/index.rst`.
 | port registers | within 30 ps of the mean arrival (sign-off limit 50) | not met on the sixth pass (own check on sign-off's SPEF): core_clk 0 of 2,229 over 30 ps at SS (-26.2 to +16.6 ps), 480 over at FF (worst +38.8 ps, the slice's read select copies); apb_clk 32 of 86 over at SS (worst -34.3 ps) | `make check-clock-tree`, `runs/route-sixth.rst` |
 | scan | 16 chains, no chain mixes clocks | 16 chains, 23,070 flops (core_clk chains of 1,531 and 1,532, apb_clk chain of 96), shifted through on the sixth pass | `scripts/check_scan.sh`, `runs/route-sixth.rst` |
 | static IR drop | at most 2% per rail | met, sign-off `ir` passes its items on the sixth pass | `runs/route-sixth.rst` |
-| power | the locked macro powers with the workload's activity | 96.885 mW | `runs/signoff.csv` |
+| power | the locked macro powers with the workload's activity | 103.09 mW on the sixth pass (96.885 mW recorded from the second pass) | `runs/route-sixth.rst`, `runs/signoff.csv` |
 | DRC, LVS | clean | not met on the sixth pass: 18 wires lost in the stream at joined M2 paths, and M2.S.6, M3.S.6, M4.S.2, V1.M2.EN.2 and V1.S.3 markers; clean on the second pass | `runs/route-sixth.rst`, `runs/signoff-second.rst` |
 | cells | about 50,000 (limit 100,000) | 108,212 at synthesis of 23f0ffb, 126,843 instances after the routed repair stage; 106,029 at synthesis of df03c82, by unit in the specification's Size section | `runs/route-sixth.rst`, `make size-table` |
 
@@ -120,6 +123,8 @@ latest routed run that measured it.
 | `dtc:clocks:*` | clocks | sixth pass: clock slew 64.9 ps against 60 at TT (6 pins); port skew met |
 | `dtc:drc:*` | drc | sixth pass: 18 wires lost in the stream, and corner spacing and via enclosure markers after the repair stage's incremental route; the database before that stage passes |
 | `dtc:lvs:*` | lvs | sixth pass: the same 18 wires |
+| `dtc:routing:*` | routing | sixth pass: corner spacing on M2 to M6 (13,938 in all) and min area on M2 (35,121), which the router reported as 0 violations |
+| `dtc:record:*` | record | sixth pass figures against the second pass's record (setup -42.7 against -386.4 ps, 103.09 against 96.885 mW) |
 
 The rtl row of the second pass is gone, because the rtl check of the sixth
 pass passed every item. The second pass also failed `gatesim` (4 of 24, testbench defects since fixed)
