@@ -193,7 +193,18 @@ against a joined path at 142.713 72.783 um), so the warning stops the stream
 rule again. The stream of the database before the repair stage has no such
 warning, and that database, filled in its own worktree, passes ``signoff run
 signoff/dtc.toml --only drc`` (3 of 3 items, the same 185 windows), so the
-corner spacing and enclosure markers come from the incremental route too.
+markers come with the repair stage.
+
+A second trial on the same routed database (branch not landed) removed every
+signal wire after the repair and routed the whole block again on its guides.
+The router ended with 0 violations in 31 min 20 s on twelve threads, setup
+read -40.7 ps and hold -6.4 ps on the flow's extraction, and the stream again
+joined 24 M2 paths. ``signoff run --only drc,lvs`` on it found 22 lost wires,
+M2.S.6 (624), M3.S.6 (3,846), M4.S.2 (4), M2.S.2 (1), V1.M2.EN.2 (33,717)
+and V1.S.3 (34), with the first markers at the same points as in the main
+run, for example V1.M2.EN.2 at (114.81, 114.80). The markers therefore come
+from what the repair stage changes in the cells or their placement, not from
+the incremental route. That cause has not been found.
 
 Own checks on the same database, with sign-off's SPEF where needed:
 

@@ -121,7 +121,7 @@ latest routed run that measured it.
 | `dtc:slack:*` | slack | sixth pass: setup -42.7 ps at SS (func and capture, 70 endpoints); hold -6.3 ps at FF (every mode, 1 endpoint) |
 | `dtc:electrical:*` | electrical | sixth pass: 52 pins over the 0.32 ns slew limit at SS, 23 at TT, 48 at FF |
 | `dtc:clocks:*` | clocks | sixth pass: clock slew 64.9 ps against 60 at TT (6 pins); port skew met |
-| `dtc:drc:*` | drc | sixth pass: 18 wires lost in the stream, and corner spacing and via enclosure markers after the repair stage's incremental route; the database before that stage passes |
+| `dtc:drc:*` | drc | sixth pass: 18 wires lost in the stream, and corner spacing and via enclosure markers after the repair stage, also with the whole block routed again after it; the database before that stage passes |
 | `dtc:lvs:*` | lvs | sixth pass: the same 18 wires |
 | `dtc:routing:*` | routing | sixth pass: corner spacing on M2 to M6 (13,938 in all) and min area on M2 (35,121), which the router reported as 0 violations |
 | `dtc:record:*` | record | sixth pass figures against the second pass's record (setup -42.7 against -386.4 ps, 103.09 against 96.885 mW) |
@@ -160,11 +160,13 @@ every item.
   missing from the GDS at the same points, so the stream rule stops on it
   again. DRC also found M2.S.6, M3.S.6, V1.M2.EN.2 and V1.S.3 markers in the
   sampled windows. The routed database before the repair stage, filled and
-  streamed in its own worktree, passes `--only drc` on the same windows, so
-  the markers come from the incremental route as well. `make signoff`
-  therefore stops at the GDS of the current main line. A trial that removes
-  every wire before the route after the repair was started at the end of
-  this session.
+  streamed in its own worktree, passes `--only drc` on the same windows. A
+  trial that removed every wire after the repair and routed the whole block
+  again (0 violations from the router, branch not landed) gave the same
+  markers at the same points (M2.S.6 624, M3.S.6 3,846, V1.M2.EN.2 33,717)
+  and 22 lost wires, so the cause lies in what the repair stage changes in
+  the cells or their placement, not in the incremental route. It is not yet
+  found. `make signoff` therefore stops at the GDS of the current main line.
 - Clock tree: mean core_clk register arrival 390.6 ps at SS on placement
   parasitics, macros 28.7 to 68.3 ps before the mean, 56 tap nets split and
   six leaf nets split at the tree stage of the sixth pass. The tree is
