@@ -12,6 +12,7 @@ FLOW_LOGS := $(FLOW_BUILD)/logs
 FLOW_OPENROAD := openroad -exit -no_init -threads $(FLOW_THREADS)
 # detailed routing is most of the run time, so it takes twelve of the fifteen cores
 ROUTE_THREADS ?= 12
+export ROUTE_THREADS
 ROUTE_OPENROAD := openroad -exit -no_init -threads $(ROUTE_THREADS)
 
 # the platform sets its own list, so this one must come from the command line; ICG stays
@@ -86,11 +87,11 @@ $(FLOW_BUILD)/5_2_route.spef: $(FLOW_STAMPS)/5_2_extract.sum
 	@mkdir -p $(FLOW_LOGS)
 	$(FLOW_OPENROAD) -log $(FLOW_LOGS)/5_2_extract.log $(FLOW_DIR)/route_extract.tcl
 
-$(eval $(call stage,5_3_repair,5_2_route,route_repair,$(FLOW_BUILD)/5_2_route.spef $(FLOW_DIR)/routed.tcl $(FLOW_DIR)/rcx_guard.tcl,$(ROUTE_OPENROAD)))
+$(eval $(call stage,5_3_repair,5_2_route,route_repair,$(FLOW_BUILD)/5_2_route.spef $(FLOW_DIR)/routed.tcl $(FLOW_DIR)/routed_detail.tcl $(FLOW_DIR)/rcx_guard.tcl,$(ROUTE_OPENROAD)))
 $(FLOW_STAMPS)/5_3_repair.sum: $(FLOW_BUILD)/5_2_route.spef
 # a second round on the repaired database's own extraction, which times the first round's new
 # nets with their wires (see flow/route_eco.tcl)
-$(eval $(call stage,5_4_eco,5_3_repair,route_eco,$(FLOW_BUILD)/5_3_repair.spef $(FLOW_DIR)/routed.tcl $(FLOW_DIR)/rcx_guard.tcl,$(ROUTE_OPENROAD)))
+$(eval $(call stage,5_4_eco,5_3_repair,route_eco,$(FLOW_BUILD)/5_3_repair.spef $(FLOW_DIR)/routed.tcl $(FLOW_DIR)/routed_detail.tcl $(FLOW_DIR)/rcx_guard.tcl,$(ROUTE_OPENROAD)))
 $(FLOW_BUILD)/5_3_repair.spef: $(DTC_BUILD)/5_3_repair.odb
 $(eval $(call stage,6_final,5_4_eco,final,$(FLOW_DIR)/tree.tcl))
 

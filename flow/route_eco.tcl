@@ -23,9 +23,6 @@ repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 4
 # no wire here.
 repair_hold_routed route_eco 15 30 2
 
-reroute_changed route_eco
-
-# saved before the extraction, which would drop the router's patches (flow/rcx_guard.tcl)
-save_stage 5_4_eco.odb
-extract_routed $flow_build/5_4_eco.spef
-report_routed route_after_eco
+# legalization, the incremental global route and, in sessions of their own, the detailed route,
+# the saved database, its extraction and the timing report
+reroute_changed route_eco 5_4_eco.odb $flow_build/5_4_eco.spef route_after_eco

@@ -88,9 +88,6 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 4
 # repair, and by 24.2 ps and -40.7 ps after it.
 repair_hold_routed route 15 20 5
 
-reroute_changed route_repair
-
-# saved before the extraction, which would drop the router's patches (flow/rcx_guard.tcl)
-save_stage 5_3_repair.odb
-extract_routed $flow_build/5_3_repair.spef
-report_routed route_after_repair
+# legalization, the incremental global route and, in sessions of their own, the detailed route,
+# the saved database, its extraction and the timing report
+reroute_changed route_repair 5_3_repair.odb $flow_build/5_3_repair.spef route_after_repair

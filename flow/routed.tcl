@@ -13,6 +13,11 @@ proc load_routed {odb spef} {
   set_layer_rc -layer M9 -resistance 8.9e-3
   set_routing_layers -signal M2-M7 -clock M4-M7
   read_spef $spef
+  read_routed_constraints
+}
+
+proc read_routed_constraints {} {
+  global dont_use
   set ::clock_tree_built 1
   tee -variable sdc_log {read_sdc constraints/flow.sdc}
   if {[regexp -line {^\[WARNING STA-\d+\].*not found} $sdc_log line]} {
@@ -84,8 +89,10 @@ proc snapshot_routed {} {
 }
 
 # Legalizes the new and resized cells, removes the wires of every net that the edits touched,
-# and routes them again inside the incremental global route that the caller started.
-proc reroute_changed {stage} {
+# routes them again inside the incremental global route that the caller started, and routes the
+# database in detail in sessions of its own, which save it as odb, extract it to spef and write
+# the timing report named report.
+proc reroute_changed {stage odb spef report} {
   global report_dir
   set block [ord::get_db_block]
   set before $::routed_cells
@@ -196,25 +203,90 @@ proc reroute_changed {stage} {
   }
   utl::info FLW 62 "$added_count cells added, $resized_count resized, $moved_count moved, $removed_count removed, $neighbour_cells abutting, [dict size $dirty] nets changed or beside them ($neighbours beside), $rerouted wires removed"
   global_route -end_incremental -congestion_report_file $report_dir/congestion_$stage.rpt
+  save_stage [file rootname $odb]_grt.odb
+  route_in_sessions $stage $odb $spef $report
+}
 
-  # A pin that still has no access point (DRT-1231) loses its net's wire, and the route runs
-  # again, at most five times.
-  foreach attempt {1 2 3 4 5 6} {
-    set route_log $report_dir/${stage}_route_$attempt.log
-    if {![catch {tee -file $route_log "detailed_route -output_drc $report_dir/${stage}_drc.rpt -droute_end_iter 64 -verbose 1"} message]} break
-    set file [open $route_log]
-    set text [read $file]
+# The detailed route after the edits runs in a session of its own, from the database saved after
+# the incremental global route, with its guides. A pin that has no access point (DRT-1231) stops
+# it; the next session starts from the same database with the wires of every net of that pin's
+# cell removed as well. On the ninth pass the retry ran in the session that had stopped: its
+# router kept the stopped attempt's state and ended 60 of its 64 iterations at the count of the
+# moment of the stop (1,758 violations), and the second round's retry reached 17,856.
+proc route_in_sessions {stage odb spef report} {
+  global report_dir
+  set block [ord::get_db_block]
+  set destroy_file $report_dir/${stage}_destroy.txt
+  set nets {}
+  foreach attempt {1 2 3 4} {
+    set file [open $destroy_file w]
+    puts $file [join $nets \n]
     close $file
-    if {$attempt == 6 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
-      utl::error FLW 65 "detailed route after the $stage edits stopped: $message"
+    set route_log $report_dir/${stage}_route_$attempt.log
+    file delete -force $route_log
+    set command [list openroad -exit -no_init -threads $::env(ROUTE_THREADS) \
+      -log $report_dir/${stage}_session_$attempt.log flow/routed_detail.tcl]
+    set ::env(ROUTED_STAGE) $stage
+    set ::env(ROUTED_IN) [file rootname $odb]_grt.odb
+    set ::env(ROUTED_OUT) $odb
+    set ::env(ROUTED_SPEF) $spef
+    set ::env(ROUTED_REPORT) $report
+    set ::env(ROUTED_DESTROY) $destroy_file
+    set ::env(ROUTED_LOG) $route_log
+    utl::info FLW 77 "$stage detailed route, session $attempt, with the wires of [llength $nets] more nets removed"
+    if {![catch {exec {*}$command >@ stdout 2>@ stderr} message]} {
+      return
+    }
+    set text ""
+    if {[file exists $route_log]} {
+      set file [open $route_log]
+      set text [read $file]
+      close $file
+    }
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
+      utl::error FLW 65 "detailed route after the $stage edits stopped (session $attempt): $message"
     }
     set iterm [$block findITerm $pin_name]
-    set net [$iterm getNet]
-    utl::warn FLW 66 "DRT-1231 on $pin_name, net [$net getName] routed again"
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+    }
+    if {$iterm eq "NULL"} {
+      utl::error FLW 78 "DRT-1231 names $pin_name, which is not in the database"
+    }
+    foreach other [[$iterm getInst] getITerms] {
+      set net [$other getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $nets} {
+        lappend nets [$net getName]
+      }
+    }
+    utl::warn FLW 66 "DRT-1231 on $pin_name: the next session removes the wires of the [llength $nets] nets of its cells"
+  }
+  utl::error FLW 79 "detailed route after the $stage edits stopped with DRT-1231 in four sessions"
+}
+
+# the session of one detailed route attempt (flow/routed_detail.tcl)
+proc route_detailed_session {} {
+  global report_dir
+  set stage $::env(ROUTED_STAGE)
+  set route_log $::env(ROUTED_LOG)
+  set block [ord::get_db_block]
+  set file [open $::env(ROUTED_DESTROY)]
+  set names [split [string trim [read $file]] \n]
+  close $file
+  set removed 0
+  foreach name $names {
+    if {$name eq ""} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 80 "net $name of the removal list is not in the database"
+    }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr removed
     }
   }
+  utl::info FLW 81 "$removed more wires removed before the detailed route"
+  tee -file $route_log "detailed_route -output_drc $report_dir/${stage}_drc.rpt -droute_end_iter 64 -verbose 1"
   # The router's last count must be zero: on the ninth pass the retry after DRT-1231 ended its 64
   # iterations with 1,758 violations, and the stage went on to save the database.
   set file [open $route_log]
