@@ -47,7 +47,7 @@ foreach attempt {1 2 3} {
     if {$net ne "NULL"} { dict set nets $name $net }
   }
   if {$attempt == 3 || [dict size $nets] == 0} {
-    utl::error FLW 77 "ECO detailed route stopped: $message"
+    utl::error FLW 83 "ECO detailed route stopped: $message"
   }
   dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }

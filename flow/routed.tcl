@@ -210,7 +210,7 @@ proc reroute_changed {stage odb spef report} {
 # The detailed route after the edits runs in a session of its own, from the database saved after
 # the incremental global route, with its guides. A pin that has no access point (DRT-1231) stops
 # it; the next session starts from the same database with the wires of every net of that pin's
-# cell removed as well. On the ninth pass the retry ran in the session that had stopped: its
+# cell removed, and with them every other wire, so that it routes from the guides. On the ninth pass the retry ran in the session that had stopped: its
 # router kept the stopped attempt's state and ended 60 of its 64 iterations at the count of the
 # moment of the stop (1,758 violations), and the second round's retry reached 17,856.
 proc route_in_sessions {stage odb spef report} {
@@ -285,7 +285,19 @@ proc route_detailed_session {} {
       incr removed
     }
   }
-  utl::info FLW 81 "$removed more wires removed before the detailed route"
+  # A session after a DRT-1231 stop routes from the guides alone, as the first detailed route
+  # does: the second round of the ninth pass stopped at DRT-1231 on another pin after its first
+  # stop, while the first detailed route (stage 5_2_route), from guides alone, routed clean on the
+  # eighth and ninth passes.
+  if {[llength $names] > 0} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr removed
+      }
+    }
+  }
+  utl::info FLW 81 "$removed wires removed before the detailed route"
   tee -file $route_log "detailed_route -output_drc $report_dir/${stage}_drc.rpt -droute_end_iter 64 -verbose 1"
   # The router's last count must be zero: on the ninth pass the retry after DRT-1231 ended its 64
   # iterations with 1,758 violations, and the stage went on to save the database.
