@@ -208,60 +208,39 @@ proc reroute_changed {stage odb spef report} {
 }
 
 # The detailed route after the edits runs in a session of its own, from the database saved after
-# the incremental global route, with its guides. A pin that has no access point (DRT-1231) stops
-# it; the next session starts from the same database with the wires of every net of that pin's
-# cell removed, and with them every other wire, so that it routes from the guides. On the ninth pass the retry ran in the session that had stopped: its
-# router kept the stopped attempt's state and ended 60 of its 64 iterations at the count of the
-# moment of the stop (1,758 violations), and the second round's retry reached 17,856.
+# the incremental global route, with its guides, and routes every net from the guides alone, as
+# stage 5_2_route does. A route on top of the kept wires stopped at DRT-1231 (a pin without
+# access point) in its third iteration in four of five rounds: both rounds of the ninth and the
+# tenth pass; on the ninth a retry in the stopped session kept the router's state and ended at
+# 1,758 violations. On the tenth pass the session after each stop, from the guides alone, routed
+# clean. The router is deterministic at a given thread count, so a stop of such a session is
+# final and names the pin.
 proc route_in_sessions {stage odb spef report} {
   global report_dir
-  set block [ord::get_db_block]
-  set destroy_file $report_dir/${stage}_destroy.txt
-  set nets {}
-  foreach attempt {1 2 3 4} {
-    set file [open $destroy_file w]
-    puts $file [join $nets \n]
-    close $file
-    set route_log $report_dir/${stage}_route_$attempt.log
-    file delete -force $route_log
-    set command [list openroad -exit -no_init -threads $::env(ROUTE_THREADS) \
-      -log $report_dir/${stage}_session_$attempt.log flow/routed_detail.tcl]
-    set ::env(ROUTED_STAGE) $stage
-    set ::env(ROUTED_IN) [file rootname $odb]_grt.odb
-    set ::env(ROUTED_OUT) $odb
-    set ::env(ROUTED_SPEF) $spef
-    set ::env(ROUTED_REPORT) $report
-    set ::env(ROUTED_DESTROY) $destroy_file
-    set ::env(ROUTED_LOG) $route_log
-    utl::info FLW 77 "$stage detailed route, session $attempt, with the wires of [llength $nets] more nets removed"
-    if {![catch {exec {*}$command >@ stdout 2>@ stderr} message]} {
-      return
-    }
-    set text ""
-    if {[file exists $route_log]} {
-      set file [open $route_log]
-      set text [read $file]
-      close $file
-    }
-    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
-      utl::error FLW 65 "detailed route after the $stage edits stopped (session $attempt): $message"
-    }
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL"} {
-      set iterm [$block findITerm [string map {\\ {}} $pin_name]]
-    }
-    if {$iterm eq "NULL"} {
-      utl::error FLW 78 "DRT-1231 names $pin_name, which is not in the database"
-    }
-    foreach other [[$iterm getInst] getITerms] {
-      set net [$other getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getName] ni $nets} {
-        lappend nets [$net getName]
-      }
-    }
-    utl::warn FLW 66 "DRT-1231 on $pin_name: the next session removes the wires of the [llength $nets] nets of its cells"
+  set route_log $report_dir/${stage}_route.log
+  file delete -force $route_log
+  set ::env(ROUTED_STAGE) $stage
+  set ::env(ROUTED_IN) [file rootname $odb]_grt.odb
+  set ::env(ROUTED_OUT) $odb
+  set ::env(ROUTED_SPEF) $spef
+  set ::env(ROUTED_REPORT) $report
+  set ::env(ROUTED_LOG) $route_log
+  set command [list openroad -exit -no_init -threads $::env(ROUTE_THREADS) \
+    -log $report_dir/${stage}_session.log flow/routed_detail.tcl]
+  utl::info FLW 77 "$stage detailed route in a session of its own, from the guides alone"
+  if {![catch {exec {*}$command >@ stdout 2>@ stderr} message]} {
+    return
   }
-  utl::error FLW 79 "detailed route after the $stage edits stopped with DRT-1231 in four sessions"
+  set text ""
+  if {[file exists $route_log]} {
+    set file [open $route_log]
+    set text [read $file]
+    close $file
+  }
+  if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
+    utl::error FLW 79 "detailed route after the $stage edits stopped at DRT-1231 on $pin_name"
+  }
+  utl::error FLW 65 "detailed route after the $stage edits stopped: $message"
 }
 
 # the session of one detailed route attempt (flow/routed_detail.tcl)
@@ -270,31 +249,11 @@ proc route_detailed_session {} {
   set stage $::env(ROUTED_STAGE)
   set route_log $::env(ROUTED_LOG)
   set block [ord::get_db_block]
-  set file [open $::env(ROUTED_DESTROY)]
-  set names [split [string trim [read $file]] \n]
-  close $file
   set removed 0
-  foreach name $names {
-    if {$name eq ""} continue
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      utl::error FLW 80 "net $name of the removal list is not in the database"
-    }
-    if {[$net getWire] ne "NULL"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr removed
-    }
-  }
-  # A session after a DRT-1231 stop routes from the guides alone, as the first detailed route
-  # does: the second round of the ninth pass stopped at DRT-1231 on another pin after its first
-  # stop, while the first detailed route (stage 5_2_route), from guides alone, routed clean on the
-  # eighth and ninth passes.
-  if {[llength $names] > 0} {
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr removed
-      }
     }
   }
   utl::info FLW 81 "$removed wires removed before the detailed route"
