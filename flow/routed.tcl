@@ -152,8 +152,10 @@ proc reroute_changed {stage odb spef report} {
       dict set dirty $name $net
     }
   }
-  # Nets of the cells that abut a new or moved cell go too, because the detailed router stops with
-  # DRT-1231 on a kept net whose pin lost its access point to a new neighbour. A 3 by 3 window of
+  # Nets of the cells that abut a new or moved cell go too, so that the incremental global route
+  # gives them new guides: a pin beside a new neighbour can lose its access point (DRT-1231 on a
+  # kept net, fourth pass). The detailed route removes every wire in any case (route_in_sessions
+  # below), so these guides are what it follows. A 3 by 3 window of
   # 4 um bins took 110,916 nets on the fourth pass, so only cells within half a micron to the side
   # or one row above or below count.
   set bin [ord::microns_to_dbu 4]
