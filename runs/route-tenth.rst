@@ -96,11 +96,37 @@ Sign-off
 --------
 
 ``signoff run signoff/dtc.toml -j 6 --record`` on this database, every
-check, started at 19:05. Checks finished when this was written (20:20), all
-passed: lock, size, structure, design, equiv, coverage, bench, crossings,
-rtl, grid, placement, gatesim, lvs (7 of 7 items), drc (3 of 3); not
-applicable: frozen, rebuilt, antenna. The slack, electrical, clocks, power,
-ir, routing and record checks were still running.
+check, started at 19:05 beside the ECO's run. When this was written (21:30,
+2 h 25 min in) the clocks, ir, routing and record checks had not ended.
+Lock, size, structure, design, equiv, coverage, bench, crossings, rtl, grid,
+placement, gatesim, lvs (7 of 7 items), drc (3 of 3), mutants, power (4 of
+4), macros, parasitics and corners (14 of 14) passed. Frozen, rebuilt and
+antenna were not applicable. Two checks are open:
+
+.. code-block:: text
+
+   OPEN  electrical   16 of 19 items passed, 7460 s
+           fail slew/func/SS: 3 pins over; worst place21349/A 0.3585 ns (at most 0.32), place21348/A 0.3504 ns (at most 0.32)
+   OPEN  slack        51 of 54 items passed, 7468 s
+           fail hold/func/FF: -5.3e-05 ns (at least 0), u_delineate.hdr_data[55]$_DFF_P_/QN to u_port_filter.g_stage[0].word_value[106]$_DFF_P_/D; 1 of 51221 endpoints miss, by 5.3e-05 ns in all
+
+Shift and capture fail the same items. Every setup item passed, in every
+mode at every corner; the eighth pass had missed setup by 20.2 ps. The third
+slew pin is ``place21341`` A at 0.342 ns. The rows of ``signoff/pending``
+now give these figures.
+
+Hand-off views
+--------------
+
+``make -j2 views`` built the views of this database from sign-off's
+parasitics and read each back (``build/views/dtc/check.txt``, ``views:
+PASS``). It gave a LEF of 417.744 x 214.920 um with 828 signal pins, whose
+29 pin groups match the pin map, and Liberty models for func, shift and
+capture at SS and FF. The netlist links with 116,381 instances, the SPEF at
+SS and FF has 119,568 nets, and there is an SDC for each mode. Timed on the
+views' netlist and SPEF, func and capture read setup -1.2 ps and hold
+-0.1 ps, and shift +223.5 ps and +11.5 ps. Every fast model's clock-to-output
+arc is under 90% of the slow one's.
 
 Own checks on this database
 ---------------------------

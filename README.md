@@ -8,51 +8,46 @@ frames, reassembles fragmented SDUs and sends the still-encrypted payload out
 on a 256-bit AXI4-Stream. It is one flat block in ASAP7 at 1.0 GHz, with
 SystemVerilog RTL, ORFS synthesis and the project's own Tcl stages after it.
 
-![routed layout, eighth pass](runs/dtc-routed-eighth.png)
+![routed layout, tenth pass](runs/dtc-routed.png)
 
-**Status: not signed off.** The eighth pass (RTL of commit 23f0ffb, flow
-of commit 95d5216, `runs/route-eighth.rst`) took the design from the tree
-stage through detailed routing, the routed repair stage, fill and GDS, and
-sign-off ran every check on it (`signoff run signoff/dtc.toml -j 5
---record`): `SIGNOFF FAIL dtc (not signed off): 25 passed; failed: clocks,
-record; open: slack, electrical`. Clocks and record failed only on their own
-stale pending rows, which are now gone, so the pending list holds slack and
-electrical alone. Setup misses by 20.2 ps at SS (38 endpoints, from
-`axis_tready` to the egress slice's read select copies), output setup by
-2.7 ps (7 endpoints), hold by 8.7 ps at FF (17 endpoints on a PLOAM staging
-scan path), and 4 pins break the slew limit at SS; drc, lvs, routing,
-clocks, power (103.92 mW), ir and the rest pass. The seventh pass found why
-routing, drc and lvs had failed after the repair stage: the stage saved its
-database after an extraction, which drops the detailed router's patches
-(`runs/route-seventh.rst`). The earlier passes are in `runs/index.rst`.
+**Status: not signed off.** The tenth pass (RTL of commit 23f0ffb, flow
+of commit 4ead7c7, `runs/route-tenth.rst`) took the ninth pass's routed
+database through both routed repair rounds, the final stage and the GDS.
+After each round, the detailed route now runs in an openroad session of its
+own and routes from the guides alone. The route on top of the kept wires
+stopped at DRT-1231 in four of five rounds. Both rounds then routed clean. On
+the flow's extraction of the final database, setup reads -1.0 ps at SS and
+hold -1.7 ps at FF, with 3 slew pins. A whole sign-off run on
+this database (`signoff run signoff/dtc.toml -j 6 --record`, started at
+19:05) had not ended when this was written. Setup was met in every mode at
+every corner. Hold misses by 0.053 ps at FF on one endpoint, and 3 pins are
+over the slew limit at SS (worst 0.359 ns). Lock, size, structure, design,
+equiv, coverage, bench, crossings, rtl, grid, placement, gatesim, lvs, drc,
+mutants, power, macros, parasitics and corners passed. The clocks, ir,
+routing and record checks were still running.
 
-A ninth pass (same RTL, flow of commit 16613e2, `runs/route-ninth.rst`)
-added a second routed repair round on the first round's own extraction
-(stage `5_4_eco`). Its repair took setup from -24.7 to +2.3 ps by resizing
-alone, with the flow's constraints and extraction, but this pass's detailed
-routes after both rounds did not close (1,758 violations after the first
-round, with eight threads a stage against the eighth pass's six). So the
-ninth pass has no routed result, no GDS and no sign-off run. The routed
-stages now stop when the router leaves violations. The sign-off figures
-below stay the eighth pass's.
+The eighth pass was the last whole sign-off run before this one
+(`runs/route-eighth.rst`): setup -20.2 ps at SS, output setup -2.7 ps, hold
+-8.7 ps at FF and 4 slew pins; drc, lvs, routing, clocks and power (103.92
+mW) passed. The earlier passes are in `runs/index.rst`.
 
 ## Targets and results
 
 | target | limit | result | run |
 |---|---|---|---|
-| clock | core_clk 1.0 GHz, apb_clk 100 MHz | not met: func and capture setup -20.2 ps at SS on the eighth pass (sixth: -42.7 ps); shift and apb_clk met | `runs/route-eighth.rst` |
-| setup and hold in every mode | met at SS and FF with OCV | not met on the eighth pass (23f0ffb, SLVT tree padding), whole sign-off run: func and capture setup -20.2 ps at SS (38 endpoints, TNS -0.345 ns, `axis_tready` to the read select copies), output setup -2.7 ps (7 endpoints to `axis_tdata`), shift setup met; hold -8.7 ps at FF in every mode (17 endpoints, a PLOAM staging scan path). Sixth pass: -42.7 ps (70 endpoints), hold -6.3 ps (1); second pass: -386.4 ps, hold -133.7 ps | `runs/route-eighth.rst`, `runs/route-sixth.rst`, `runs/signoff-second.rst` |
-| slew, capacitance | within Liberty limits | not met on the eighth pass: 4 pins over 0.32 ns at SS (worst 0.346 ns), none at TT or FF; capacitance met. Sixth pass: 52 pins at SS (worst 0.41 ns); second pass: 757 | `runs/route-eighth.rst`, `runs/route-sixth.rst`, `runs/signoff-second.rst` |
+| clock | core_clk 1.0 GHz, apb_clk 100 MHz | met for setup in every mode on the tenth pass, sign-off's timing (eighth: -20.2 ps) | `runs/route-tenth.rst` |
+| setup and hold in every mode | met at SS and FF with OCV | not met, by 0.053 ps: on the tenth pass (23f0ffb, flow 4ead7c7), in a whole sign-off run whose clocks, ir and routing checks had not ended, setup is met in every mode. Hold misses by 0.053 ps at FF in every mode on one endpoint (`u_delineate.hdr_data[55]` to `u_port_filter.g_stage[0].word_value[106]` D). Eighth pass: setup -20.2 ps (38 endpoints), output setup -2.7 ps, hold -8.7 ps (17); sixth: -42.7 ps; second: -386.4 ps | `runs/route-tenth.rst`, `runs/route-eighth.rst`, `runs/route-sixth.rst` |
+| slew, capacitance | within Liberty limits | not met on the tenth pass: 3 pins over 0.32 ns at SS (worst 0.359 ns), none at TT or FF; capacitance met. Eighth pass: 4 pins; sixth: 52 | `runs/route-tenth.rst`, `runs/route-eighth.rst` |
 | line rate on the workload | at least 42 Gb/s | 42.05 Gb/s | bench `test=workload` |
 | allocation structure to grant | at most 9 cycles | 6 cycles (18 with 16 grants waiting) | bench `test=grants` |
 | header-position recurrence | 1 cycle | 1 cycle | bench `test=headers` |
 | starting utilization | 54% | 54.0% at the floorplan of the frozen RTL; 54.66% for 23f0ffb in the same outline (`make check-floorplan`, sixth pass) | `make check-floorplan` |
-| SLVT share | at most 25% of cells | 8.5% of 116,337 cells on the routed eighth pass | `scripts/check_vt_share.tcl`, `runs/route-eighth.rst` |
-| port registers | within 30 ps of the mean arrival (sign-off limit 50) | not met on the eighth pass (own check on sign-off's SPEF): core_clk 0 of 2,229 over 30 ps at SS (-27.2 to +26.6 ps), 128 over at FF (worst +33.3 ps, slice entries and read select copies, BWmap FIFO outputs; sixth pass 480, +38.8 ps); apb_clk 32 of 86 over at SS (worst -35.4 ps); sign-off's 50 ps met | `make check-clock-tree`, `runs/route-eighth.rst` |
-| scan | 16 chains, no chain mixes clocks | 16 chains, 23,070 flops (core_clk chains of 1,531 and 1,532, apb_clk chain of 96), shifted through on the eighth pass | `scripts/check_scan.sh`, `runs/route-eighth.rst` |
+| SLVT share | at most 25% of cells | 8.6% of 116,351 cells on the routed tenth pass | `scripts/check_vt_share.tcl`, `runs/route-tenth.rst` |
+| port registers | within 30 ps of the mean arrival (sign-off limit 50) | not met on the tenth pass (own check on sign-off's SPEF): core_clk 0 of 2,229 over 30 ps at SS (-28.8 to +27.3 ps), 209 over at FF (-33.3 to +32.5 ps; eighth pass 128); apb_clk 32 of 86 over at SS (worst -35.1 ps) | `make check-clock-tree`, `runs/route-tenth.rst` |
+| scan | 16 chains, no chain mixes clocks | 16 chains, 23,070 flops (core_clk chains of 1,531 and 1,532, apb_clk chain of 96), shifted through on the tenth pass | `scripts/check_scan.sh`, `runs/route-tenth.rst` |
 | static IR drop | at most 2% per rail | met, sign-off `ir` passes its items on the sixth pass | `runs/route-sixth.rst` |
-| power | the locked macro powers with the workload's activity | 103.92 mW on the eighth pass, recorded in `runs/signoff.csv` (sixth pass: 103.09 mW) | `runs/route-eighth.rst`, `runs/signoff.csv` |
-| DRC, LVS | clean | met on the eighth pass in the whole sign-off run (drc 3 of 3 items, lvs 7 of 7) and on the seventh pass; the sixth pass had lost 18 wires and carried enclosure and spacing markers, from patches dropped by an extraction before the save | `runs/route-eighth.rst`, `runs/route-seventh.rst` |
+| power | the locked macro powers with the workload's activity | sign-off `power` passes 4 of 4 items on the tenth pass; 103.92 mW on the eighth pass, in `runs/signoff.csv` | `runs/route-tenth.rst`, `runs/route-eighth.rst` |
+| DRC, LVS | clean | met on the tenth pass (drc 3 of 3 items, lvs 7 of 7) and on the eighth and seventh | `runs/route-tenth.rst`, `runs/route-eighth.rst` |
 | cells | about 50,000 (limit 100,000) | 108,212 at synthesis of 23f0ffb, 126,843 instances after the routed repair stage; 106,029 at synthesis of df03c82, by unit in the specification's Size section | `runs/route-sixth.rst`, `make size-table` |
 
 Every figure that involves an SRAM rests on the abstract fakeram views with a
@@ -126,8 +121,8 @@ latest routed run that measured it.
 
 | row | check | figure |
 |---|---|---|
-| `dtc:slack:*` | slack | eighth pass: setup -20.2 ps at SS (func and capture, 38 endpoints), output setup -2.7 ps (7); hold -8.7 ps at FF (every mode, 17 endpoints) |
-| `dtc:electrical:*` | electrical | eighth pass: 4 pins over the 0.32 ns slew limit at SS, none at TT or FF |
+| `dtc:slack:*` | slack | tenth pass: setup met; hold -0.053 ps at FF (every mode, 1 endpoint) |
+| `dtc:electrical:*` | electrical | tenth pass: 3 pins over the 0.32 ns slew limit at SS, none at TT or FF |
 
 The drc, lvs and routing rows are gone: those checks pass on the seventh
 pass and in the eighth pass's whole run. The clocks row is gone too (clock
@@ -140,38 +135,32 @@ every item.
 
 ## Open items
 
-- Setup: sign-off reads -20.2 ps at SS in func and capture on the eighth
-  pass, from `axis_tready` to the egress slice's read select copies (38
-  endpoints), and -2.7 ps from the same copies to `axis_tdata` (7
-  endpoints). The copies capture the ready input and launch the output data,
-  each with 350 ps from the mean register arrival. On the sixth pass their
-  clock came about 63 ps after the budgets' reference at FF and about at it
-  at SS, because the tree was balanced at SS with RVT padding; the ready
-  paths then needed hold buffers that cost their setup. SLVT padding halved
-  that drift (eighth pass), and the ready paths met setup by +7.1 ps before
-  the routed repair stage. The stage's hold repair, which times the nets of
-  its new buffers without wire, still put one BUFx2 on a ready fanout branch
-  (62.5 ps at SS), despite a 20 ps setup margin. Three attempts on this
-  budget: load select -74.8 ps (fifth pass), fixed entries and read select
-  copies -42.7 ps (sixth), SLVT padding and the setup margin -20.2 ps
-  (eighth), each in `runs/`. A fourth, a second repair round on the first
-  round's extraction (ninth pass, `runs/route-ninth.rst`), brought the flow's
-  setup to +2.3 ps before its incremental route, which did not close, so it
-  has no routed or sign-off figure.
-- Routing after the repair rounds (ninth pass): the first round's route
-  stopped at DRT-1231 on a scan input pin, and its retry stood at 1,758
-  violations from the first to the 64th iteration (end-of-line keep-out,
-  recheck, shorts, 287 against VSS, mostly on M2 and M3); the second round's
-  retry was stopped at 17,856. The eighth pass's same stage routed clean at
-  six threads a stage. The two passes first differ at global routing; the
-  cause of the violations is not found.
-- Hold: -8.7 ps at FF in every mode on the eighth pass, 17 endpoints on a
-  PLOAM staging scan path (`write_words[113]` QN to `g_staging[15].value[43]`
-  SI), which the repair stage left; the sixth pass had one endpoint at -6.3 ps.
-- Slew: 4 pins over 0.32 ns at SS on the eighth pass (worst 0.346 ns), none
-  at TT or FF, on nets that the repair stage's incremental route laid again.
-  The one TIELO cell that synthesis leaves for every constant load (0.41 ns on
-  the sixth pass) is now split per load by the repair stage.
+- Setup: met in every mode in the tenth pass's sign-off run. The eighth pass
+  had missed by -20.2 ps from `axis_tready` to the egress slice's read select
+  copies, after a hold buffer that the first routed repair round timed
+  without wire. The second round, on the first round's own extraction
+  (stage `5_4_eco`), took the flow's setup from -24.5 to +4.1 ps by resizing
+  (`runs/route-tenth.rst`).
+- Routing after the repair rounds: solved on the tenth pass. On the ninth
+  pass both rounds' routes stopped at DRT-1231 on a pin without access point,
+  and the retry in the stopped session kept the router's state: 1,758
+  violations from the fourth to the 64th iteration. Each route now runs in a
+  session of its own, from the round's database saved after its incremental
+  global route. It removes every signal wire and routes from the guides
+  alone. On the tenth pass both rounds routed clean in that way, in 67 and
+  58 minutes (`runs/route-tenth.rst`). The ECO's own route
+  (`eco/route.tcl`) keeps the frozen wires and routes in its session.
+- Hold: -0.053 ps at FF in every mode on the tenth pass, on one endpoint
+  (`u_delineate.hdr_data[55]` QN to `u_port_filter.g_stage[0].word_value[106]`
+  D). The flow's extraction read it at -1.7 ps. The second round's hold repair
+  stopped at +0.7 ps under its 15 ps margin (RSZ-0064), because its 30 ps
+  setup margin kept buffers off paths near the setup limit. Eighth pass:
+  -8.7 ps on 17 endpoints.
+- Slew: 3 pins over 0.32 ns at SS on the tenth pass (`place21349` A
+  0.359 ns, `place21348` A 0.350 ns, `place21341` A 0.342 ns), none at TT
+  or FF. The same pins were over after the first round's route, and the
+  second round's slew repair (10% margin) left them so. The cause is not
+  traced.
 - DRC and LVS: solved on the seventh pass. OpenRCX's `extract_parasitics`
   encodes every routed wire anew and drops the router's patch rectangles
   (204,761 in the DEF of the sixth pass's routed database before it, 851
@@ -225,11 +214,23 @@ every item.
   them equal on random patterns only, outside the patch, where sign-off's
   `equiv` decides; 2 solver calls undecided; 18 min) and `make eco-check-fault`
   saw the check fail on the frozen netlist (38 endpoints differ, 42 registers
-  without a pair). `make signoff` now runs both. The ECO did not run on the
-  eighth or ninth pass's database.
-- The hand-off views of the frozen design were built from the eighth pass
+  without a pair). `make signoff` now runs both. On commit 4ead7c7 the ECO
+  revision's RTL checks passed (`signoff run signoff/dtc_eco.toml --only
+  lock,design,bench,coverage,mutants`): bench 16 of 16 items, 42.052 Gb/s,
+  lines 99.5% and branches 98.5%; mutants 26 of 30 caught, and 17 of 20 in
+  control logic, with the same seven survivors as the frozen design. On the
+  tenth pass's database (`make eco-route ECO_THREADS=6 ROUTE_THREADS=6`), the
+  ECO took 397 cells and 10 spares and rewired 38 endpoints. On placement
+  parasitics it read -422.8 ps after the patch and -6.3 ps after its repair
+  (57 cells added, 127 resized), with hold at -79.8 ps, which is left to the
+  routed repair. Its detailed route ended with 0 violations. The frozen
+  flow's routed repair rounds on the ECO build were still running at the end
+  of this session. The ECO has no sign-off, own checks or views on record.
+- The hand-off views of the frozen design were built from the tenth pass
   with sign-off's parasitics and read back (`make -j2 views`, `views: PASS`,
-  `runs/route-eighth.rst`). The ECO's views have not been built.
+  `runs/route-tenth.rst`). On the views' netlist and SPEF, func and capture
+  read setup -1.2 ps and hold -0.1 ps, and shift +223.5 ps and +11.5 ps. The
+  ECO's views have not been built.
 - Seven mutants survive the bench in the last draw (`make function` on
   commit b4d6eba), which catches 26 of 30 in all modules and 17 of 20 in
   control logic, one more proved equivalent, so the bars of the `mutants`
