@@ -224,8 +224,8 @@ every item.
   parasitics it read -422.8 ps after the patch and -6.3 ps after its repair
   (57 cells added, 127 resized), with hold at -79.8 ps, which is left to the
   routed repair. Its detailed route ended with 0 violations. The frozen
-  flow's routed repair rounds on the ECO build were still running at the end
-  of this session. The ECO has no sign-off, own checks or views on record.
+  flow's routed repair rounds on the ECO build were still running when this
+  was written. The ECO has no sign-off, own checks or views on record.
 - The hand-off views of the frozen design were built from the tenth pass
   with sign-off's parasitics and read back (`make -j2 views`, `views: PASS`,
   `runs/route-tenth.rst`). On the views' netlist and SPEF, func and capture
