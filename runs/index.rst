@@ -396,7 +396,7 @@ fakeram views and are estimates.
      - ``route-ninth.rst``
    * - tenth pass: each routed repair round's detailed route in a session of its own, from the guides alone after a DRT-1231 stop
      - 23f0ffb
-     - the ninth pass's ``5_2_route`` through both routed repair rounds, the final stage and GDS; whole sign-off run (clocks, ir, routing and record had not ended when recorded)
+     - the ninth pass's ``5_2_route`` through both routed repair rounds, the final stage and GDS; whole sign-off run (clocks, routing and record had not ended when recorded)
      - -24.5 after the first round and -1.0 after the second (flow extraction); setup met in sign-off
      - -0.353 after the first round, -0.003 after the second (flow extraction)
      - -11.3 after the first round, -1.7 after the second (flow extraction, FF); -0.053 at FF (sign-off, 1 endpoint)

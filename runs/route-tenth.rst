@@ -96,11 +96,11 @@ Sign-off
 --------
 
 ``signoff run signoff/dtc.toml -j 6 --record`` on this database, every
-check, started at 19:05 beside the ECO's run. When this was written (21:30,
-2 h 25 min in) the clocks, ir, routing and record checks had not ended.
+check, started at 19:05 beside the ECO's run. When this was written (21:45,
+2 h 40 min in) the clocks, routing and record checks had not ended.
 Lock, size, structure, design, equiv, coverage, bench, crossings, rtl, grid,
 placement, gatesim, lvs (7 of 7 items), drc (3 of 3), mutants, power (4 of
-4), macros, parasitics and corners (14 of 14) passed. Frozen, rebuilt and
+4), macros, parasitics, corners (14 of 14) and ir (2 of 2) passed. Frozen, rebuilt and
 antenna were not applicable. Two checks are open:
 
 .. code-block:: text

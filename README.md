@@ -23,7 +23,7 @@ this database (`signoff run signoff/dtc.toml -j 6 --record`, started at
 every corner. Hold misses by 0.053 ps at FF on one endpoint, and 3 pins are
 over the slew limit at SS (worst 0.359 ns). Lock, size, structure, design,
 equiv, coverage, bench, crossings, rtl, grid, placement, gatesim, lvs, drc,
-mutants, power, macros, parasitics and corners passed. The clocks, ir,
+mutants, power, macros, parasitics, corners and ir passed. The clocks,
 routing and record checks were still running.
 
 The eighth pass was the last whole sign-off run before this one
@@ -36,7 +36,7 @@ mW) passed. The earlier passes are in `runs/index.rst`.
 | target | limit | result | run |
 |---|---|---|---|
 | clock | core_clk 1.0 GHz, apb_clk 100 MHz | met for setup in every mode on the tenth pass, sign-off's timing (eighth: -20.2 ps) | `runs/route-tenth.rst` |
-| setup and hold in every mode | met at SS and FF with OCV | not met, by 0.053 ps: on the tenth pass (23f0ffb, flow 4ead7c7), in a whole sign-off run whose clocks, ir and routing checks had not ended, setup is met in every mode. Hold misses by 0.053 ps at FF in every mode on one endpoint (`u_delineate.hdr_data[55]` to `u_port_filter.g_stage[0].word_value[106]` D). Eighth pass: setup -20.2 ps (38 endpoints), output setup -2.7 ps, hold -8.7 ps (17); sixth: -42.7 ps; second: -386.4 ps | `runs/route-tenth.rst`, `runs/route-eighth.rst`, `runs/route-sixth.rst` |
+| setup and hold in every mode | met at SS and FF with OCV | not met, by 0.053 ps: on the tenth pass (23f0ffb, flow 4ead7c7), in a whole sign-off run whose clocks and routing checks had not ended, setup is met in every mode. Hold misses by 0.053 ps at FF in every mode on one endpoint (`u_delineate.hdr_data[55]` to `u_port_filter.g_stage[0].word_value[106]` D). Eighth pass: setup -20.2 ps (38 endpoints), output setup -2.7 ps, hold -8.7 ps (17); sixth: -42.7 ps; second: -386.4 ps | `runs/route-tenth.rst`, `runs/route-eighth.rst`, `runs/route-sixth.rst` |
 | slew, capacitance | within Liberty limits | not met on the tenth pass: 3 pins over 0.32 ns at SS (worst 0.359 ns), none at TT or FF; capacitance met. Eighth pass: 4 pins; sixth: 52 | `runs/route-tenth.rst`, `runs/route-eighth.rst` |
 | line rate on the workload | at least 42 Gb/s | 42.05 Gb/s | bench `test=workload` |
 | allocation structure to grant | at most 9 cycles | 6 cycles (18 with 16 grants waiting) | bench `test=grants` |
@@ -45,7 +45,7 @@ mW) passed. The earlier passes are in `runs/index.rst`.
 | SLVT share | at most 25% of cells | 8.6% of 116,351 cells on the routed tenth pass | `scripts/check_vt_share.tcl`, `runs/route-tenth.rst` |
 | port registers | within 30 ps of the mean arrival (sign-off limit 50) | not met on the tenth pass (own check on sign-off's SPEF): core_clk 0 of 2,229 over 30 ps at SS (-28.8 to +27.3 ps), 209 over at FF (-33.3 to +32.5 ps; eighth pass 128); apb_clk 32 of 86 over at SS (worst -35.1 ps) | `make check-clock-tree`, `runs/route-tenth.rst` |
 | scan | 16 chains, no chain mixes clocks | 16 chains, 23,070 flops (core_clk chains of 1,531 and 1,532, apb_clk chain of 96), shifted through on the tenth pass | `scripts/check_scan.sh`, `runs/route-tenth.rst` |
-| static IR drop | at most 2% per rail | met, sign-off `ir` passes its items on the sixth pass | `runs/route-sixth.rst` |
+| static IR drop | at most 2% per rail | met, sign-off `ir` passes 2 of 2 items on the tenth pass | `runs/route-tenth.rst` |
 | power | the locked macro powers with the workload's activity | sign-off `power` passes 4 of 4 items on the tenth pass; 103.92 mW on the eighth pass, in `runs/signoff.csv` | `runs/route-tenth.rst`, `runs/route-eighth.rst` |
 | DRC, LVS | clean | met on the tenth pass (drc 3 of 3 items, lvs 7 of 7) and on the eighth and seventh | `runs/route-tenth.rst`, `runs/route-eighth.rst` |
 | cells | about 50,000 (limit 100,000) | 108,212 at synthesis of 23f0ffb, 126,843 instances after the routed repair stage; 106,029 at synthesis of df03c82, by unit in the specification's Size section | `runs/route-sixth.rst`, `make size-table` |
