@@ -35,9 +35,9 @@ eco-synth: eco-rtl
 # is the routed database; its SPEF is read where given, and extracted otherwise.
 ECO_START ?= $(DTC_BUILD)/6_final.odb
 ECO_START_NETLIST ?= $(DTC_BUILD)/1_synth.v
-# the flow's extraction of the repaired database, whose wires the final stage keeps; an
+# the flow's extraction of the last routed stage, whose wires the final stage keeps; an
 # extraction in the patch session itself would drop the router's patches
-ECO_START_SPEF ?= $(FLOW_BUILD)/5_4_eco.spef
+ECO_START_SPEF ?= $(FLOW_BUILD)/5_5_fix.spef
 ECO_THREADS ?= 4
 ECO_ENV = DTC_BUILD=$(ECO_BUILD)/dtc FLOW_BUILD=$(ECO_BUILD)/flow
 ECO_OPENROAD = openroad -exit -no_init -threads $(ECO_THREADS)
@@ -110,7 +110,7 @@ $(ECO_BUILD)/dtc/5_2_route.odb: $(ECO_BUILD)/dtc/eco_2_repair.odb eco/route.tcl 
 
 # extraction, the routed repair, its second round and fill by the frozen flow's own stages; -o keeps that make
 # from rebuilding the routed database by the frozen flow's rule
-$(ECO_BUILD)/dtc/6_final.odb: $(ECO_BUILD)/dtc/5_2_route.odb flow/route_extract.tcl flow/route_repair.tcl flow/route_eco.tcl flow/routed.tcl flow/routed_detail.tcl flow/final.tcl
+$(ECO_BUILD)/dtc/6_final.odb: $(ECO_BUILD)/dtc/5_2_route.odb flow/route_extract.tcl flow/route_repair.tcl flow/route_eco.tcl flow/route_fix.tcl flow/route_fix_procs.tcl flow/routed.tcl flow/routed_detail.tcl flow/final.tcl
 	$(MAKE) --no-print-directory -f flow/flow.mk $(ECO_ENV) $@ -o $<
 
 # the frozen design's stream step on the ECO build; -o keeps make from rebuilding the ECO

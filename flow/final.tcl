@@ -1,5 +1,5 @@
 source flow/tree.tcl
-load_tree_stage 5_4_eco.odb
+load_tree_stage 5_5_fix.odb
 
 # row fill
 # Only plain fillers go in, since decap cells added after routing can break spacing to the

@@ -93,7 +93,11 @@ $(FLOW_STAMPS)/5_3_repair.sum: $(FLOW_BUILD)/5_2_route.spef
 # nets with their wires (see flow/route_eco.tcl)
 $(eval $(call stage,5_4_eco,5_3_repair,route_eco,$(FLOW_BUILD)/5_3_repair.spef $(FLOW_DIR)/routed.tcl $(FLOW_DIR)/routed_detail.tcl $(FLOW_DIR)/rcx_guard.tcl,$(ROUTE_OPENROAD)))
 $(FLOW_BUILD)/5_3_repair.spef: $(DTC_BUILD)/5_3_repair.odb
-$(eval $(call stage,6_final,5_4_eco,final,$(FLOW_DIR)/tree.tcl))
+# the last violations, each mended by a named cell, routed on top of the kept wires (see
+# flow/route_fix.tcl)
+$(eval $(call stage,5_5_fix,5_4_eco,route_fix,$(FLOW_BUILD)/5_4_eco.spef $(FLOW_DIR)/route_fix_procs.tcl $(FLOW_DIR)/routed.tcl $(FLOW_DIR)/routed_detail.tcl $(FLOW_DIR)/rcx_guard.tcl,$(ROUTE_OPENROAD)))
+$(FLOW_BUILD)/5_4_eco.spef: $(DTC_BUILD)/5_4_eco.odb
+$(eval $(call stage,6_final,5_5_fix,final,$(FLOW_DIR)/tree.tcl))
 
 include $(FLOW_DIR)/gds.mk
 include $(FLOW_DIR)/clock.mk

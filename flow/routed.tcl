@@ -92,7 +92,7 @@ proc snapshot_routed {} {
 # routes them again inside the incremental global route that the caller started, and routes the
 # database in detail in sessions of its own, which save it as odb, extract it to spef and write
 # the timing report named report.
-proc reroute_changed {stage odb spef report} {
+proc reroute_changed {stage odb spef report {mode guides}} {
   global report_dir
   set block [ord::get_db_block]
   set before $::routed_cells
@@ -206,41 +206,57 @@ proc reroute_changed {stage odb spef report} {
   utl::info FLW 62 "$added_count cells added, $resized_count resized, $moved_count moved, $removed_count removed, $neighbour_cells abutting, [dict size $dirty] nets changed or beside them ($neighbours beside), $rerouted wires removed"
   global_route -end_incremental -congestion_report_file $report_dir/congestion_$stage.rpt
   save_stage [file rootname $odb]_grt.odb
-  route_in_sessions $stage $odb $spef $report
+  route_in_sessions $stage $odb $spef $report $mode
 }
 
 # The detailed route after the edits runs in a session of its own, from the database saved after
-# the incremental global route, with its guides, and routes every net from the guides alone, as
-# stage 5_2_route does. A route on top of the kept wires stopped at DRT-1231 (a pin without
-# access point) in its third iteration in four of five rounds: both rounds of the ninth and the
-# tenth pass; on the ninth a retry in the stopped session kept the router's state and ended at
-# 1,758 violations. On the tenth pass the session after each stop, from the guides alone, routed
-# clean. The router is deterministic at a given thread count, so a stop of such a session is
-# final and names the pin.
-proc route_in_sessions {stage odb spef report} {
+# the incremental global route, with its guides. In mode guides it routes every net from the
+# guides alone, as stage 5_2_route does. A route on top of the kept wires stopped at DRT-1231 (a
+# pin without access point) in its third iteration in four of five rounds: both rounds of the
+# ninth and the tenth pass; on the ninth a retry in the stopped session kept the router's state
+# and ended at 1,758 violations. On the tenth pass the session after each stop, from the guides
+# alone, routed clean. In those rounds every net kept its guides, so the router took every net
+# again on top of its wires.
+# In mode kept, for an edit of a few cells, the first session routes on top of the kept wires,
+# with every net's guides, as the ECO's route does (eco/route.tcl; with the kept nets' guides
+# cleared, the sixth pass's patch was left with 1,857 violations). If that session stops or
+# leaves violations, a second session routes from the guides alone.
+proc route_in_sessions {stage odb spef report {mode guides}} {
   global report_dir
-  set route_log $report_dir/${stage}_route.log
-  file delete -force $route_log
   set ::env(ROUTED_STAGE) $stage
   set ::env(ROUTED_IN) [file rootname $odb]_grt.odb
   set ::env(ROUTED_OUT) $odb
   set ::env(ROUTED_SPEF) $spef
   set ::env(ROUTED_REPORT) $report
-  set ::env(ROUTED_LOG) $route_log
-  set command [list openroad -exit -no_init -threads $::env(ROUTE_THREADS) \
-    -log $report_dir/${stage}_session.log flow/routed_detail.tcl]
-  utl::info FLW 77 "$stage detailed route in a session of its own, from the guides alone"
-  if {![catch {exec {*}$command >@ stdout 2>@ stderr} message]} {
-    return
+  set sessions [expr {$mode eq "kept" ? {kept guides} : {guides}}]
+  foreach session $sessions {
+    set route_log $report_dir/${stage}_route_$session.log
+    file delete -force $route_log
+    set ::env(ROUTED_MODE) $session
+    set ::env(ROUTED_LOG) $route_log
+    set command [list openroad -exit -no_init -threads $::env(ROUTE_THREADS) \
+      -log $report_dir/${stage}_session_$session.log flow/routed_detail.tcl]
+    if {$session eq "kept"} {
+      utl::info FLW 84 "$stage detailed route in a session of its own, on top of the kept wires"
+    } else {
+      utl::info FLW 77 "$stage detailed route in a session of its own, from the guides alone"
+    }
+    if {![catch {exec {*}$command >@ stdout 2>@ stderr} message]} {
+      return
+    }
+    set text ""
+    if {[file exists $route_log]} {
+      set file [open $route_log]
+      set text [read $file]
+      close $file
+    }
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
+      set message "DRT-1231 on $pin_name"
+    }
+    utl::warn FLW 85 "detailed route after the $stage edits, session $session, stopped: $message"
   }
-  set text ""
-  if {[file exists $route_log]} {
-    set file [open $route_log]
-    set text [read $file]
-    close $file
-  }
-  if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
-    utl::error FLW 79 "detailed route after the $stage edits stopped at DRT-1231 on $pin_name"
+  if {[regexp {^DRT-1231} $message]} {
+    utl::error FLW 79 "detailed route after the $stage edits stopped at $message"
   }
   utl::error FLW 65 "detailed route after the $stage edits stopped: $message"
 }
@@ -252,14 +268,19 @@ proc route_detailed_session {} {
   set route_log $::env(ROUTED_LOG)
   set block [ord::get_db_block]
   set removed 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr removed
+  if {$::env(ROUTED_MODE) ne "kept"} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr removed
+      }
     }
   }
   utl::info FLW 81 "$removed wires removed before the detailed route"
-  tee -file $route_log "detailed_route -output_drc $report_dir/${stage}_drc.rpt -droute_end_iter 64 -verbose 1"
+  # A session on top of the kept wires that has not routed clean in 20 iterations gives way to
+  # one from the guides alone; the ninth pass's stopped session stood still from its fourth.
+  set iterations [expr {$::env(ROUTED_MODE) eq "kept" ? 20 : 64}]
+  tee -file $route_log "detailed_route -output_drc $report_dir/${stage}_drc.rpt -droute_end_iter $iterations -verbose 1"
   # The router's last count must be zero: on the ninth pass the retry after DRT-1231 ended its 64
   # iterations with 1,758 violations, and the stage went on to save the database.
   set file [open $route_log]
