@@ -20,8 +20,9 @@ set fix_report [open $report_dir/route_fix.txt w]
 # Pins within 10% of the 320 ps limit at SS, the second round's margin, count as misses.
 fix_slew_routed $fix_report 288.0 30.0
 # Hold is mended to 5 ps at FF, on the path's input pin with the most setup slack, if that pin
-# keeps 40 ps of setup slack at SS for the buffer's delay and its unrouted wire.
-fix_hold_routed $fix_report 5.0 40.0
+# has 30 ps of setup slack at SS for the buffer's delay (about 20 ps) and its wire. The flow's
+# extraction read the tenth pass's hold miss 1.6 ps worse than sign-off's.
+fix_hold_routed $fix_report 5.0 30.0
 close $fix_report
 
 # legalization of the new and resized cells, the incremental global route and, in sessions of
