@@ -58,6 +58,10 @@ proc fix_slew_routed {report limit setup_guard} {
       fix_line $report "slew: $name ($slew ps) is on no net, left as it is"
       continue
     }
+    if {[sta::is_clock [sta::find_pin $name]]} {
+      fix_line $report "slew: $name ($slew ps) is in a clock network, left to the tree"
+      continue
+    }
     dict lappend nets [get_full_name $net] [list $pin $slew]
   }
   set count 0
@@ -85,8 +89,11 @@ proc fix_slew_routed {report limit setup_guard} {
       incr count
       set x [ord::dbu_to_microns [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]]
       set y [ord::dbu_to_microns [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]]
-      insert_buffer -net $net_name -load_pins $load_pins -buffer_cell BUFx4f_ASAP7_75t_R \
-        -location [list $x $y] -buffer_name fix_slew_$count -net_name fix_slew_net_$count
+      if {[catch {insert_buffer -net $net_name -load_pins $load_pins -buffer_cell BUFx4f_ASAP7_75t_R \
+          -location [list $x $y] -buffer_name fix_slew_$count -net_name fix_slew_net_$count} message]} {
+        fix_line $report "slew: left, insert_buffer refused: $message"
+        continue
+      }
       fix_line $report "slew: [driver_cell [lindex $load_pins 0]] (BUFx4f_ASAP7_75t_R) at $x $y um drives [llength $load_pins] pins, setup slack at least [format %.1f $weakest] ps"
     } elseif {[llength $load_pins]} {
       fix_line $report "slew: no buffer, a load has [format %.1f $weakest] ps of setup slack"
@@ -177,8 +184,11 @@ proc fix_hold_routed {report target setup_guard} {
     lassign [pin_location $best_pin] x y
     set x [ord::dbu_to_microns $x]
     set y [ord::dbu_to_microns $y]
-    insert_buffer -net $net_name -load_pins [list $best_pin] -buffer_cell BUFx2_ASAP7_75t_R \
-      -location [list $x $y] -buffer_name fix_hold_$count -net_name fix_hold_net_$count
+    if {[catch {insert_buffer -net $net_name -load_pins [list $best_pin] -buffer_cell BUFx2_ASAP7_75t_R \
+        -location [list $x $y] -buffer_name fix_hold_$count -net_name fix_hold_net_$count} message]} {
+      fix_line $report "$line, left: insert_buffer refused: $message"
+      continue
+    }
     fix_line $report "$line: [driver_cell $best_pin] (BUFx2_ASAP7_75t_R) in front of $best, setup slack there [format %.1f $setup_now] ps; after it, without its wire: hold [format %.1f [get_property $end_pin slack_min]] ps, setup [format %.1f [get_property $end_pin slack_max]] ps"
   }
 }
