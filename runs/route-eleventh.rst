@@ -1,0 +1,107 @@
+Eleventh pass: the whole flow from synthesis, and a last-violation stage
+=======================================================================
+
+The RTL of commit 23f0ffb from synthesis to GDS on a new machine, whose build
+folder started empty, with the flow of commit 8845f45 and the two commits
+after it (the last-violation stage ``5_5_fix``): ``make
+build/flow/5_2_route.spef FLOW_THREADS=8 ROUTE_THREADS=12``, then ``make route
+gds`` with the same counts, from 22:40 to 02:03 (3 h 23 min).
+
+The last-violation stage
+------------------------
+
+The two routed repair rounds leave a few misses that the resizer does not
+take. On the tenth pass these were one hold endpoint at FF, where the second
+round's hold repair stopped under its margin because its setup margin kept
+buffers off the path, and three pins over the slew limit at SS, which stayed
+over after both rounds' slew repair. Stage ``5_5_fix``
+(``flow/route_fix.tcl``, ``flow/route_fix_procs.tcl``) loads the second
+round's database with its own extraction and mends each miss with a named
+cell, written with its reason to ``reports/route_fix.txt``:
+
+- slew: each net with load pins within 10% of the 320 ps limit at SS gets a
+  ``BUFx4f`` at the centre of those pins, which then drives them alone, if
+  they keep 30 ps of setup slack; its driver, where it is a buffer or an
+  inverter, takes the next drive of at least twice its own;
+- setup: a third pass of the resizer, now that the second round's cells have
+  their wires and extracted parasitics;
+- hold: each endpoint under 5 ps at FF gets a ``BUFx2`` in front of the input
+  pin of its path with the most setup slack, if that pin has 30 ps.
+
+The stage then routes on top of the kept wires, with every net's guides, as
+the ECO's route does; a session from the guides alone follows if that one
+stops or has not routed clean in 20 iterations. On the stock gcd design (a
+tight slew and hold target, to make edits) the stage added 3 cells, resized
+1, and routed them clean in four iterations.
+
+Figures
+-------
+
+Flow figures: setup at SS and hold at FF with the flow's constraints; on the
+routed database, with the flow's own extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - eleventh pass
+     - ninth and tenth pass
+   * - synthesis to the tree (``4_cts``)
+     - 25 min; setup +3.1 ps, hold +7.4 ps, 125,533 instances
+     - the same figures
+   * - global route (``5_1_grt``)
+     - setup +0.6 ps, hold +1.2 ps, no overflow, 1,626,814 um, 126,100
+       instances
+     - +2.0 ps, +4.2 ps, 1,626,098 um, 126,052 instances
+   * - detailed route (``5_2_route``)
+     - 43,524, 5,812, 3,874, 100, 8, 8, 0 violations; 1,392,665 um; 34 min
+       25 s, peak 20.9 GB
+     - 1 h 15 min, 1,393,702 um (another machine)
+   * - routed, before the repair rounds
+     - setup -25.4 ps (TNS -0.270 ns), hold -8.3 ps, 112 pins over the slew
+       limit
+     - -25.2 ps, -16.1 ps
+   * - first round (``5_3_repair``)
+     - 5 tie cells, 132 slew buffers, 1,266 cells added, 29 resized, 12,820
+       nets changed or beside them; route from the guides alone 0 violations
+       in 35 min 36 s, peak 19.3 GB; after it setup -50.6 ps (TNS -1.082 ns,
+       ``axis_tready`` to the egress slice's read select copies), hold
+       +1.1 ps, no slew pin, 127,365 instances
+     - setup -24.5 ps, hold -11.3 ps, 7 slew pins
+   * - second round (``5_4_eco``)
+     - 12 slew buffers on 21 nets; setup -50.6 to +4.8 ps by 112 resized
+       (87 to another threshold voltage), 4 pin swaps and 1 clone; hold to
+       -0.2 ps with 1 buffer (RSZ-0064); 122 cells added, 98 resized, 2,925
+       nets; route from the guides alone 0 violations in 32 min 18 s; after
+       it setup -5.7 ps (TNS -33.0 ps), hold +9.5 ps, no slew pin, 127,487
+       instances
+     - setup -1.0 ps, hold -1.7 ps, 3 slew pins
+   * - last-violation stage (``5_5_fix``)
+     - slew: 120 pins within 10% of the limit on 16 nets, 16 buffers, 10
+       drivers resized; setup: 14 resized (11 to another threshold voltage),
+       to +2.5 ps before the route; hold: no endpoint under 5 ps; 16 cells
+       added, 21 resized, 540 nets changed or beside them; route on top of
+       the kept wires 2,302, 72, 29, 0 violations in 11 min 40 s; after it
+       setup +0.8 ps (TNS 0), hold +9.5 ps, no slew pin, 127,503 instances
+     - no such stage
+
+The tree stage's report (setup, hold, instance count) matched the ninth
+pass's at the same thread count; the earlier stages were not compared.
+Global routing did not match: its figures and
+instance count differ from the ninth pass's, with the same flow files, so
+every later stage differs from the tenth pass's. The cause was not looked
+for; the runs of this pass are what the figures below rest on.
+
+The first round's route left -50.6 ps on the same paths as on the eighth
+pass, from ``axis_tready`` to the read select copies, twice the tenth pass's
+-24.5 ps. The second round took it to -5.7 ps after its route, and the
+third resizer pass of the last-violation stage to +0.8 ps.
+
+Layout picture: ``dtc-routed.png`` (signal and clock wiring, no fill).
+
+Sign-off
+--------
+
+``signoff run signoff/dtc.toml -j 8 --record`` on this database, every
+check, started at 02:03. The ECO stage ran beside it at a lower priority
+(``nice``).
