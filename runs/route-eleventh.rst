@@ -1,9 +1,10 @@
 Eleventh pass: the whole flow from synthesis, and a last-violation stage
-=======================================================================
+========================================================================
 
 The RTL of commit 23f0ffb from synthesis to GDS on a new machine, whose build
-folder started empty, with the flow of commit 8845f45 and the two commits
-after it (the last-violation stage ``5_5_fix``): ``make
+folder started empty, with the flow of commit 53ba3fd (the last-violation
+stage ``5_5_fix`` came in with commit 8845f45 and three after it, all before
+the run reached that stage; the earlier stages' files did not change): ``make
 build/flow/5_2_route.spef FLOW_THREADS=8 ROUTE_THREADS=12``, then ``make route
 gds`` with the same counts, from 22:40 to 02:03 (3 h 23 min).
 
@@ -104,4 +105,71 @@ Sign-off
 
 ``signoff run signoff/dtc.toml -j 8 --record`` on this database, every
 check, started at 02:03. The ECO stage ran beside it at a lower priority
-(``nice``).
+(``nice``). When this was written (03:40) the clocks, routing, ir, macros and
+record checks had not ended. Lock, size, structure, design, equiv, placement,
+bench, coverage, lvs (7 of 7 items), crossings, rtl, gatesim, drc (3 of 3),
+mutants, grid, power (4 of 4), parasitics and corners (14 of 14) passed;
+antenna, frozen and rebuilt were not applicable.
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 20 items passed, 3800 s
+           fail pending/*: nothing fails under the pending row dtc:electrical:*: remove the row
+   OPEN  slack        51 of 54 items passed, 3805 s
+           fail hold/func/FF: -0.003209 ns (at least 0), u_ploam.g_staging[19].value[22]$_DFF_P_/QN to u_ploam.g_staging[22].value[28]$_DFF_P_/SI; 7 of 51221 endpoints miss, by 0.01052 ns in all
+
+Every slew, capacitance and fanout item passed, in every mode at every
+corner: the only electrical miss is the pending row, which this commit
+removes. Setup passed in every mode at every corner. Shift and capture fail
+the same hold item as func.
+
+Hold: the flow's extraction and sign-off's
+------------------------------------------
+
+The seven hold misses are scan-in pins of the PLOAM staging registers, each
+fed straight from the QN of the chain's previous register under another
+clock gate. The same path, timed in openroad on the final database with
+``constraints/func.sdc`` at FF, reads +18.9 ps with the flow's extraction
+(``5_5_fix.spef``) and -3.2 ps with sign-off's (``parasitics/FF.spef``). The
+capture clock makes the difference: from ``clkbuf_core_clk_tap_13`` through
+the gate ``clkbuf_split_1_16`` it arrives at 246.7 ps with the flow's
+extraction and at 278.1 ps with sign-off's (load 70.7 against 79.2 fF on the
+tap net), while the launch side differs by 8 ps. Both extractions run
+OpenRCX with the platform's rules and the same via resistances (17.2 ohm on
+V1, as the database carries); the net from the gate to its ten registers
+has the same total capacitance in both files. Sign-off extracts a database
+of its own (``layout/final.odb`` in its folder); why the tap net differs was
+not traced.
+Because the last-violation stage times hold on the flow's extraction, it
+found no endpoint under its 5 ps target. The next step is to give that
+stage sign-off's parasitics, or to find the difference between the two
+extractions.
+
+Own checks on this database
+---------------------------
+
+- Scan shift PASS: 16 chains, 23,070 flops, core_clk chains of 1,531 and
+  1,532, apb_clk chain of 96 (``scripts/check_scan.sh``).
+- Four-state reset simulation PASS (``scripts/check_reset_x.sh``).
+- Floorplan and chains PASS (``make check-floorplan``), and its bad input
+  fails as it should (``make check-floorplan-fault``: core_clk moved to the
+  east edge).
+- SLVT share PASS: 8.6% of 116,214 cells.
+- Clock tree FAIL (``make check-clock-tree`` with sign-off's SS and FF
+  SPEF, 94 failures): core_clk mean register arrival 376.7 ps at SS (skew
+  84.9 ps) and 260.3 ps at FF (83.0 ps); macros 14.4 to 71.6 ps before the
+  mean at SS, none after it. Port registers: core_clk 0 of 2,229 over 30 ps
+  at SS (-26.3 to +27.6 ps) and 62 over at FF (-30.7 to +32.8 ps; tenth
+  pass 209), the late ones on the egress slice's output entries; apb_clk 32
+  of 86 over at SS (worst -34.2 ps, the ``apb_prdata`` registers), none at FF.
+
+Hand-off views
+--------------
+
+``make -j2 views`` on this database, with sign-off's parasitics:
+``views: PASS`` (``build/views/dtc/check.txt``). Liberty for func, shift and
+capture at SS and FF, 830 pins; the netlist links with 116,244 instances and
+828 ports; SPEF at SS and FF with 119,431 nets; an SDC for each mode. Timed
+on the views' netlist and SPEF, func and capture read setup +1.5 ps and
+hold -3.2 ps, shift +222.6 ps and +12.3 ps. Every fast model's
+clock-to-output arc is under 90% of the slow one's (at most 0.701).

@@ -8,46 +8,48 @@ frames, reassembles fragmented SDUs and sends the still-encrypted payload out
 on a 256-bit AXI4-Stream. It is one flat block in ASAP7 at 1.0 GHz, with
 SystemVerilog RTL, ORFS synthesis and the project's own Tcl stages after it.
 
-![routed layout, tenth pass](runs/dtc-routed.png)
+![routed layout, eleventh pass](runs/dtc-routed.png)
 
-**Status: not signed off.** The tenth pass (RTL of commit 23f0ffb, flow
-of commit 4ead7c7, `runs/route-tenth.rst`) took the ninth pass's routed
-database through both routed repair rounds, the final stage and the GDS.
-After each round, the detailed route now runs in an openroad session of its
-own and routes from the guides alone. The route on top of the kept wires
-stopped at DRT-1231 in four of five rounds. Both rounds then routed clean. On
-the flow's extraction of the final database, setup reads -1.0 ps at SS and
-hold -1.7 ps at FF, with 3 slew pins. A whole sign-off run on
-this database (`signoff run signoff/dtc.toml -j 6 --record`, started at
-19:05) had not ended when this was written. Setup was met in every mode at
-every corner. Hold misses by 0.053 ps at FF on one endpoint, and 3 pins are
-over the slew limit at SS (worst 0.359 ns). Lock, size, structure, design,
-equiv, coverage, bench, crossings, rtl, grid, placement, gatesim, lvs, drc,
-mutants, power, macros, parasitics, corners and ir passed. The clocks,
-routing and record checks were still running.
+**Status: not signed off.** The eleventh pass (RTL of commit 23f0ffb, flow
+of commit 53ba3fd, `runs/route-eleventh.rst`) rebuilt the block from
+synthesis to GDS in 3 h 23 min on a new machine. A new stage after the two
+routed repair rounds, `5_5_fix`, mends the last misses with named cells and
+routes them on top of the kept wires. On the flow's extraction of the final
+database, setup reads +0.8 ps at SS and hold +9.5 ps at FF, with no pin over
+the slew limit. In a whole sign-off run on this database (`signoff run
+signoff/dtc.toml -j 8 --record`, started at 02:03), setup is met in every
+mode at every corner, and every slew, capacitance and fanout item passes.
+Hold misses by 3.2 ps at FF on 7 scan-in endpoints, which the flow's own
+extraction reads at +18.9 ps. Lock, size, structure, design, equiv,
+placement, bench, coverage, lvs, crossings, rtl, gatesim, drc, mutants,
+grid, power, parasitics and corners passed. The clocks, routing, ir, macros
+and record checks had not ended when this was written. The own clock-tree
+check fails (62 port registers over 30 ps at FF, 32 at SS on apb_clk). The
+views build and read back (`views: PASS`).
 
-The eighth pass was the last whole sign-off run before this one
-(`runs/route-eighth.rst`): setup -20.2 ps at SS, output setup -2.7 ps, hold
--8.7 ps at FF and 4 slew pins; drc, lvs, routing, clocks and power (103.92
-mW) passed. The earlier passes are in `runs/index.rst`.
+The tenth pass (`runs/route-tenth.rst`) read hold -0.053 ps on one endpoint
+and 3 slew pins in sign-off. The eighth pass was the last whole sign-off run
+to end (`runs/route-eighth.rst`): setup -20.2 ps at SS, hold -8.7 ps at FF
+and 4 slew pins; drc, lvs, routing, clocks and power (103.92 mW) passed. The
+earlier passes are in `runs/index.rst`.
 
 ## Targets and results
 
 | target | limit | result | run |
 |---|---|---|---|
-| clock | core_clk 1.0 GHz, apb_clk 100 MHz | met for setup in every mode on the tenth pass, sign-off's timing (eighth: -20.2 ps) | `runs/route-tenth.rst` |
-| setup and hold in every mode | met at SS and FF with OCV | not met, by 0.053 ps: on the tenth pass (23f0ffb, flow 4ead7c7), in a whole sign-off run whose clocks and routing checks had not ended, setup is met in every mode. Hold misses by 0.053 ps at FF in every mode on one endpoint (`u_delineate.hdr_data[55]` to `u_port_filter.g_stage[0].word_value[106]` D). Eighth pass: setup -20.2 ps (38 endpoints), output setup -2.7 ps, hold -8.7 ps (17); sixth: -42.7 ps; second: -386.4 ps | `runs/route-tenth.rst`, `runs/route-eighth.rst`, `runs/route-sixth.rst` |
-| slew, capacitance | within Liberty limits | not met on the tenth pass: 3 pins over 0.32 ns at SS (worst 0.359 ns), none at TT or FF; capacitance met. Eighth pass: 4 pins; sixth: 52 | `runs/route-tenth.rst`, `runs/route-eighth.rst` |
+| clock | core_clk 1.0 GHz, apb_clk 100 MHz | met for setup in every mode at every corner on the eleventh pass, sign-off's timing (tenth: met; eighth: -20.2 ps) | `runs/route-eleventh.rst` |
+| setup and hold in every mode | met at SS and FF with OCV | not met, by 3.2 ps: on the eleventh pass (23f0ffb, flow 53ba3fd), in a whole sign-off run whose clocks and routing checks had not ended, setup is met in every mode. Hold misses by 3.2 ps at FF in every mode on 7 scan-in endpoints of the PLOAM staging registers (10.5 ps in all). Tenth pass: hold -0.053 ps (1 endpoint); eighth: setup -20.2 ps, hold -8.7 ps; second: setup -386.4 ps | `runs/route-eleventh.rst`, `runs/route-tenth.rst`, `runs/route-eighth.rst` |
+| slew, capacitance | within Liberty limits | met on the eleventh pass: every slew, capacitance and fanout item of sign-off passes in every mode at every corner. Tenth pass: 3 pins over 0.32 ns at SS; eighth: 4; sixth: 52 | `runs/route-eleventh.rst`, `runs/route-tenth.rst` |
 | line rate on the workload | at least 42 Gb/s | 42.05 Gb/s | bench `test=workload` |
 | allocation structure to grant | at most 9 cycles | 6 cycles (18 with 16 grants waiting) | bench `test=grants` |
 | header-position recurrence | 1 cycle | 1 cycle | bench `test=headers` |
 | starting utilization | 54% | 54.0% at the floorplan of the frozen RTL; 54.66% for 23f0ffb in the same outline (`make check-floorplan`, sixth pass) | `make check-floorplan` |
-| SLVT share | at most 25% of cells | 8.6% of 116,351 cells on the routed tenth pass | `scripts/check_vt_share.tcl`, `runs/route-tenth.rst` |
-| port registers | within 30 ps of the mean arrival (sign-off limit 50) | not met on the tenth pass (own check on sign-off's SPEF): core_clk 0 of 2,229 over 30 ps at SS (-28.8 to +27.3 ps), 209 over at FF (-33.3 to +32.5 ps; eighth pass 128); apb_clk 32 of 86 over at SS (worst -35.1 ps) | `make check-clock-tree`, `runs/route-tenth.rst` |
-| scan | 16 chains, no chain mixes clocks | 16 chains, 23,070 flops (core_clk chains of 1,531 and 1,532, apb_clk chain of 96), shifted through on the tenth pass | `scripts/check_scan.sh`, `runs/route-tenth.rst` |
-| static IR drop | at most 2% per rail | met, sign-off `ir` passes 2 of 2 items on the tenth pass | `runs/route-tenth.rst` |
-| power | the locked macro powers with the workload's activity | sign-off `power` passes 4 of 4 items on the tenth pass; 103.92 mW on the eighth pass, in `runs/signoff.csv` | `runs/route-tenth.rst`, `runs/route-eighth.rst` |
-| DRC, LVS | clean | met on the tenth pass (drc 3 of 3 items, lvs 7 of 7) and on the eighth and seventh | `runs/route-tenth.rst`, `runs/route-eighth.rst` |
+| SLVT share | at most 25% of cells | 8.6% of 116,214 cells on the routed eleventh pass | `scripts/check_vt_share.tcl`, `runs/route-eleventh.rst` |
+| port registers | within 30 ps of the mean arrival (sign-off limit 50) | not met on the eleventh pass (own check on sign-off's SPEF): core_clk 0 of 2,229 over 30 ps at SS (-26.3 to +27.6 ps), 62 over at FF (-30.7 to +32.8 ps; tenth pass 209, eighth 128); apb_clk 32 of 86 over at SS (worst -34.2 ps) | `make check-clock-tree`, `runs/route-eleventh.rst` |
+| scan | 16 chains, no chain mixes clocks | 16 chains, 23,070 flops (core_clk chains of 1,531 and 1,532, apb_clk chain of 96), shifted through on the eleventh pass | `scripts/check_scan.sh`, `runs/route-eleventh.rst` |
+| static IR drop | at most 2% per rail | met on the tenth pass, sign-off `ir` passes 2 of 2 items; the eleventh pass's ir check had not ended when recorded | `runs/route-tenth.rst` |
+| power | the locked macro powers with the workload's activity | sign-off `power` passes 4 of 4 items on the eleventh pass; 103.92 mW on the eighth pass, in `runs/signoff.csv` | `runs/route-eleventh.rst`, `runs/route-eighth.rst` |
+| DRC, LVS | clean | met on the eleventh pass (drc 3 of 3 items, lvs 7 of 7), and on the tenth, eighth and seventh | `runs/route-eleventh.rst`, `runs/route-tenth.rst` |
 | cells | about 50,000 (limit 100,000) | 108,212 at synthesis of 23f0ffb, 126,843 instances after the routed repair stage; 106,029 at synthesis of df03c82, by unit in the specification's Size section | `runs/route-sixth.rst`, `make size-table` |
 
 Every figure that involves an SRAM rests on the abstract fakeram views with a
@@ -77,7 +79,7 @@ Debian package `rumur`, `make eco-patch` needs `z3`, and the picture targets nee
 | `make bench` | sign-off of the RTL bench alone |
 | `make function` | bench, coverage and mutants |
 | `make synth`, `make floorplan`, `make place` | flow stages into `build/dtc/` |
-| `make cts`, `make grt`, `make route`, `make gds` | clock tree, global and detailed routing with row fill, and the GDS |
+| `make cts`, `make grt`, `make route`, `make gds` | clock tree, global and detailed routing, two repair rounds on the routed database, the last-violation stage (`5_5_fix`), row fill, and the GDS |
 | `make signoff` | the flow to GDS, the whole sign-off run and the own checks with their bad inputs, the hand-off views, then the ECO from the frozen database with its own sign-off run, own checks and views (`scripts/signoff.sh`) |
 | `make check-clock-tree` | skew and insertion delay per clock, the macros' lead and the port registers against their 30 ps |
 | `make check-floorplan`, `make check-vt` | floorplan, pin, chain and SLVT targets on the placed database |
@@ -121,11 +123,11 @@ latest routed run that measured it.
 
 | row | check | figure |
 |---|---|---|
-| `dtc:slack:*` | slack | tenth pass: setup met; hold -0.053 ps at FF (every mode, 1 endpoint) |
-| `dtc:electrical:*` | electrical | tenth pass: 3 pins over the 0.32 ns slew limit at SS, none at TT or FF |
+| `dtc:slack:*` | slack | eleventh pass: setup met; hold -3.2 ps at FF (every mode, 7 scan-in endpoints) |
 
-The drc, lvs and routing rows are gone: those checks pass on the seventh
-pass and in the eighth pass's whole run. The clocks row is gone too (clock
+The electrical row is gone: every slew, capacitance and fanout item passes
+on the eleventh pass, and sign-off asked for the row's removal. The drc,
+lvs and routing rows went after the seventh and eighth passes. The clocks row went too (clock
 slew and port skew met on the eighth pass, every item but the row itself),
 and the record row, since that run wrote `runs/signoff.csv` (`--record`). The rtl row of the second pass is gone, because the rtl check of the sixth
 pass passed every item. The second pass also failed `gatesim` (4 of 24, testbench defects since fixed)
@@ -135,32 +137,31 @@ every item.
 
 ## Open items
 
-- Setup: met in every mode in the tenth pass's sign-off run. The eighth pass
-  had missed by -20.2 ps from `axis_tready` to the egress slice's read select
-  copies, after a hold buffer that the first routed repair round timed
-  without wire. The second round, on the first round's own extraction
-  (stage `5_4_eco`), took the flow's setup from -24.5 to +4.1 ps by resizing
-  (`runs/route-tenth.rst`).
-- Routing after the repair rounds: solved on the tenth pass. On the ninth
-  pass both rounds' routes stopped at DRT-1231 on a pin without access point,
-  and the retry in the stopped session kept the router's state: 1,758
-  violations from the fourth to the 64th iteration. Each route now runs in a
-  session of its own, from the round's database saved after its incremental
-  global route. It removes every signal wire and routes from the guides
-  alone. On the tenth pass both rounds routed clean in that way, in 67 and
-  58 minutes (`runs/route-tenth.rst`). The ECO's own route
-  (`eco/route.tcl`) keeps the frozen wires and routes in its session.
-- Hold: -0.053 ps at FF in every mode on the tenth pass, on one endpoint
-  (`u_delineate.hdr_data[55]` QN to `u_port_filter.g_stage[0].word_value[106]`
-  D). The flow's extraction read it at -1.7 ps. The second round's hold repair
-  stopped at +0.7 ps under its 15 ps margin (RSZ-0064), because its 30 ps
-  setup margin kept buffers off paths near the setup limit. Eighth pass:
-  -8.7 ps on 17 endpoints.
-- Slew: 3 pins over 0.32 ns at SS on the tenth pass (`place21349` A
-  0.359 ns, `place21348` A 0.350 ns, `place21341` A 0.342 ns), none at TT
-  or FF. The same pins were over after the first round's route, and the
-  second round's slew repair (10% margin) left them so. The cause is not
-  traced.
+- Setup: met in every mode in the eleventh and tenth passes' sign-off runs.
+  On the eleventh pass the first routed round's route left -50.6 ps from
+  `axis_tready` to the egress slice's read select copies (tenth: -24.5 ps),
+  the second round took it to -5.7 ps, and the resizer in stage `5_5_fix`,
+  on the second round's extraction, to +0.8 ps (`runs/route-eleventh.rst`).
+- Routing after the repair rounds: each round's route runs in a session of
+  its own and routes from the guides alone (34 to 36 minutes a round on the
+  eleventh pass). Stage `5_5_fix` routes its few cells on top of the kept
+  wires, with every net's guides, as the ECO's route does; on the eleventh
+  pass that took 11 min 40 s to 0 violations. A session from the guides
+  alone is its fallback.
+- Hold: -3.2 ps at FF in every mode on the eleventh pass, on 7 scan-in
+  endpoints of the PLOAM staging registers (worst
+  `u_ploam.g_staging[19].value[22]` QN to `u_ploam.g_staging[22].value[28]`
+  SI). The flow's extraction reads the same path at +18.9 ps: the capture
+  clock through `clkbuf_core_clk_tap_13` and the gate `clkbuf_split_1_16`
+  arrives 31 ps later on sign-off's extraction. The cause of that difference
+  is not traced, so stage `5_5_fix`, which times hold on the flow's
+  extraction, saw no miss. Next: give that stage sign-off's parasitics, or
+  find the difference. Tenth pass: -0.053 ps on one endpoint.
+- Slew: solved on the eleventh pass. Stage `5_5_fix` put a buffer in front
+  of each group of load pins within 10% of the limit (16 nets, 120 pins) and
+  a stronger driver where it was a buffer or an inverter; every slew item of
+  sign-off passes. On the tenth pass 3 pins had stayed over after both
+  rounds' repair.
 - DRC and LVS: solved on the seventh pass. OpenRCX's `extract_parasitics`
   encodes every routed wire anew and drops the router's patch rectangles
   (204,761 in the DEF of the sixth pass's routed database before it, 851
@@ -175,7 +176,10 @@ every item.
   (388.8 ps at SS), by the tree stage's estimate; trunk and rib repeaters
   were tried and gave no further gain for 40 to 80 ps more insertion delay
   (`runs/route-eighth.rst`). The layers that the trunk rule's nets took were
-  not checked.
+  not checked. The own check still fails on the eleventh pass: 62 core_clk
+  port registers over 30 ps at FF (-30.7 to +32.8 ps; tenth pass 209), the
+  late ones on the egress slice's output entries, and the 32 `apb_prdata`
+  registers at SS (-34.2 ps) (`runs/route-eleventh.rst`).
 - The rtl, crossings and gatesim checks pass in the whole sign-off run of the
   sixth pass, on the netlist rebuilt with `flow/synth_canonicalize.tcl`. The
   rtl check notes that 548 of 73,600 compare points rest on 20,000 random
@@ -220,17 +224,21 @@ every item.
   lines 99.5% and branches 98.5%; mutants 26 of 30 caught, and 17 of 20 in
   control logic, with the same seven survivors as the frozen design. On the
   tenth pass's database (`make eco-route ECO_THREADS=6 ROUTE_THREADS=6`), the
-  ECO took 397 cells and 10 spares and rewired 38 endpoints. On placement
-  parasitics it read -422.8 ps after the patch and -6.3 ps after its repair
-  (57 cells added, 127 resized), with hold at -79.8 ps, which is left to the
-  routed repair. Its detailed route ended with 0 violations. The frozen
-  flow's routed repair rounds on the ECO build were still running when this
+  ECO took 397 cells and 10 spares and rewired 38 endpoints, and its detailed
+  route ended with 0 violations; that build was lost with its machine. On
+  the eleventh pass's synthesis, `make eco-check` passed again (27,221
+  endpoints, 0 differ, 2 solver calls undecided) and `make eco-check-fault`
+  failed as it should (38 endpoints differ). On the eleventh pass's database
+  (`nice make eco-route eco-gds ECO_THREADS=4 ROUTE_THREADS=6
+  FLOW_THREADS=4`, beside the sign-off run) the patch read -421.8 ps on
+  placement parasitics and its repair -5.6 ps (69 cells added, 154 resized),
+  hold -79.6 ps left to the routed repair; its route was running when this
   was written. The ECO has no sign-off, own checks or views on record.
-- The hand-off views of the frozen design were built from the tenth pass
+- The hand-off views of the frozen design were built from the eleventh pass
   with sign-off's parasitics and read back (`make -j2 views`, `views: PASS`,
-  `runs/route-tenth.rst`). On the views' netlist and SPEF, func and capture
-  read setup -1.2 ps and hold -0.1 ps, and shift +223.5 ps and +11.5 ps. The
-  ECO's views have not been built.
+  `runs/route-eleventh.rst`). On the views' netlist and SPEF, func and
+  capture read setup +1.5 ps and hold -3.2 ps, and shift +222.6 ps and
+  +12.3 ps. The ECO's views have not been built.
 - Seven mutants survive the bench in the last draw (`make function` on
   commit b4d6eba), which catches 26 of 30 in all modules and 17 of 20 in
   control logic, one more proved equivalent, so the bars of the `mutants`
