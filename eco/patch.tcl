@@ -31,7 +31,9 @@ foreach net [$block getNets] {
 if {!$edit_only} {
   load_timing
   if {$start_spef ne "" && [file exists $start_spef]} {
-    read_spef $start_spef
+    # for each corner: read once, the fast corner's hold came out up to 22 ps too good
+    read_spef -corner slow $start_spef
+    read_spef -corner fast $start_spef
     set parasitics $start_spef
   } else {
     set parasitics [update_parasitics]

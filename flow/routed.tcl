@@ -4,6 +4,14 @@ source flow/rcx_guard.tcl
 
 # The routed database is timed on the extraction of its own stage, and the constraints are read
 # after it, because the port budgets count from the mean register arrival on these parasitics.
+# The SPEF is read for each corner: read once, without -corner, it left the fast corner's hold
+# up to 22 ps better than sign-off's on the same file (eleventh pass, scan-in paths behind a
+# clock gate: +18.9 ps against -3.2 ps).
+proc read_routed_spef {spef} {
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
 proc load_routed {odb spef} {
   global platform build_dir dont_use
   read_libraries
@@ -12,7 +20,7 @@ proc load_routed {odb spef} {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
   set_routing_layers -signal M2-M7 -clock M4-M7
-  read_spef $spef
+  read_routed_spef $spef
   read_routed_constraints
 }
 
@@ -32,7 +40,7 @@ proc extract_routed {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $spef
-  read_spef $spef
+  read_routed_spef $spef
 }
 
 proc report_routed {name} {
