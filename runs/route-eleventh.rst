@@ -130,21 +130,33 @@ The seven hold misses are scan-in pins of the PLOAM staging registers, each
 fed straight from the QN of the chain's previous register under another
 clock gate. The same path, timed in openroad on the final database with
 ``constraints/func.sdc`` at FF, reads +18.9 ps with the flow's extraction
-(``5_5_fix.spef``) and -3.2 ps with sign-off's (``parasitics/FF.spef``). The
-capture clock makes the difference: from ``clkbuf_core_clk_tap_13`` through
-the gate ``clkbuf_split_1_16`` it arrives at 246.7 ps with the flow's
-extraction and at 278.1 ps with sign-off's (load 70.7 against 79.2 fF on the
-tap net), while the launch side differs by 8 ps. Both extractions run
-OpenRCX with the platform's rules and the same via resistances (17.2 ohm on
-V1, as the database carries); the net from the gate to its ten registers
-has the same total capacitance in both files. Sign-off extracts a database
-of its own (``layout/final.odb`` in its folder); why the tap net differs was
-not traced.
-Because the last-violation stage times hold on the flow's extraction, it
-found no endpoint under its 5 ps target. The next step is to give that
-stage sign-off's parasitics, or to find the difference between the two
-extractions.
+(``5_5_fix.spef``) read once, as the routed stages read it, and -3.2 ps
+with sign-off's (``parasitics/FF.spef``) read for each corner. The capture
+clock makes the difference: from ``clkbuf_core_clk_tap_13`` through the gate
+``clkbuf_split_1_16`` it arrives at 246.7 ps in the first reading and at
+278.1 ps in the second.
 
+The two files hold the same parasitics: a fresh extraction of the final
+database in the flow's way is byte for byte sign-off's ``FF.spef`` (but for
+its date), and ``5_5_fix.spef`` differs from it only in the names of the
+fill cells. Read with ``read_spef -corner slow`` and ``-corner fast``, the
+flow's file gives the same -3.2 ps. So the cause is the flow's reading: the
+routed stages read their SPEF once, without ``-corner``, with two corners
+defined, and the fast corner's hold came out up to 22 ps too good on these
+paths. Every routed hold repair of the flow, in this pass and the ones
+before it, was timed so at FF. Commit f3f5ec0 reads the SPEF for each
+corner in the routed stages (``read_routed_spef`` in ``flow/routed.tcl``)
+and at the ECO's start (``eco/patch.tcl``).
+``scripts/estimate_correlation.tcl``, which compares setup at SS, still
+reads its SPEF once.
+
+Trial of the corrected stage ``5_5_fix`` on this pass's second-round
+database, in a build folder of its own (``build/trial``, eight threads): on
+load it reads setup -5.7 ps and hold -3.4 ps (TNS -11.1 ps) at FF, close to
+sign-off's -3.2 ps, where the stage as run had read +9.5 ps. Its hold step
+put a ``BUFx2`` in front of 14 endpoints under 5 ps, each with over 700 ps
+of setup slack at its pin (scan-in paths), and its resizer took setup to
++2.0 ps before the route.
 Own checks on this database
 ---------------------------
 

@@ -151,12 +151,14 @@ every item.
 - Hold: -3.2 ps at FF in every mode on the eleventh pass, on 7 scan-in
   endpoints of the PLOAM staging registers (worst
   `u_ploam.g_staging[19].value[22]` QN to `u_ploam.g_staging[22].value[28]`
-  SI). The flow's extraction reads the same path at +18.9 ps: the capture
-  clock through `clkbuf_core_clk_tap_13` and the gate `clkbuf_split_1_16`
-  arrives 31 ps later on sign-off's extraction. The cause of that difference
-  is not traced, so stage `5_5_fix`, which times hold on the flow's
-  extraction, saw no miss. Next: give that stage sign-off's parasitics, or
-  find the difference. Tenth pass: -0.053 ps on one endpoint.
+  SI). Cause found: the routed stages read their SPEF once, without
+  `-corner`, and the fast corner's hold then came out up to 22 ps too good
+  (+18.9 ps on this path); the flow's extraction itself equals sign-off's.
+  Commit f3f5ec0 reads it for each corner. On the same second-round
+  database, the corrected stage `5_5_fix` reads hold -3.4 ps and puts a
+  buffer in front of 14 endpoints (`runs/route-eleventh.rst`); the whole
+  pass has not been run again with it. Tenth pass: -0.053 ps on one
+  endpoint.
 - Slew: solved on the eleventh pass. Stage `5_5_fix` put a buffer in front
   of each group of load pins within 10% of the limit (16 nets, 120 pins) and
   a stronger driver where it was a buffer or an inverter; every slew item of
