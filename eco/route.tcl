@@ -41,6 +41,19 @@ foreach attempt {1 2 3} {
     append text [read $file]
     close $file
   }
+  # A pin without access point (DRT-1231) stopped the route of the eleventh pass's patch on an
+  # untouched scan flop. A retry in this session would keep the stopped router's state (ninth
+  # pass), so the route goes to a session of its own that removes every signal wire and routes
+  # from the guides of this stage's database, as the frozen flow's repair rounds do
+  # (route_in_sessions in flow/routed.tcl); that session saves 5_2_route.odb.
+  if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
+    note "route attempt $attempt stopped at DRT-1231 on $pin_name; routed again from the guides alone in a session of its own"
+    close $record
+    source flow/routed.tcl
+    file copy -force $build_dir/eco_2_repair.odb $build_dir/5_2_route_grt.odb
+    route_in_sessions eco_route 5_2_route.odb $flow_build/eco_route.spef eco_route_after guides
+    exit
+  }
   set nets {}
   foreach {line name} [regexp -all -inline -line {^Error: (\S+) \d+ pins? not visited} $text] {
     set net [$block findNet $name]
