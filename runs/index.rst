@@ -406,7 +406,7 @@ fakeram views and are estimates.
      - ``route-tenth.rst``
    * - eleventh pass: the whole flow from synthesis on a new machine, with the last-violation stage (``5_5_fix``)
      - 23f0ffb
-     - synthesis to GDS in 3 h 23 min; whole sign-off run (clocks, routing, ir, macros and record had not ended when recorded)
+     - synthesis to GDS in 3 h 23 min; whole sign-off run, SIGNOFF FAIL: electrical on the removed pending row only, slack open on hold
      - -50.6 after the first round, -5.7 after the second, +0.8 after the last-violation stage (flow extraction); setup met in sign-off
      - -1.082 after the first round, -0.033 after the second, 0 at the end (flow extraction)
      - +1.1, +9.5, +9.5 (flow extraction, FF); -3.2 at FF (sign-off, 7 scan-in endpoints)

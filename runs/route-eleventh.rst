@@ -105,11 +105,15 @@ Sign-off
 
 ``signoff run signoff/dtc.toml -j 8 --record`` on this database, every
 check, started at 02:03. The ECO stage ran beside it at a lower priority
-(``nice``). When this was written (03:40) the clocks, routing, ir, macros and
-record checks had not ended. Lock, size, structure, design, equiv, placement,
-bench, coverage, lvs (7 of 7 items), crossings, rtl, gatesim, drc (3 of 3),
-mutants, grid, power (4 of 4), parasitics and corners (14 of 14) passed;
-antenna, frozen and rebuilt were not applicable.
+(``nice``). It ended at 03:50 after 1 h 47 min: ``SIGNOFF FAIL dtc (not
+signed off): 26 passed; failed: electrical; open: slack``. Lock, size,
+structure, design, equiv, placement, bench, coverage, lvs (7 of 7 items),
+crossings, rtl, gatesim, drc (3 of 3), mutants, grid, power (4 of 4),
+parasitics, corners (14 of 14), ir (2 of 2), exceptions, clocks (21 of 21),
+constrained, sdc, macros (15 of 15), routing (6 of 6) and goals passed;
+frozen, antenna, rebuilt, levels, faults and record were not applicable
+(record wrote 18 figures to ``runs/signoff.csv``: setup slack +0.000204 ns,
+hold slack -0.003209 ns, power 103.888 mW, wire length 1,388,270 um).
 
 .. code-block:: text
 
@@ -119,8 +123,8 @@ antenna, frozen and rebuilt were not applicable.
            fail hold/func/FF: -0.003209 ns (at least 0), u_ploam.g_staging[19].value[22]$_DFF_P_/QN to u_ploam.g_staging[22].value[28]$_DFF_P_/SI; 7 of 51221 endpoints miss, by 0.01052 ns in all
 
 Every slew, capacitance and fanout item passed, in every mode at every
-corner: the only electrical miss is the pending row, which this commit
-removes. Setup passed in every mode at every corner. Shift and capture fail
+corner: the only electrical miss is the pending row, which commit 097dae0
+removed while the run went on (the run had read the row at its start). Setup passed in every mode at every corner. Shift and capture fail
 the same hold item as func.
 
 Hold: the flow's extraction and sign-off's

@@ -16,16 +16,16 @@ synthesis to GDS in 3 h 23 min on a new machine. A new stage after the two
 routed repair rounds, `5_5_fix`, mends the last misses with named cells and
 routes them on top of the kept wires. On the flow's extraction of the final
 database, setup reads +0.8 ps at SS and hold +9.5 ps at FF, with no pin over
-the slew limit. In a whole sign-off run on this database (`signoff run
-signoff/dtc.toml -j 8 --record`, started at 02:03), setup is met in every
-mode at every corner, and every slew, capacitance and fanout item passes.
-Hold misses by 3.2 ps at FF on 7 scan-in endpoints, which the flow's own
-extraction reads at +18.9 ps. Lock, size, structure, design, equiv,
-placement, bench, coverage, lvs, crossings, rtl, gatesim, drc, mutants,
-grid, power, parasitics and corners passed. The clocks, routing, ir, macros
-and record checks had not ended when this was written. The own clock-tree
-check fails (62 port registers over 30 ps at FF, 32 at SS on apb_clk). The
-views build and read back (`views: PASS`).
+the slew limit. A whole sign-off run on this database (`signoff run signoff/dtc.toml -j 8
+--record`, 1 h 47 min) ended `SIGNOFF FAIL dtc (not signed off): 26 passed;
+failed: electrical; open: slack`. Setup is met in every mode at every corner
+(+0.2 ps), and every slew, capacitance and fanout item passes: the
+electrical failure is only the pending row, removed since. Hold misses by
+3.2 ps at FF on 7 scan-in endpoints, which the flow read at +18.9 ps because
+its routed stages read their SPEF without `-corner`; commit f3f5ec0 fixes
+that reading. Drc, lvs, routing, clocks, ir, power (103.888 mW) and 20 more
+checks passed. The own clock-tree check fails (62 port registers over 30 ps
+at FF, 32 at SS on apb_clk). The views build and read back (`views: PASS`).
 
 The tenth pass (`runs/route-tenth.rst`) read hold -0.053 ps on one endpoint
 and 3 slew pins in sign-off. The eighth pass was the last whole sign-off run
@@ -38,7 +38,7 @@ earlier passes are in `runs/index.rst`.
 | target | limit | result | run |
 |---|---|---|---|
 | clock | core_clk 1.0 GHz, apb_clk 100 MHz | met for setup in every mode at every corner on the eleventh pass, sign-off's timing (tenth: met; eighth: -20.2 ps) | `runs/route-eleventh.rst` |
-| setup and hold in every mode | met at SS and FF with OCV | not met, by 3.2 ps: on the eleventh pass (23f0ffb, flow 53ba3fd), in a whole sign-off run whose clocks and routing checks had not ended, setup is met in every mode. Hold misses by 3.2 ps at FF in every mode on 7 scan-in endpoints of the PLOAM staging registers (10.5 ps in all). Tenth pass: hold -0.053 ps (1 endpoint); eighth: setup -20.2 ps, hold -8.7 ps; second: setup -386.4 ps | `runs/route-eleventh.rst`, `runs/route-tenth.rst`, `runs/route-eighth.rst` |
+| setup and hold in every mode | met at SS and FF with OCV | not met, by 3.2 ps: on the eleventh pass (23f0ffb, flow 53ba3fd), in a whole sign-off run, setup is met in every mode at every corner (+0.2 ps). Hold misses by 3.2 ps at FF in every mode on 7 scan-in endpoints of the PLOAM staging registers (10.5 ps in all). Tenth pass: hold -0.053 ps (1 endpoint); eighth: setup -20.2 ps, hold -8.7 ps; second: setup -386.4 ps | `runs/route-eleventh.rst`, `runs/route-tenth.rst`, `runs/route-eighth.rst` |
 | slew, capacitance | within Liberty limits | met on the eleventh pass: every slew, capacitance and fanout item of sign-off passes in every mode at every corner. Tenth pass: 3 pins over 0.32 ns at SS; eighth: 4; sixth: 52 | `runs/route-eleventh.rst`, `runs/route-tenth.rst` |
 | line rate on the workload | at least 42 Gb/s | 42.05 Gb/s | bench `test=workload` |
 | allocation structure to grant | at most 9 cycles | 6 cycles (18 with 16 grants waiting) | bench `test=grants` |
@@ -47,8 +47,8 @@ earlier passes are in `runs/index.rst`.
 | SLVT share | at most 25% of cells | 8.6% of 116,214 cells on the routed eleventh pass | `scripts/check_vt_share.tcl`, `runs/route-eleventh.rst` |
 | port registers | within 30 ps of the mean arrival (sign-off limit 50) | not met on the eleventh pass (own check on sign-off's SPEF): core_clk 0 of 2,229 over 30 ps at SS (-26.3 to +27.6 ps), 62 over at FF (-30.7 to +32.8 ps; tenth pass 209, eighth 128); apb_clk 32 of 86 over at SS (worst -34.2 ps) | `make check-clock-tree`, `runs/route-eleventh.rst` |
 | scan | 16 chains, no chain mixes clocks | 16 chains, 23,070 flops (core_clk chains of 1,531 and 1,532, apb_clk chain of 96), shifted through on the eleventh pass | `scripts/check_scan.sh`, `runs/route-eleventh.rst` |
-| static IR drop | at most 2% per rail | met on the tenth pass, sign-off `ir` passes 2 of 2 items; the eleventh pass's ir check had not ended when recorded | `runs/route-tenth.rst` |
-| power | the locked macro powers with the workload's activity | sign-off `power` passes 4 of 4 items on the eleventh pass; 103.92 mW on the eighth pass, in `runs/signoff.csv` | `runs/route-eleventh.rst`, `runs/route-eighth.rst` |
+| static IR drop | at most 2% per rail | met, sign-off `ir` passes 2 of 2 items on the eleventh pass | `runs/route-eleventh.rst` |
+| power | the locked macro powers with the workload's activity | sign-off `power` passes 4 of 4 items on the eleventh pass: 103.888 mW, in `runs/signoff.csv` | `runs/route-eleventh.rst` |
 | DRC, LVS | clean | met on the eleventh pass (drc 3 of 3 items, lvs 7 of 7), and on the tenth, eighth and seventh | `runs/route-eleventh.rst`, `runs/route-tenth.rst` |
 | cells | about 50,000 (limit 100,000) | 108,212 at synthesis of 23f0ffb, 126,843 instances after the routed repair stage; 106,029 at synthesis of df03c82, by unit in the specification's Size section | `runs/route-sixth.rst`, `make size-table` |
 
