@@ -234,8 +234,13 @@ every item.
   (`nice make eco-route eco-gds ECO_THREADS=4 ROUTE_THREADS=6
   FLOW_THREADS=4`, beside the sign-off run) the patch read -421.8 ps on
   placement parasitics and its repair -5.6 ps (69 cells added, 154 resized),
-  hold -79.6 ps left to the routed repair; its route was running when this
-  was written. The ECO has no sign-off, own checks or views on record.
+  hold -79.6 ps left to the routed repair. Its detailed route on top of the
+  kept wires stopped at DRT-1231 on `u_ploam.g_staging[15].value[0]` SI, an
+  untouched scan flop. `eco/route.tcl` now sends such a stop to a session of
+  its own that routes from the guides alone; that path was started and then
+  stopped, to leave the machine to the frozen design's sign-off, so it has
+  not been seen to run. The ECO has no sign-off, own checks or views on
+  record.
 - The hand-off views of the frozen design were built from the eleventh pass
   with sign-off's parasitics and read back (`make -j2 views`, `views: PASS`,
   `runs/route-eleventh.rst`). On the views' netlist and SPEF, func and
