@@ -154,13 +154,24 @@ and at the ECO's start (``eco/patch.tcl``).
 ``scripts/estimate_correlation.tcl``, which compares setup at SS, still
 reads its SPEF once.
 
-Trial of the corrected stage ``5_5_fix`` on this pass's second-round
-database, in a build folder of its own (``build/trial``, eight threads): on
-load it reads setup -5.7 ps and hold -3.4 ps (TNS -11.1 ps) at FF, close to
-sign-off's -3.2 ps, where the stage as run had read +9.5 ps. Its hold step
-put a ``BUFx2`` in front of 14 endpoints under 5 ps, each with over 700 ps
-of setup slack at its pin (scan-in paths), and its resizer took setup to
-+2.0 ps before the route.
+The corrected stage ``5_5_fix`` (flow of commit f3f5ec0) ran again on this
+pass's second-round database, in a build folder of its own (``build/trial``,
+eight threads, beside the ECO run). On load it read setup -5.7 ps and hold
+-3.4 ps (TNS -11.1 ps) at FF, close to sign-off's -3.2 ps, where the stage
+as first run had read +9.5 ps. It put 17 slew buffers on 121 pins within
+10% of the limit; its resizer took setup to +2.0 ps before the route; its
+hold step put a ``BUFx2`` in front of 14 endpoints under 5 ps, each with
+over 700 ps of setup slack at its pin (scan-in paths). In all 30 cells
+added, 22 resized, 751 nets changed or beside them; the route on top of the
+kept wires went 3,359, 149, 72, 0 violations in 18 min 14 s. After it, on
+its extraction read for each corner: setup +1.8 ps, hold +4.6 ps, no slew
+pin, 127,517 instances.
+
+Its database then replaced ``5_5_fix`` of the main build, and ``make route
+gds`` with ``-o`` on every earlier routed stage and SPEF rebuilt only the
+final stage and the GDS (from 04:11), followed by a whole sign-off run
+(``-j 10 --record``). The earlier stages of this final database therefore
+come from the flow of commit 53ba3fd, and its last stage from f3f5ec0.
 Own checks on this database
 ---------------------------
 
