@@ -200,3 +200,35 @@ capture at SS and FF, 830 pins; the netlist links with 116,244 instances and
 on the views' netlist and SPEF, func and capture read setup +1.5 ps and
 hold -3.2 ps, shift +222.6 ps and +12.3 ps. Every fast model's
 clock-to-output arc is under 90% of the slow one's (at most 0.701).
+
+Sign-off of the corrected database
+----------------------------------
+
+``signoff run signoff/dtc.toml -j 10 --record`` on the database whose last
+stage came from commit f3f5ec0, started at 04:15. When this was written
+(05:50) power, ir, clocks, exceptions, constrained, sdc, macros, routing and
+record had not ended. Lock, size, structure, design, equiv, crossings,
+bench, coverage, grid, placement, gatesim, lvs (7 of 7 items), rtl,
+mutants, drc (3 of 3), parasitics, electrical (19 of 19) and corners (14 of
+14) passed.
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 3865 s
+   OPEN  slack        52 of 54 items passed, 3871 s
+           fail setup/func/SS: -0.00069 ns (at least 0), axis_tready to u_egress.u_slice.read_copy[4][3]$_SDFFCE_PN0P_/D; 1 of 51228 endpoints miss, by 0.00069 ns in all
+           fail setup/capture/SS: -0.00069 ns (at least 0), axis_tready to u_egress.u_slice.read_copy[4][3]$_SDFFCE_PN0P_/D; 1 of 51032 endpoints miss, by 0.00069 ns in all
+
+Hold is met in every mode at every corner: the 7 scan-in misses and the
+other hold endpoints that the corrected stage buffered are gone. Setup
+misses by 0.69 ps on one endpoint, on the path from ``axis_tready`` that the
+first routed round had left at -50.6 ps. The flow read +1.8 ps on the same
+extraction, and so did the views' timing (``make -j2 views`` on this
+database: ``views: PASS``, func setup +1.8 ps, hold +4.6 ps; shift
++222.7 ps and +12.3 ps).
+
+Own checks on this database: scan shift PASS (16 chains, 23,070 flops),
+floorplan PASS, SLVT share PASS (8.6% of 116,228 cells); clock tree FAIL
+(91 failures: core_clk 59 port registers over 30 ps at FF, -30.7 to
++32.5 ps, none at SS; apb_clk 32 at SS, -34.2 ps). The four-state reset
+check reads the RTL only and passed above.

@@ -27,6 +27,16 @@ that reading. Drc, lvs, routing, clocks, ir, power (103.888 mW) and 20 more
 checks passed. The own clock-tree check fails (62 port registers over 30 ps
 at FF, 32 at SS on apb_clk). The views build and read back (`views: PASS`).
 
+With the SPEF read for each corner, the stage `5_5_fix` was run again on
+the same second-round database (14 hold buffers), and the final stage, GDS
+and a second whole sign-off run followed (`-j 10 --record`, from 04:15).
+When this was written (05:50) its slack check read hold met in every mode
+at every corner and setup -0.69 ps at SS on one endpoint (`axis_tready` to
+`u_egress.u_slice.read_copy[4][3]` D, func and capture); electrical (19 of
+19), drc, lvs and 15 more checks passed, and power, ir, clocks, routing and
+the rest had not ended (`runs/route-eleventh.rst`). The views of this
+database read setup +1.8 ps and hold +4.6 ps (`views: PASS`).
+
 The tenth pass (`runs/route-tenth.rst`) read hold -0.053 ps on one endpoint
 and 3 slew pins in sign-off. The eighth pass was the last whole sign-off run
 to end (`runs/route-eighth.rst`): setup -20.2 ps at SS, hold -8.7 ps at FF
@@ -38,7 +48,7 @@ earlier passes are in `runs/index.rst`.
 | target | limit | result | run |
 |---|---|---|---|
 | clock | core_clk 1.0 GHz, apb_clk 100 MHz | met for setup in every mode at every corner on the eleventh pass, sign-off's timing (tenth: met; eighth: -20.2 ps) | `runs/route-eleventh.rst` |
-| setup and hold in every mode | met at SS and FF with OCV | not met, by 3.2 ps: on the eleventh pass (23f0ffb, flow 53ba3fd), in a whole sign-off run, setup is met in every mode at every corner (+0.2 ps). Hold misses by 3.2 ps at FF in every mode on 7 scan-in endpoints of the PLOAM staging registers (10.5 ps in all). Tenth pass: hold -0.053 ps (1 endpoint); eighth: setup -20.2 ps, hold -8.7 ps; second: setup -386.4 ps | `runs/route-eleventh.rst`, `runs/route-tenth.rst`, `runs/route-eighth.rst` |
+| setup and hold in every mode | met at SS and FF with OCV | not met, by 0.69 ps: on the eleventh pass with the corrected last stage, hold is met in every mode and setup misses by 0.69 ps at SS on one endpoint (`axis_tready` to `u_egress.u_slice.read_copy[4][3]` D), in a sign-off run whose later checks had not ended. Before the correction, by 3.2 ps: on the eleventh pass (23f0ffb, flow 53ba3fd), in a whole sign-off run, setup is met in every mode at every corner (+0.2 ps). Hold misses by 3.2 ps at FF in every mode on 7 scan-in endpoints of the PLOAM staging registers (10.5 ps in all). Tenth pass: hold -0.053 ps (1 endpoint); eighth: setup -20.2 ps, hold -8.7 ps; second: setup -386.4 ps | `runs/route-eleventh.rst`, `runs/route-tenth.rst`, `runs/route-eighth.rst` |
 | slew, capacitance | within Liberty limits | met on the eleventh pass: every slew, capacitance and fanout item of sign-off passes in every mode at every corner. Tenth pass: 3 pins over 0.32 ns at SS; eighth: 4; sixth: 52 | `runs/route-eleventh.rst`, `runs/route-tenth.rst` |
 | line rate on the workload | at least 42 Gb/s | 42.05 Gb/s | bench `test=workload` |
 | allocation structure to grant | at most 9 cycles | 6 cycles (18 with 16 grants waiting) | bench `test=grants` |
@@ -123,7 +133,7 @@ latest routed run that measured it.
 
 | row | check | figure |
 |---|---|---|
-| `dtc:slack:*` | slack | eleventh pass: setup met; hold -3.2 ps at FF (every mode, 7 scan-in endpoints) |
+| `dtc:slack:*` | slack | eleventh pass, corrected last stage: hold met; setup -0.69 ps at SS (func and capture, 1 endpoint). Before the correction: setup +0.2 ps, hold -3.2 ps at FF (7 scan-in endpoints) |
 
 The electrical row is gone: every slew, capacitance and fanout item passes
 on the eleventh pass, and sign-off asked for the row's removal. The drc,
@@ -156,9 +166,14 @@ every item.
   (+18.9 ps on this path); the flow's extraction itself equals sign-off's.
   Commit f3f5ec0 reads it for each corner. On the same second-round
   database, the corrected stage `5_5_fix` reads hold -3.4 ps and puts a
-  buffer in front of 14 endpoints (`runs/route-eleventh.rst`); the whole
-  pass has not been run again with it. Tenth pass: -0.053 ps on one
-  endpoint.
+  buffer in front of 14 endpoints; on the database so built sign-off's
+  hold is met in every mode (`runs/route-eleventh.rst`). The routed rounds
+  before it have not been run again with the corrected reading. Tenth pass:
+  -0.053 ps on one endpoint.
+- Setup on the corrected database: -0.69 ps at SS on one endpoint from
+  `axis_tready` to the egress slice's read select copies, where the flow and
+  the views' timing read +1.8 ps. The difference between the two readings
+  is not traced.
 - Slew: solved on the eleventh pass. Stage `5_5_fix` put a buffer in front
   of each group of load pins within 10% of the limit (16 nets, 120 pins) and
   a stronger driver where it was a buffer or an inverter; every slew item of
