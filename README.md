@@ -30,7 +30,7 @@ at FF, 32 at SS on apb_clk). The views build and read back (`views: PASS`).
 With the SPEF read for each corner, the stage `5_5_fix` was run again on
 the same second-round database (14 hold buffers), and the final stage, GDS
 and a second whole sign-off run followed (`-j 10 --record`, from 04:15).
-When this was written (05:50) its slack check read hold met in every mode
+When this was written (05:45) its slack check read hold met in every mode
 at every corner and setup -0.69 ps at SS on one endpoint (`axis_tready` to
 `u_egress.u_slice.read_copy[4][3]` D, func and capture); electrical (19 of
 19), drc, lvs and 15 more checks passed, and power, ir, clocks, routing and
