@@ -206,7 +206,7 @@ Sign-off of the corrected database
 
 ``signoff run signoff/dtc.toml -j 10 --record`` on the database whose last
 stage came from commit f3f5ec0, started at 04:15. When this was written
-(05:50) power, ir, clocks, exceptions, constrained, sdc, macros, routing and
+(05:45) power, ir, clocks, exceptions, constrained, sdc, macros, routing and
 record had not ended. Lock, size, structure, design, equiv, crossings,
 bench, coverage, grid, placement, gatesim, lvs (7 of 7 items), rtl,
 mutants, drc (3 of 3), parasitics, electrical (19 of 19) and corners (14 of
