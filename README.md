@@ -33,8 +33,9 @@ and a second whole sign-off run followed (`-j 10 --record`, from 04:15).
 When this was written (05:45) its slack check read hold met in every mode
 at every corner and setup -0.69 ps at SS on one endpoint (`axis_tready` to
 `u_egress.u_slice.read_copy[4][3]` D, func and capture); electrical (19 of
-19), drc, lvs and 15 more checks passed, and power, ir, clocks, routing and
-the rest had not ended (`runs/route-eleventh.rst`). The views of this
+19), drc, lvs and 15 more checks passed; power, ir, clocks, macros and sdc
+passed by 06:11, when routing and record were still running
+(`runs/route-eleventh.rst`). The views of this
 database read setup +1.8 ps and hold +4.6 ps (`views: PASS`).
 
 The tenth pass (`runs/route-tenth.rst`) read hold -0.053 ps on one endpoint
