@@ -208,8 +208,10 @@ Sign-off of the corrected database
 stage came from commit f3f5ec0, started at 04:15. When this was written
 (05:45) power, ir, clocks, exceptions, constrained, sdc, macros, routing and
 record had not ended; by 06:11 power (4 of 4), exceptions, constrained,
-clocks (21 of 21), sdc, macros (15 of 15) and ir (2 of 2) had passed, and
-routing and record were still running. Lock, size, structure, design, equiv, crossings,
+clocks (21 of 21), sdc, macros (15 of 15) and ir (2 of 2) had passed. The
+run ended at 06:15 (7,143 s): ``SIGNOFF OPEN dtc (not signed off): 27
+passed; open: slack``, routing 6 of 6 passed, and record wrote
+``runs/signoff.csv``. Lock, size, structure, design, equiv, crossings,
 bench, coverage, grid, placement, gatesim, lvs (7 of 7 items), rtl,
 mutants, drc (3 of 3), parasitics, electrical (19 of 19) and corners (14 of
 14) passed.

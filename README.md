@@ -33,8 +33,8 @@ and a second whole sign-off run followed (`-j 10 --record`, from 04:15).
 When this was written (05:45) its slack check read hold met in every mode
 at every corner and setup -0.69 ps at SS on one endpoint (`axis_tready` to
 `u_egress.u_slice.read_copy[4][3]` D, func and capture); electrical (19 of
-19), drc, lvs and 15 more checks passed; power, ir, clocks, macros and sdc
-passed by 06:11, when routing and record were still running
+19), drc, lvs, routing, clocks, ir, power and 19 more checks passed. The
+run ended `SIGNOFF OPEN dtc (not signed off): 27 passed; open: slack`
 (`runs/route-eleventh.rst`). The views of this
 database read setup +1.8 ps and hold +4.6 ps (`views: PASS`).
 
@@ -49,7 +49,7 @@ earlier passes are in `runs/index.rst`.
 | target | limit | result | run |
 |---|---|---|---|
 | clock | core_clk 1.0 GHz, apb_clk 100 MHz | met for setup in every mode at every corner on the eleventh pass, sign-off's timing (tenth: met; eighth: -20.2 ps) | `runs/route-eleventh.rst` |
-| setup and hold in every mode | met at SS and FF with OCV | not met, by 0.69 ps: on the eleventh pass with the corrected last stage, hold is met in every mode and setup misses by 0.69 ps at SS on one endpoint (`axis_tready` to `u_egress.u_slice.read_copy[4][3]` D), in a sign-off run whose later checks had not ended. Before the correction, by 3.2 ps: on the eleventh pass (23f0ffb, flow 53ba3fd), in a whole sign-off run, setup is met in every mode at every corner (+0.2 ps). Hold misses by 3.2 ps at FF in every mode on 7 scan-in endpoints of the PLOAM staging registers (10.5 ps in all). Tenth pass: hold -0.053 ps (1 endpoint); eighth: setup -20.2 ps, hold -8.7 ps; second: setup -386.4 ps | `runs/route-eleventh.rst`, `runs/route-tenth.rst`, `runs/route-eighth.rst` |
+| setup and hold in every mode | met at SS and FF with OCV | not met, by 0.69 ps: on the eleventh pass with the corrected last stage, hold is met in every mode and setup misses by 0.69 ps at SS on one endpoint (`axis_tready` to `u_egress.u_slice.read_copy[4][3]` D), in a whole sign-off run that ended SIGNOFF OPEN on that row alone. Before the correction, by 3.2 ps: on the eleventh pass (23f0ffb, flow 53ba3fd), in a whole sign-off run, setup is met in every mode at every corner (+0.2 ps). Hold misses by 3.2 ps at FF in every mode on 7 scan-in endpoints of the PLOAM staging registers (10.5 ps in all). Tenth pass: hold -0.053 ps (1 endpoint); eighth: setup -20.2 ps, hold -8.7 ps; second: setup -386.4 ps | `runs/route-eleventh.rst`, `runs/route-tenth.rst`, `runs/route-eighth.rst` |
 | slew, capacitance | within Liberty limits | met on the eleventh pass: every slew, capacitance and fanout item of sign-off passes in every mode at every corner. Tenth pass: 3 pins over 0.32 ns at SS; eighth: 4; sixth: 52 | `runs/route-eleventh.rst`, `runs/route-tenth.rst` |
 | line rate on the workload | at least 42 Gb/s | 42.05 Gb/s | bench `test=workload` |
 | allocation structure to grant | at most 9 cycles | 6 cycles (18 with 16 grants waiting) | bench `test=grants` |
