@@ -175,14 +175,19 @@ Resets
 ``core_rst_n`` and ``apb_rst_n`` are active low and asynchronous at the pins.
 Each passes a three-stage synchronizer in its own domain and then acts as a
 synchronous reset, so a reset pulse must last at least three cycles of its
-clock, with the clock running. The logic leaves reset on the third rising
-clock edge after the pin is sampled high.
+clock, with the clock running. The logic works normally from the third rising
+edge after the one at which the reset input is first sampled high, and takes
+its inputs on that edge.
 
 The two resets have no required order, and each may be asserted alone. A core
 reset alone returns every ``core_clk`` register to its reset value, empties the
 queues and drops the traffic in flight, while the APB side stays usable. An
-APB access that meets the core in reset completes with ``apb_pslverr`` set and
-no effect. An APB reset alone leaves the core and its traffic running. After a
+APB access whose request is in ``core_clk`` when a core reset arrives, or
+arrives while the core logic is in reset, completes with ``apb_pslverr`` set
+and no effect, so a core reset too short for ``apb_clk`` to see still ends an
+access whose request it meets. An access whose request arrives after the
+logic has left reset is performed as usual, the first one after the reset
+included. An APB reset alone leaves the core and its traffic running. After a
 core reset the block clears the port bitmaps in 256 ``core_clk`` cycles, and an
 access to ``BITMAP_CMD`` waits (``apb_pready`` low) until the clear ends. For
 power-up, both resets are asserted while both clocks run, and released in
@@ -250,13 +255,18 @@ either, because both end in synchronizers.
 The budgets count from the mean arrival of the clock at the block's own
 registers, not from the clock pin. In the block's constraints this is written
 as ``-reference_pin`` on the register clock pin nearest that mean, and the SDC
-views name that pin with the mean arrival at SS and FF. The registers at the
-ports are clocked within 30 ps of the mean (sign-off allows 50 ps, 5% of the
-period), so a port register sees its budget within that offset. At the top,
-a budget holds when the register outside the block is clocked at the same
-time as the mean of the block's registers. The top's clock must therefore
-reach the block's clock pin earlier than the top's own registers by the
-block's insertion delay, which the clock tree path arcs of the models give.
+views name that pin with the mean arrival at SS and FF. A port register sees
+its budget shifted by its own clock offset from that mean. Sign-off allows 5%
+of the clock's period (50 ps on ``core_clk`` at 1.0 GHz, 500 ps on
+``apb_clk``). The clock tree treats port registers as any other, and the
+routed repair delays the clock of registers that capture a failing path from
+an input port only while their latest arrival stays within 45 ps of the mean
+(see the specification, section Clocks, resets and test). The offsets
+measured on the routed database are in the README. At the top, a budget holds
+when the register outside the block is clocked at the same time as the mean
+of the block's registers. The top's clock must therefore reach the block's
+clock pin earlier than the top's own registers by the block's insertion
+delay, which the clock tree path arcs of the models give.
 Timed with the models, the top sees this directly: the setup, hold and
 clock-to-output arcs count from the clock pin and include the insertion delay.
 

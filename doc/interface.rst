@@ -129,7 +129,7 @@ Ports
      - out
      - 1
      - ``apb_clk``
-     - high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero
+     - follows ``IRQ_STATUS & IRQ_ENABLE`` (high while it is not zero) within three ``apb_clk`` cycles
    * - ``scan_en``
      - in
      - 1
@@ -232,13 +232,14 @@ Registers
      - ``KEY_VALID`` (ECO revision)
      - RW
      - 0x6
-     - bit 1 key index 1 valid, bit 2 key index 2 valid; the other bits read as 0
+     - bit 1 key index 1 valid, bit 2 key index 2 valid
    * - 0x100 + 4c
      - counters
      - RO, write clears
      - 0x0
      - 32-bit event counters, listed below
 
+Bits that the table does not name read as 0, and writes to them are ignored.
 A counter counts every event, up to four in one cycle, and wraps at 2^32.
 A write of any value clears it. The frozen revision has no register at 0x0C4
 or 0x154, and an access to either completes there with ``apb_pslverr``.
@@ -256,7 +257,7 @@ reset alone leaves both unchanged.
      - SFC structures corrected, in any sync state while ``CTRL.ENABLE`` is set
    * - 0x104
      - ``SFC_BAD``
-     - SFC structures uncorrectable, or not equal to the local counter plus one in pre-sync or sync
+     - SFC structures uncorrectable, or not equal to the local counter plus one in pre-sync or sync, while ``CTRL.ENABLE`` is set
    * - 0x108
      - ``HDR_CORRECTED``
      - FS headers corrected, of frames whose SFC structure was accepted with the state sync after it
@@ -316,7 +317,7 @@ reset alone leaves both unchanged.
      - joined SDUs sent
    * - 0x154
      - ``KEY_DROP`` (ECO revision)
-     - XGEM frames dropped by the key check (port bit set, key index 1 or 2 not marked in ``KEY_VALID``)
+     - XGEM frames dropped by the key check (port bit set, key index 1 or 2 not marked in ``KEY_VALID``), which count here alone and never in ``FRAG_DROP``, ``DROP_RING`` or ``DROP_DESC``
 
 Requests that meet
 ------------------
@@ -351,10 +352,12 @@ Requests that meet
    * - ``ONU_ID`` write during a PLOAM message
      - the value at the message's first entry decides
    * - ``KEY_VALID`` write and frames in the pipeline
-     - frames checked in the cycle after the write and later see the new value; frames checked before are not checked again and leave as admitted; which frame is the first to see the new value is free
+     - frames checked in the cycle after the write and later see the new value, and frames checked before are not checked again; which frame is the first to see the new value is free, and either way a continuation dropped by the check ends its context, so no SDU leaves built from parts of two SDUs
    * - key drops in two or more lanes in one cycle
      - each is counted, so ``KEY_DROP`` grows by the number of lanes that dropped
    * - port filter and key check on one frame
      - the port bit decides first; a frame whose port bit is clear counts in ``FILTERED`` alone
+   * - key drop and a reassembly context of the same port
+     - a key-dropped frame that matches its port's open or blocking context ends that context as any dropped frame does, and one that matches none takes none (rules in the specification, section Key check)
    * - ``CTRL.ENABLE`` cleared during a frame
      - acts as a sync loss in that cycle (counted in ``SYNC_LOSS`` when the state was sync); open frames are cut

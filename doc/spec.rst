@@ -230,11 +230,12 @@ The block keeps a local superframe counter and one of three states.
      - otherwise, for the second frame in a row
      - hunt (sync loss)
 
-The local counter advances by one at every frame in pre-sync and sync. A frame
-is processed only when the state after its SFC structure is sync, its SFC
-structure was accepted, and its FS header is good or corrected. The BWmap,
-PLOAM messages and payload of any other frame are ignored and the frame is
-counted as dropped. The state is readable in ``STATUS``.
+The local counter advances by one at every frame met in pre-sync or sync, the
+frame that returns the state to hunt included. A frame is processed only when
+the state after its SFC structure is sync, its SFC structure was accepted, and
+its FS header is good or corrected. The BWmap, PLOAM messages and payload of
+any other frame are ignored and the frame is counted as dropped. The state is
+readable in ``STATUS``.
 
 Sync loss ends delineation, moves every open or blocking reassembly context to
 the stale state, and drops any XGEM frame whose last word has not yet been
@@ -281,12 +282,34 @@ high. The grant is offered (``gnt_valid`` high with its data) in cycle
 
 ``max(t + 6, a + 1)``
 
-where ``a`` is the cycle in which the previous grant was transferred. This
-holds while the grant queue macro is unused, which is the case while fewer
-than 30 grants are waiting. The bounded figure ``grant_latency_cycles`` is the latency
-``offer - t`` of a grant that finds no earlier grant waiting, which is 6 against
-the limit of 9. ``grant_queued_latency_cycles`` is the largest ``offer - t`` of
-any grant in the run, waits included.
+where ``a`` is the cycle in which the previous grant was transferred. A grant
+waits from the cycle in which the last byte of its allocation structure is on
+``dec_data`` until its transfer. The rule holds while the grant queue macro is
+unused, which is the case while fewer than 30 grants are waiting.
+
+The requirements bound the time from the last byte of an allocation structure
+to its grant being offered at 9 cycles, for every grant while ``gnt_ready``
+stays high. Waits caused by ``gnt_ready`` low are the upstream controller's.
+The block does not meet this bound when more than a few grants arrive
+together, because the link sends one grant a cycle while up to four
+structures arrive in a word. By the rule above, the ``k``-th structure
+(``k`` from 0) of back-to-back words is offered ``6 + k - floor(k/4)`` cycles
+after its last byte. The sixth grant therefore comes at 10 cycles and the
+sixteenth at 18. With 32 own structures in one BWmap, which starts at slot 2,
+the last is offered up to 29 cycles after its last byte.
+
+.. list-table:: Grant latency figures of the testbench
+   :header-rows: 1
+
+   * - figure
+     - measures
+     - against 9 cycles
+   * - ``grant_latency_cycles``
+     - ``offer - t`` of a grant that finds no earlier grant waiting, which is 6
+     - met
+   * - ``grant_queued_latency_cycles``
+     - the largest ``offer - t`` over every grant of the runs in which ``gnt_ready`` stays high
+     - not met
 
 Up to four grants arrive in one cycle. They enter a staging buffer of 32 flop
 entries that accepts four a cycle and releases one. When the staging buffer is
@@ -313,10 +336,15 @@ A PLOAM message of a processed frame is kept when its ONU-ID equals
 ``ONU_ID`` or is the broadcast value 0x3FF. Messages arrive as four 64-bit
 entries a cycle, and the queue macro takes one entry a cycle, so a staging
 buffer of 24 entries (four messages) sits in front of it. A kept message is
-accepted whole when, at the cycle of its first entry, the staging buffer has
-six free entries and the queue and staging together hold fewer than 21
-messages. Otherwise it is dropped whole and counted in ``PLOAM_DROP``. Five
-kept messages back to back are accepted, and the sixth is dropped. Writes from
+accepted whole when both of these hold at the cycle of its first entry:
+
+- the staging buffer has six free entries, after the entries of the message
+  before it that arrive in the same word and the one entry that leaves
+  staging in that cycle,
+- the queue and staging together hold fewer than 21 messages.
+
+Otherwise it is dropped whole and counted in ``PLOAM_DROP``. Five kept
+messages back to back are accepted, and the sixth is dropped. Writes from
 staging have priority over software reads of the queue. The queue holds 21
 messages of six entries (126 of its 128 words).
 
@@ -324,7 +352,9 @@ Software reads a message with twelve reads of ``PLOAM_DATA``, most significant
 half of each entry first. ``PLOAM_COUNT`` gives the number of whole messages
 waiting. A read of ``PLOAM_DATA`` with no message waiting returns zero and sets
 ``apb_pslverr``. A kept message that is cut short by the end of its FS frame is
-abandoned and counted in neither ``PLOAM_KEPT`` nor ``PLOAM_DROP``.
+abandoned and counted in neither ``PLOAM_KEPT`` nor ``PLOAM_DROP``. An
+abandoned message no longer counts against the 21 messages, and its staged
+entries count against the staging room until they drain.
 ``PLOAM_KEPT`` counts a message when it becomes readable, and a partly read
 message counts in ``PLOAM_COUNT`` until its twelfth read.
 
@@ -345,7 +375,8 @@ every cycle.
 
 Because of the window, a word is delineated when the next word arrives, or at
 the next ``dec_sof``. A header that starts in lane 7 of the last word of a
-frame is incomplete and ends delineation for that frame.
+frame is incomplete, ends delineation for that frame and sets the
+continuation flag, as a loss of delineation does.
 
 At most four headers start in one word (a frame is at least eight bytes). They
 go to four header lanes in order of position: the first header in the word to
@@ -372,8 +403,9 @@ headers arrive in every cycle. The APB access completes when the row is
 written. A lookup in the same cycle as the write can not occur. A read command
 copies the row of copy 0 into ``BITMAP_DATA``. After a core reset the bitmap
 is cleared row by row, 256 cycles, and a ``BITMAP_CMD`` access waits
-(``apb_pready`` low) until the clear has ended. Frames are not looked up
-during the clear, because sync takes at least two frames.
+(``apb_pready`` low) until the clear has ended. A frame that reaches the
+filter during the clear is dropped and counted in ``FILTERED``, as if its bit
+were clear.
 
 Key check
 ---------
@@ -387,9 +419,10 @@ revision passes it unchanged to ``axis_tuser`` for the packet engine to
 handle, so the check passes it as well.
 
 The check is made on each of the four header lanes in the last filter stage,
-in the same cycle as the bitmap bit select, and drops through the same lane
-keep bit as the port filter. A frame is kept when its port bit is set, it
-carries SDU bytes, and its key index is 0, 3 or the index of a valid key.
+in the same cycle as the bitmap bit select. Its result is registered as a
+key-drop bit beside the lane keep bit and travels with the lane to
+reassembly. A frame is kept when its port bit is set, it carries SDU bytes,
+and its key index is 0, 3 or the index of a valid key.
 
 .. list-table::
    :header-rows: 1
@@ -420,14 +453,16 @@ port filter. Every frame is counted once, so a frame whose port bit is clear
 counts in ``FILTERED`` alone. Up to four frames can be dropped in one cycle,
 one per lane, and ``KEY_DROP`` counts each of them. The check adds no cycle to
 the pipeline, and throughput and the header recurrence are those of the
-frozen revision.
+frozen revision, because the key-drop bit is registered beside the keep bit
+and the frame is refused within the admission stage's own cycle.
 
-A frame dropped by the key check never reaches reassembly. It takes no ring
-room, descriptor or context, matches no context, and never leaves. A ring
-word is written only when it holds a byte of an admitted frame, so the words
-of a dropped frame are not written unless they also hold an admitted frame,
-and the egress sends only the PLI bytes of each descriptor. Nothing has to be
-freed.
+A frame dropped by the key check reaches the match and admission stages of
+reassembly and is refused there. It takes no ring room, descriptor or
+context, never leaves, and counts in ``KEY_DROP`` alone, never in
+``FRAG_DROP``, ``DROP_RING`` or ``DROP_DESC``. A ring word is written only
+when it holds a byte of an admitted frame, so the words of a dropped frame are
+not written unless they also hold an admitted frame, and the egress sends only
+the PLI bytes of each descriptor.
 
 ``KEY_VALID`` resets to both keys valid. The ECO revision then behaves exactly
 as the frozen revision until software writes the register, so software and
@@ -448,8 +483,19 @@ asynchronous, which frame in the pipeline is the first to see the new value is
 free.
 
 A fragmented SDU meets the check once per fragment, with each fragment's own
-key index. The check acts on reassembly only through the lane keep bit, so
-the existing context rules decide the rest.
+key index. A key-dropped frame that is the first header of its port in the FS
+frame and matches that port's open or blocking context acts on that context
+as any dropped frame does (see Reassembly contexts). With LF = 1 the context
+becomes stale, and its FREE discards any stored bytes. With LF = 0 it becomes
+block with this frame's tag, so the tail in the next FS frame is dropped and
+counted in ``FRAG_DROP``. A key-dropped frame that matches no context takes
+none.
+
+A continuation dropped by the key check therefore ends its context, and a
+later frame of the same port in the same FS frame never joins the stored
+first fragment. The egress never sends an SDU built from parts of two SDUs,
+whatever key index the later frame carries and whenever ``KEY_VALID`` is
+written.
 
 .. list-table::
    :header-rows: 1
@@ -463,33 +509,26 @@ the existing context rules decide the rest.
        its key is valid (a key switch at the frame boundary, or a key marked
        valid in between), it matches no context and leaves with
        ``axis_tuser`` bit 20 set.
-   * - continuation in frame ``n+1`` dropped by the key check, context open or block with tag ``n``
-     - The context is not matched. At the end of frame ``n+1`` it becomes
-       stale, and its FREE discards the stored first fragment. Nothing of the
-       SDU leaves, and only the continuation is counted (``KEY_DROP``).
+   * - continuation (LF = 1) in frame ``n+1`` dropped by the key check, context open or block with tag ``n``
+     - The context becomes stale, and the FREE of an open context discards the
+       stored first fragment. Nothing of the SDU leaves, and only the
+       continuation is counted (``KEY_DROP``).
+   * - middle fragment (LF = 0) in frame ``n+1`` dropped by the key check, context open or block with tag ``n``
+     - The context becomes block with tag ``n+1``. The tail in frame ``n+2``
+       is dropped and counted in ``FRAG_DROP``.
    * - key invalidated between the fragments (first fragment stored, context open)
-     - A continuation with the same key index is dropped as in the row above.
-       A continuation with the other key index, valid, is joined, and the
-       first fragment's beats carry its old key index, because the stored
-       fragment is not checked again.
+     - A continuation with the retired key index is dropped and ends the
+       context as in the two rows above. A continuation with the other key
+       index, valid, is joined, and the first fragment's beats carry its old
+       key index, because the stored fragment is not checked again.
    * - key marked valid between the fragments
      - The first fragment was dropped and set the continuation flag, so the
        tail leaves with ``axis_tuser`` bit 20 set.
 
-Every key drop of a frame with LF = 0 sets the flag, whether the frame was a
-first or a middle fragment, because either leaves a tail in the next frame.
-As after any other loss, the flag marks every unmatched frame of the next FS
-frame.
-
-Note that a continuation dropped by the key check leaves its context open
-for the rest of frame ``n+1``, so a later frame of the same port in that FS
-frame that passes the check is taken as the continuation (a wrong join for
-LF = 1, a middle-fragment drop for LF = 0). This needs two key indices on one
-port inside one FS frame. The revision assumes that the OLT keeps one key
-index per port within an FS frame and changes it only at a frame boundary.
-Closing this case would take the key check into the context table's
-admission rules, far from the bitmap macros and on the admission recurrence,
-which the ECO avoids.
+The continuation flag for the next FS frame is set by a key drop with LF = 0
+that matches no context. A key drop that matches a context sets no flag,
+because the blocked or stale context covers its tail. As after any other
+loss, the flag marks every unmatched frame of the next FS frame.
 
 Admission and the received-word ring
 ------------------------------------
@@ -497,11 +536,12 @@ Admission and the received-word ring
 A filtered frame is admitted whole, at its header, or dropped whole. The
 conditions are: room in the ring for every word that it spans, a free entry in
 the descriptor queue, and for a first fragment a free reassembly context. A
-frame that fails one is dropped and counted (``DROP_RING`` or ``DROP_DESC``). The
-ring holds 1024 words of 256 bits in four banks of two 256 x 128 macros,
-interleaved by word address (bank = address bits 1:0). A word is written to
-the next ring address when it holds a byte of an admitted frame, header bytes
-included. A word is written at most once.
+frame that fails one is dropped and counted (``DROP_RING`` or ``DROP_DESC``).
+A frame that fails both room checks counts in ``DROP_RING``. The ring holds
+1024 words of 256 bits in four banks of two 256 x 128 macros, interleaved by
+word address (bank = address bits 1:0). A word is written to the next ring
+address when it holds a byte of an admitted frame, header bytes included. A
+word is written at most once.
 
 A descriptor is released to the egress only when the frame's last word is in
 the ring. A frame that is cut short by ``dec_sof`` or by sync loss is dropped
@@ -554,7 +594,8 @@ Reassembly contexts
 
 An SDU split across FS frames arrives as a first fragment (LF = 0) at the end
 of frame ``n`` and a continuation, which is the first XGEM frame with the same
-port-ID in frame ``n+1``. The block has ``REASM_CONTEXTS`` contexts (12 in
+port-ID and PLI above 0 in frame ``n+1``. A frame with PLI 0 is skipped and
+matches no context. The block has ``REASM_CONTEXTS`` contexts (12 in
 this build), each with 2 KB of fragment store, and stores one fragment per
 context. Each context is in one of five states.
 
@@ -623,6 +664,9 @@ state. Admission acts as follows.
    * - any
      - open matches, not admitted (ring or descriptor space)
      - frame dropped, context becomes block (tag ``m``) for LF = 0, stale for LF = 1
+   * - any
+     - more than one matches
+     - frame dropped and counted once in ``FRAG_DROP``, and each matched context becomes block (tag ``m``) for LF = 0, stale for LF = 1
    * - LF = 1
      - block matches
      - frame dropped, context becomes stale
@@ -651,12 +695,12 @@ port carries no fragmented SDU.
 
 The continuation flag covers tails whose first fragment was never seen. It is
 set for frame ``m+1`` when, in frame ``m``, a first fragment was dropped for
-lack of a context or (ECO revision) by the key check, delineation was lost, or
-the frame was not processed, and
-also when frame ``m`` is the first processed frame after sync was gained, and
-for the frame after a sync loss. In frame ``m+1`` every frame that matches no context leaves
-with ``axis_tuser`` bit 20 set, because the block cannot tell which port's
-first fragment was missed.
+lack of a context, a frame with LF = 0 that matched no context was dropped by
+the key check (ECO revision), delineation was lost, or the frame was not
+processed, and also when frame ``m`` is the first processed frame after sync
+was gained, and for the frame after a sync loss. In frame ``m+1`` every frame
+that matches no context leaves with ``axis_tuser`` bit 20 set, because the
+block cannot tell which port's first fragment was missed.
 
 Egress
 ------
@@ -729,15 +773,18 @@ Registers
 
 The register map is in the interface description. Registers live in
 ``core_clk``. An APB access is carried to ``core_clk`` by a four-phase request
-and acknowledge handshake and takes about eight ``apb_clk`` cycles.
+and acknowledge handshake. An access to a register other than ``PLOAM_DATA``
+and ``BITMAP_CMD`` completes after at most four wait states, unless an access
+cut by an APB reset is still being performed.
 
 Resets
 ------
 
 Each reset input is synchronized in its own domain by three flip-flops and
 then used as a synchronous reset, so a pulse must last at least three cycles of
-its clock. The logic leaves reset on the third rising edge of its clock after
-the reset input is sampled high.
+its clock. The logic works normally from the third rising edge after the one at
+which the reset input is first sampled high, and takes its inputs on that
+edge.
 
 .. list-table::
    :header-rows: 1
@@ -745,20 +792,26 @@ the reset input is sampled high.
    * - reset
      - effect
    * - ``core_rst_n`` alone
-     - Every ``core_clk`` register returns to its reset value: frame sync to hunt, delineation stopped, contexts free, ring, descriptor queue, grant path and PLOAM queue empty, registers and counters cleared, ``gnt_valid`` and ``axis_tvalid`` low. Decoder words received during reset are discarded and not counted. The bitmap clear starts when reset ends. An APB access that meets the core in reset, or that is pending when the core reset arrives, completes with ``apb_pslverr`` set and no effect, except in the window described below.
+     - Every ``core_clk`` register returns to its reset value: frame sync to hunt, delineation stopped, contexts free, ring, descriptor queue, grant path and PLOAM queue empty, registers and counters cleared, ``gnt_valid`` and ``axis_tvalid`` low. Decoder words received during reset are discarded and not counted. The bitmap clear starts when reset ends. APB accesses are refused or performed as described below.
    * - ``apb_rst_n`` alone
-     - The APB interface returns to idle, ``apb_pready`` and ``irq`` are low during reset, and no access is accepted. An access that was pending in ``core_clk`` may still be performed, and its answer is discarded. The core logic and traffic are not affected.
+     - The APB interface returns to idle, ``apb_pready`` and ``irq`` are low during reset, and no access is accepted. An access that was pending in ``core_clk`` may still be performed, its answer is discarded, and the next access waits until the core has finished it. The core logic and traffic are not affected.
+
+The request of an access is raised at the rising edge of ``apb_clk`` at which
+``apb_psel`` and ``apb_penable`` are first sampled high and reaches
+``core_clk`` two ``core_clk`` edges later. An access whose request reaches
+``core_clk`` after the logic has left reset is performed as usual. One whose
+request is in ``core_clk`` when the core reset arrives, or arrives while the
+logic is in reset, completes with ``apb_pslverr`` set and no effect, except in
+the window below. The first access after a core reset follows the same rule,
+so it is not refused once its request arrives after the logic has left reset.
 
 Bridge rules that keep accesses exactly once: after an abort or its own reset
 the APB side raises its next request only once its synchronized acknowledge is
 low. The core side keeps a ready flag that its reset clears and that is set
 again only once it has seen the request low. The APB side aborts a pending
-access with ``apb_pslverr`` whenever the synchronized ready flag is low, so a
-core reset too short for ``apb_clk`` to see still ends the access.
-
-An access is pending from the rising edge of ``apb_clk`` at which its access
-phase starts (``apb_psel`` and ``apb_penable`` high) until it completes. A core
-reset that is over before that edge does not affect the access.
+access with ``apb_pslverr`` when the synchronized ready flag is low in a sample
+taken after the request rose, so a core reset too short for ``apb_clk`` to see
+still ends an access whose request it meets.
 
 One window remains. A core reset that arrives after the core side has
 acknowledged an access, but before the APB side has completed it (the last
@@ -966,8 +1019,8 @@ this point. The table is the output of ``make size-table`` on the database of
      - 14,418
      - 20
 
-The count is about twice the estimate of 50,000 cells given with the
-requirements. Flops, the inverters behind them and synthesis buffers make up
+The planned size is about 50,000 cells, and the design exceeds it by about
+a factor of two. Flops, the inverters behind them and synthesis buffers make up
 42,708 cells (40%). The library's flops have a QN output only, which puts
 11,615 inverters behind them, and the 8,093 buffers are removed before global
 placement, which buffers the nets again. Most other cells load the flops: the
@@ -1032,11 +1085,11 @@ lane's lookup logic and beside the register file.
 The ECO revision keeps the outline, the pins, the macro placement and the
 power grid of the frozen database. Its new cells are few: the key check of
 each lane in the bit select logic beside the bitmap macros, with a 3-bit
-drop count register and a one-bit loss marker, and ``KEY_VALID``, the
-``KEY_DROP`` counter with its event register and its clock gate (whose reset
-copy is a flop too) beside the register file, 42 flops in all. The new flops
-join the ``core_clk`` scan chains.
-They take free sites and spare cells next to that logic, and the placement of
+drop count register, the key-drop bits that carry each lane's result to
+reassembly (four flops in the filter and four at each of two reassembly
+stages), and ``KEY_VALID``, the ``KEY_DROP`` counter with its event register
+and its clock gate (whose reset copy is a flop too) beside the register file.
+The new flops join the ``core_clk`` scan chains. They take free sites and spare cells next to that logic, and the placement of
 every other cell is kept where legalization allows.
 
 The power grid has M1 and M2 followpins, M5 and M6 straps over the standard
@@ -1065,26 +1118,38 @@ the insertion delay, and the 5% OCV on it, much larger.
 
 The taps near the pin see the clock about 200 ps before the east ones. Each
 tap whose registers arrive on average 20 ps or more before those of the latest
-tap gets delay buffers in front, one a round, chosen by the gap: BUFx6f SLVT
-under 32 ps, BUFx4 SLVT under 50 ps and BUFx4 RVT above. After that, every
-leaf net whose registers arrive more than 12 ps before the 85th percentile of
-all ``core_clk`` registers gets a buffer between its driver and its
-registers, in rounds until none is left: BUFx6f SLVT for a gap under 35 ps,
-BUFx4 SLVT under 50 ps and BUFx4 RVT above. Early leaves are lifted in this
-way, while late ones are left as they are. A leaf net of registers whose
-clock slew exceeds 60 ps at SS is split in two by position, with a second
-buffer of the same kind from the same parent net.
+tap gets delay buffers in front, one a round, chosen by the gap (BUFx6f SLVT
+under 32 ps, BUFx4 SLVT above). After that, every leaf net whose registers
+arrive more than 12 ps before the 85th percentile of all ``core_clk``
+registers gets a buffer between its driver and its registers, in up to four
+rounds (BUFx6f SLVT for a gap under 35 ps, BUFx4 SLVT above). Early leaves
+are lifted in this way, while late ones are left as they are. A leaf net of
+registers whose clock slew exceeds 50 ps at SS is split in two by position,
+with a second buffer or gate copy of the same kind on the same parent net, in
+rounds before and after the leaf balance. A tap net whose worst load slew
+exceeds 70 ps is split in the same way, with a second tap on the same rib.
 
-The tree builder of the flow builds only ``apb_clk``. The macros' clock pins
-are taken off the net before the ``core_clk`` tree is built. Afterwards each
-macro gets its own BUFx6f SLVT beside its clock pin, fed from the ungated
-tree net within 50 um whose arrival clocks the macro closest to 50 ps before
-the register mean. That is the fakeram hold time, so the macro inputs need no
-hold buffer chains. The choice is measured and made again twice.
+The tree builder of the flow builds only ``apb_clk``, a small tree in the
+north-west corner, where the APB pins and the APB side of the register bridge
+are placed. The macros' clock pins are taken off the net before the
+``core_clk`` tree is built. Afterwards each macro gets its own BUFx6f SLVT
+beside its clock pin, fed from the ungated tree net within 50 um whose arrival
+clocks the macro closest to 50 ps before the register mean. That is the
+fakeram hold time, so the macro inputs need no hold buffer chains. The choice
+is measured and made again twice.
 
-The registers at the ports stay within 30 ps of the mean arrival (the limit
-is 50 ps, 5% of the period). ``apb_clk`` is a small tree in the north-west
-corner, where the APB pins and the APB side of the register bridge are placed.
+The tree treats the port registers as any other. After routing, the first
+repair round puts a delay buffer (BUFx6f or BUFx4 SLVT) in front of the clock
+pins of the registers that capture a failing setup path from an input port,
+but only as far as their latest arrival stays within 45 ps of the register
+mean and their own outputs keep 5 ps of setup slack.
+
+Sign-off holds every register on a port path within 5% of its clock's period
+from the mean at every corner. That is 50 ps for ``core_clk`` in ``func`` and
+``capture``, and 500 ps for ``apb_clk`` and for ``core_clk`` in ``shift``.
+The project's own clock-tree check (``make check-clock-tree``) holds the port
+registers of both clocks to 30 ps at SS and FF. The offsets measured on the
+routed database are in the README.
 
 After the tree, each scan chain is put in a new order. Its flops are grouped by
 the leaf net that clocks them, so that consecutive flops share the clock path
@@ -1141,5 +1206,5 @@ follow the pins one cycle late.
      - 0
      - 1
 
-Cells are RVT for flops and the clock tree. Timing repair may take LVT and
-SLVT cells, with SLVT at most 25% of all cells.
+Flops are RVT, and the clock tree and every clock gate are SLVT. Timing
+repair may take LVT and SLVT cells, with SLVT at most 25% of all cells.

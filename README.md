@@ -52,7 +52,7 @@ earlier passes are in `runs/index.rst`.
 | setup and hold in every mode | met at SS and FF with OCV | not met, by 0.69 ps: on the eleventh pass with the corrected last stage, hold is met in every mode and setup misses by 0.69 ps at SS on one endpoint (`axis_tready` to `u_egress.u_slice.read_copy[4][3]` D), in a whole sign-off run that ended SIGNOFF OPEN on that row alone. Before the correction, by 3.2 ps: on the eleventh pass (23f0ffb, flow 53ba3fd), in a whole sign-off run, setup is met in every mode at every corner (+0.2 ps). Hold misses by 3.2 ps at FF in every mode on 7 scan-in endpoints of the PLOAM staging registers (10.5 ps in all). Tenth pass: hold -0.053 ps (1 endpoint); eighth: setup -20.2 ps, hold -8.7 ps; second: setup -386.4 ps | `runs/route-eleventh.rst`, `runs/route-tenth.rst`, `runs/route-eighth.rst` |
 | slew, capacitance | within Liberty limits | met on the eleventh pass: every slew, capacitance and fanout item of sign-off passes in every mode at every corner. Tenth pass: 3 pins over 0.32 ns at SS; eighth: 4; sixth: 52 | `runs/route-eleventh.rst`, `runs/route-tenth.rst` |
 | line rate on the workload | at least 42 Gb/s | 42.05 Gb/s | bench `test=workload` |
-| allocation structure to grant | at most 9 cycles | 6 cycles (18 with 16 grants waiting) | bench `test=grants` |
+| allocation structure to grant | at most 9 cycles, every grant | not met: 6 cycles for a grant that finds none waiting, up to 18 with 16 structures in four words (figure `grant_queued_latency_cycles`); the link sends one grant a cycle behind four structures a word | bench `test=grants` |
 | header-position recurrence | 1 cycle | 1 cycle | bench `test=headers` |
 | starting utilization | 54% | 54.0% at the floorplan of the frozen RTL; 54.66% for 23f0ffb in the same outline (`make check-floorplan`, sixth pass) | `make check-floorplan` |
 | SLVT share | at most 25% of cells | 8.6% of 116,214 cells on the routed eleventh pass | `scripts/check_vt_share.tcl`, `runs/route-eleventh.rst` |
@@ -61,7 +61,7 @@ earlier passes are in `runs/index.rst`.
 | static IR drop | at most 2% per rail | met, sign-off `ir` passes 2 of 2 items on the eleventh pass | `runs/route-eleventh.rst` |
 | power | the locked macro powers with the workload's activity | sign-off `power` passes 4 of 4 items on the eleventh pass: 103.888 mW, in `runs/signoff.csv` | `runs/route-eleventh.rst` |
 | DRC, LVS | clean | met on the eleventh pass (drc 3 of 3 items, lvs 7 of 7), and on the tenth, eighth and seventh | `runs/route-eleventh.rst`, `runs/route-tenth.rst` |
-| cells | about 50,000 (limit 100,000) | 108,212 at synthesis of 23f0ffb, 126,843 instances after the routed repair stage; 106,029 at synthesis of df03c82, by unit in the specification's Size section | `runs/route-sixth.rst`, `make size-table` |
+| cells | about 50,000 | not met: 108,212 at synthesis of 23f0ffb, 126,843 instances after the routed repair stage; 106,029 at synthesis of df03c82, with the cause by unit in the specification's Size section | `runs/route-sixth.rst`, `make size-table` |
 
 Every figure that involves an SRAM rests on the abstract fakeram views with a
 typical-only timing model and is an estimate.
