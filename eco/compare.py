@@ -448,6 +448,7 @@ def main():
     parser.add_argument("--rtl-patch", required=True)
     parser.add_argument("--top-rtl", required=True)
     parser.add_argument("--timeout-ms", type=int, default=300)
+    parser.add_argument("--last-try-s", type=int, default=0)
     parser.add_argument("--fragment")
     parser.add_argument("--fragment-map")
     parser.add_argument("--eco-netlist")
@@ -645,7 +646,7 @@ def main():
     old_nodes = set(old_by_structure)
     exhaustive = {"count": 0}
 
-    def local_different(old_net, new_net, whole=False, limit=400):
+    def local_different(old_net, new_net, whole=False, limit=400, patience=None):
         steps = []
         lines = []
         names = {}
@@ -716,7 +717,7 @@ def main():
         text = "(push 1)" + "".join(f"(declare-const f{node} Bool)" for node in free) + "".join(lines)
         solver.send(text)
         solver.calls -= 1
-        answer = solver.different(first, second, scoped=True, patience=10 if whole else 1)
+        answer = solver.different(first, second, scoped=True, patience=patience or (10 if whole else 1))
         return answer
 
     # Nets of the patched netlist take the node of a frozen net once the solver proves them
@@ -745,7 +746,8 @@ def main():
     # instances of the modules that the RTL patch changes
     patched_modules = re.findall(r"^\+\+\+ b/rtl/(\w+)\.sv", open(arguments.rtl_patch).read(), re.M)
     patched_instances = set()
-    for match in re.finditer(r"^\s*(\w+)\s+(?:#\(.*\)\s*)?(u_\w+)\s*\(", open(arguments.top_rtl).read(), re.M):
+    # a parameter list may span lines and hold parentheses of its own
+    for match in re.finditer(r"^\s*(\w+)\s*(?:#\s*\((?:[^()]|\([^()]*\))*\)\s*)?(u_\w+)\s*\(", open(arguments.top_rtl).read(), re.M):
         if match.group(1) in patched_modules:
             patched_instances.add(match.group(2))
     note(f"patched instances: {' '.join(sorted(patched_instances))}")
@@ -810,6 +812,21 @@ def main():
     # the equivalence check of sign-off decides.
     changed = {}
     counts = defaultdict(int)
+
+    # a cone that stays undecided gets one long query of its own, with the solver restarted
+    def last_try(old_net, new_net):
+        short = solver.timeout_ms
+        solver.process.kill()
+        solver.process.wait()
+        solver.timeout_ms = arguments.last_try_s * 1000
+        solver.start()
+        try:
+            return local_different(old_net, new_net, True, 6000, 1)
+        finally:
+            solver.process.kill()
+            solver.process.wait()
+            solver.timeout_ms = short
+            solver.start()
     for name, entry in new_endpoints.items():
         if name.split("#")[0] not in old_endpoints:
             continue
@@ -825,6 +842,9 @@ def main():
         elif not (inside_patch(name) or reads_new_leaf(new_net) or (arguments.check and reads_patch(old_net))):
             counts["random"] += 1
         elif not local_different(old_net, new_net, True, 6000):
+            counts["proved"] += 1
+        elif arguments.last_try_s and not last_try(old_net, new_net):
+            note(f"  proved in the last try: {name}")
             counts["proved"] += 1
         else:
             counts["solver"] += 1

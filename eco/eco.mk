@@ -62,7 +62,12 @@ $(ECO_BUILD)/flow/eco_fragment.v: eco/fragment.sv
 	  opt_clean -purge; stat; write_verilog -noattr -noexpr $@.tmp"
 	mv $@.tmp $@
 
-COMPARE = python3 eco/compare.py --liberty $(PLATFORM_LIBERTY) --rtl-patch eco/rtl.patch --top-rtl rtl/dtc.sv
+# Solver time a query, and for a cone still undecided one last query. The ring checks of
+# admission stayed undecided at 30 s and were proved in the last try.
+ECO_SOLVER_MS ?= 3000
+ECO_LAST_TRY_S ?= 900
+COMPARE = python3 eco/compare.py --liberty $(PLATFORM_LIBERTY) --rtl-patch eco/rtl.patch --top-rtl rtl/dtc.sv \
+  --timeout-ms $(ECO_SOLVER_MS) --last-try-s $(ECO_LAST_TRY_S)
 
 $(ECO_BUILD)/flow/eco_patch.tcl: $(ECO_BUILD)/dtc/1_synth.v $(ECO_START_NETLIST) $(ECO_BUILD)/flow/eco_fragment.v \
   eco/fragment.map eco/compare.py eco/rtl.patch

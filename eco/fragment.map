@@ -11,20 +11,24 @@ frozen_rdata[31:0]      d    u_regs.hold_rdata[*]$_DFFE_PP_
 frozen_error            d    u_regs.hold_error$_DFFE_PP_
 rdata[31:0]             d    u_regs.hold_rdata[*]$_DFFE_PP_
 error                   d    u_regs.hold_error$_DFFE_PP_
-lane_key_n[0]           qn   u_port_filter.g_stage[2].g_stage_lane[0].lane_value[37]$_DFF_P_
-lane_key_n[1]           qn   u_port_filter.g_stage[2].g_stage_lane[0].lane_value[38]$_DFF_P_
-lane_key_n[2]           qn   u_port_filter.g_stage[2].g_stage_lane[1].lane_value[37]$_DFF_P_
-lane_key_n[3]           qn   u_port_filter.g_stage[2].g_stage_lane[1].lane_value[38]$_DFF_P_
-lane_key_n[4]           qn   u_port_filter.g_stage[2].g_stage_lane[2].lane_value[37]$_DFF_P_
-lane_key_n[5]           qn   u_port_filter.g_stage[2].g_stage_lane[2].lane_value[38]$_DFF_P_
-lane_key_n[6]           qn   u_port_filter.g_stage[2].g_stage_lane[3].lane_value[37]$_DFF_P_
-lane_key_n[7]           qn   u_port_filter.g_stage[2].g_stage_lane[3].lane_value[38]$_DFF_P_
-frozen_keep[3:0]        d    u_port_filter.pf_lane_keep[*]$_SDFF_PP0_
-keep[3:0]               d    u_port_filter.pf_lane_keep[*]$_SDFF_PP0_
 test_mode               port test_mode
 core_rst_n              port core_rst_n
 reset_stage_n           qn   u_core_reset_sync.stage3$_DFF_P_
-pf_valid_n              qn   u_port_filter.g_stage[3].control_value[9]$_SDFF_PP0_
-key_lost_n              qn   u_port_filter.key_lost$_SDFF_PP0_
-frozen_lost             d    u_reassembly.s1_lost$_SDFF_PP0_
-lost                    d    u_reassembly.s1_lost$_SDFF_PP0_
+key_drop_n[3:0]         qn   u_port_filter.pf_lane_key_drop[*]$_SDFF_PP0_
+frozen_keep_next[3:0]   d    u_reassembly.s1_keep[*]$_SDFF_PP0_
+keep_next[3:0]          d    u_reassembly.s1_keep[*]$_SDFF_PP0_
+lane_key_drop_n[3:0]    qn   u_reassembly.s1_key_drop[*]$_SDFF_PP0_
+lane_lf_n[3:0]          qn   u_reassembly.s1_lf[*]$_DFF_P_
+lane_eq_n[47:0]         qn   u_reassembly.s1_eq[*]$_DFF_P_
+lane_xeq_n[15:0]        qn   u_reassembly.s1_xeq[*]$_DFF_P_
+match_old_n[11:0]       qn   u_reassembly.u_context_table.match_old[*]$_SDFF_PP0_
+match_new_any_n[3:0]    qn   u_reassembly.u_context_table.match_new_any[*]$_SDFF_PP0_
+frozen_multi[3:0]       d    u_reassembly.u_context_table.a_multi[*]$_DFF_P_
+multi[3:0]              d    u_reassembly.u_context_table.a_multi[*]$_DFF_P_
+frozen_no_context[3:0]  d    u_reassembly.u_context_table.lane_no_context[*]$_SDFF_PP0_
+no_context[3:0]         d    u_reassembly.u_context_table.lane_no_context[*]$_SDFF_PP0_
+admit_key_drop_n[3:0]   qn   u_reassembly.u_context_table.a_key_drop[*]$_SDFF_PP0_
+admit_multi_n[3:0]      qn   u_reassembly.u_context_table.a_multi[*]$_DFF_P_
+admit_hit_n[3:0]        qn   u_reassembly.u_context_table.lane_join[*]$_SDFF_PP0_
+frozen_frag_drop[3:0]   d    u_reassembly.dropped_frag[*]$_SDFF_PP0_
+frag_drop[3:0]          d    u_reassembly.dropped_frag[*]$_SDFF_PP0_

@@ -14,17 +14,30 @@ module dtc_eco_fragment (
   output logic [31:0] rdata,
   output logic        error,
 
-  input  logic [7:0]  lane_key_n,
-  input  logic [3:0]  frozen_keep,
-  output logic [3:0]  keep,
-
   input  logic        test_mode,
   input  logic        core_rst_n,
   input  logic        reset_stage_n,
-  input  logic        pf_valid_n,
-  input  logic        key_lost_n,
-  input  logic        frozen_lost,
-  output logic        lost
+
+  input  logic [3:0]  key_drop_n,
+  input  logic [3:0]  frozen_keep_next,
+  output logic [3:0]  keep_next,
+
+  input  logic [3:0]  lane_key_drop_n,
+  input  logic [3:0]  lane_lf_n,
+  input  logic [47:0] lane_eq_n,
+  input  logic [15:0] lane_xeq_n,
+  input  logic [11:0] match_old_n,
+  input  logic [3:0]  match_new_any_n,
+  input  logic [3:0]  frozen_multi,
+  output logic [3:0]  multi,
+  input  logic [3:0]  frozen_no_context,
+  output logic [3:0]  no_context,
+
+  input  logic [3:0]  admit_key_drop_n,
+  input  logic [3:0]  admit_multi_n,
+  input  logic [3:0]  admit_hit_n,
+  input  logic [3:0]  frozen_frag_drop,
+  output logic [3:0]  frag_drop
 );
 
   // register file access
@@ -59,18 +72,22 @@ module dtc_eco_fragment (
 
   assign error = frozen_error & ~(read_key_valid | read_key_drop);
 
-  // key check on the lane keep bits
-  for (genvar k = 0; k < 4; k++) begin : g_lane
-    logic [1:0] key;
-
-    assign key = ~lane_key_n[2*k +: 2];
-    assign keep[k] = frozen_keep[k] & ~(key == 2'd1 & ~key_valid[0]) & ~(key == 2'd2 & ~key_valid[1]);
-  end
-
-  // loss flag of a key drop with LF = 0
+  // reassembly reset
   logic reset;
 
   assign reset = test_mode ? ~core_rst_n : ~reset_stage_n;
-  assign lost = frozen_lost | (~pf_valid_n & ~key_lost_n & ~reset);
+
+  // key-dropped lanes are matched, but never allocate or want admission
+  assign keep_next = frozen_keep_next & key_drop_n;
+
+  // a key-dropped lane that meets a context is refused as a multiple match
+  for (genvar k = 0; k < 4; k++) begin : g_lane
+    logic hit;
+
+    assign hit = (|(~lane_eq_n[12*k +: 12] & ~match_old_n)) | (|(~lane_xeq_n[4*k +: 4] & ~match_new_any_n));
+    assign multi[k] = frozen_multi[k] | ~lane_key_drop_n[k];
+    assign no_context[k] = frozen_no_context[k] | (~reset & ~lane_key_drop_n[k] & lane_lf_n[k] & ~hit);
+    assign frag_drop[k] = frozen_frag_drop[k] & ~(~admit_key_drop_n[k] & ~admit_multi_n[k] & ~admit_hit_n[k]);
+  end
 
 endmodule

@@ -17,9 +17,12 @@ except = [
   # synthesized gates have numbered names that a resynthesis does not keep, and the
   # ECO removes or replaces those of the bit select, the register decode and the read mux
   "_*",
-  # drop count and loss marker of the port filter, new sinks of the lane leaves
+  # drop count and key-drop lane bits of the port filter, and the key-drop bits of the
+  # reassembly match and admission stages, new sinks of the lane leaves
   "u_port_filter.ev_key_drop*",
-  "u_port_filter.key_lost*",
+  "u_port_filter.pf_lane_key_drop*",
+  "u_reassembly.s1_key_drop*",
+  "u_reassembly.u_context_table.a_key_drop*",
   # KEY_VALID, and the KEY_DROP counter with its event register, its clock gate and
   # the gate's reset copy, new cells and sinks beside the register file; the event array
   # is flattened from its last element, so the new event register takes the names of
@@ -38,7 +41,7 @@ except = [
   "hold*",
   "wire*",
 ]
-reason = "a functional ECO: the cones of the changed registers are replaced, and the key check adds 42 flops and one clock gate; macros, pins, outline, every other flop and the existing tree cells stay where they were, and only new and resized cells are legalized"
+reason = "a functional ECO: the cones of the changed registers are replaced, and the key check adds 53 flops and one clock gate; macros, pins, outline, every other flop and the existing tree cells stay where they were, and only new and resized cells are legalized"
 
 # own simulation models, because the kit's fakeram models OR a write into the old word
 [[macro]]
