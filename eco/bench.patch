@@ -37,7 +37,7 @@
  
      function new(logic [15:0] port_id, int length, bit last = 1, logic [1:0] key_index = 0);
        port = port_id;
-@@ -200,6 +204,12 @@
+@@ -200,6 +204,15 @@
      int           content = -1;
      logic [255:0] words[$];
      longint       word_cycle[$];
@@ -47,10 +47,13 @@
 +    int           key_word = -1;
 +    longint       key_cycle;
 +    longint       key_held_cycle;
++    // dec_valid held low for pause_cycles before word pause_word
++    int           pause_word = -1;
++    int           pause_cycles;
  
      function new(logic [50:0] counter);
        sfc = counter;
-@@ -316,6 +326,7 @@
+@@ -316,6 +329,7 @@
      bit         joined;
      int         context_index = -1;
      string      name;
@@ -58,7 +61,7 @@
    endclass
  
    class expected_grant;
-@@ -374,6 +385,9 @@
+@@ -374,6 +388,9 @@
      logic [13:0] alloc_id[16];
      bit          alloc_valid[16];
      bit          port_enabled[65536];
@@ -68,7 +71,7 @@
  
      sync_e       sync_state;
      logic [50:0] local_sfc;
-@@ -405,6 +419,10 @@
+@@ -405,6 +422,10 @@
      function void reset();
        enable = 1;
        onu_id = '0;
@@ -79,7 +82,7 @@
        foreach (alloc_id[i]) begin
          alloc_id[i] = '0;
          alloc_valid[i] = 0;
-@@ -584,12 +602,16 @@
+@@ -584,12 +605,16 @@
            count(FRAME_DROP);
          else if (previous != HUNT || sync_state != HUNT)
            count_maybe(FRAME_DROP);
@@ -96,7 +99,7 @@
  
        if (f.loss_word >= 0) begin
          sync_state = HUNT;
-@@ -701,11 +723,31 @@
+@@ -701,11 +726,41 @@
            count(FILTERED);
            continue;
          end
@@ -108,8 +111,7 @@
 +          count_maybe(KEY_DROP);
 +        end else if (x.key inside {1, 2} && !key_seen(f, x)[x.key]) begin
 +          count(KEY_DROP);
-+          if (!x.lf)
-+            unknown_next = 1;
++          key_drop(x);
 +          continue;
 +        end
          cut = x.last_word() >= limit;
@@ -125,10 +127,58 @@
 +      return key_valid;
 +    endfunction
 +
++    // A key drop acts on the contexts that the header matches as any drop of it does, but counts in
++    // KEY_DROP alone. Only a drop with LF = 0 that matches nothing leaves an unknown tail.
++    function void key_drop(xgem_frame x);
++      int hits[$];
++      matching_contexts(x.port, hits);
++      foreach (hits[i])
++        enter(hits[i], x.lf ? CTX_STALE : CTX_BLOCK, x.port);
++      if (hits.size() == 0 && !x.lf)
++        unknown_next = 1;
++    endfunction
++
      function int match(logic [15:0] port);
        foreach (contexts[i])
          if (contexts[i].state inside {CTX_OPEN, CTX_BLOCK} && contexts[i].port == port && contexts[i].tag == frame_number - 1)
-@@ -779,7 +821,8 @@
+@@ -713,6 +768,13 @@
+       return -1;
+     endfunction
+ 
++    function void matching_contexts(input logic [15:0] port, output int hits[$]);
++      hits.delete();
++      foreach (contexts[i])
++        if (contexts[i].state inside {CTX_OPEN, CTX_BLOCK} && contexts[i].port == port && contexts[i].tag == frame_number - 1)
++          hits.push_back(i);
++    endfunction
++
+     function int free_context();
+       foreach (contexts[i])
+         if (contexts[i].state == CTX_FREE)
+@@ -752,6 +814,7 @@
+ 
+     function void admit(fs_frame f, xgem_frame x, bit cut);
+       int c;
++      int hits[$];
+       bit room;
+       expected_packet packet;
+ 
+@@ -760,6 +823,14 @@
+       if (x.admission == ADMIT_OR_DROP && (c >= 0 || !x.lf))
+         problem($sformatf("%s: only whole SDUs can be left to ring room", x.name()));
+ 
++      matching_contexts(x.port, hits);
++      if (hits.size() > 1) begin
++        count(FRAG_DROP);
++        foreach (hits[i])
++          enter(hits[i], x.lf ? CTX_STALE : CTX_BLOCK, x.port);
++        return;
++      end
++
+       if (c < 0 && x.lf) begin
+         if (!room) begin
+           room_drop(x);
+@@ -779,7 +850,8 @@
          end
          packet = new;
          packet.name = x.name();
@@ -138,7 +188,7 @@
          add_fragment(packet, x, f.sfc, unknown_now, 0, 1);
          send(packet);
          return;
-@@ -882,6 +925,15 @@
+@@ -882,6 +954,15 @@
      int          largest = 1500;
      admission_e  admission = ADMIT;
      xgem_frame   carry;
@@ -154,7 +204,7 @@
  
      function logic [15:0] pick_port();
        int roll;
-@@ -906,7 +958,7 @@
+@@ -906,7 +987,7 @@
      endfunction
  
      function xgem_frame make(logic [15:0] port, int length, bit last);
@@ -163,7 +213,7 @@
        if ($urandom_range(99, 0) < options_percent)
          x.options = 18'($urandom) | 18'h1;
        if (port == IDLE_PORT) begin
-@@ -926,7 +978,13 @@
+@@ -926,7 +1007,13 @@
        logic [15:0] port;
        xgem_frame first;
        remaining = payload_bytes;
@@ -179,7 +229,23 @@
          carry = null;
 --- a/tb/dtc_tb.sv
 +++ b/tb/dtc_tb.sv
-@@ -203,6 +203,8 @@
+@@ -169,6 +169,7 @@
+   bit      record_words;
+   longint  reset_word_first;
+   longint  reset_word_last;
++  longint  pause_end;
+ 
+   function automatic bit data_cycle(longint edge_number);
+     if (cadence_burst)
+@@ -204,6 +205,7 @@
+     record_words = 0;
+     reset_word_first = 0;
+     reset_word_last = -1;
++    pause_end = -1;
+     forever begin
+       @(posedge core_clk);
+       #(drive_delay);
+@@ -217,13 +219,15 @@
        if (sending == null && send_queue.size() > 0 && now >= earliest_start && data_cycle(now)) begin
          sending = send_queue.pop_front();
          send_index = 0;
@@ -188,21 +254,40 @@
          // words that arrive during a core reset are discarded by the design
          if (!core_quiet(now)) begin
            model.frame(sending);
-@@ -232,6 +234,27 @@
+           model_problems();
+         end
+       end
+-      if (sending != null && data_cycle(now)) begin
++      if (sending != null && data_cycle(now) && now > pause_end) begin
+         dec_valid = 1;
+         dec_sof = send_index == 0;
+         dec_data = sending.words[send_index];
+@@ -232,6 +236,8 @@
+         if (record_words)
+           word_cycles.push_back(now);
+         send_index++;
++        if (send_index == sending.pause_word)
++          pause_end = now + sending.pause_cycles;
+         if (send_index >= sending.received_words())
+           sending = null;
+       end else begin
+@@ -254,6 +260,29 @@
      send_queue.push_back(f);
    endtask
  
-+  // the first gap of the cadence inside the frame, from the cycle of its first word
++  // the first gap of the cadence or planned pause inside the frame, from the cycle of its first word
 +  function automatic void plan_key_gap(fs_frame f, longint start);
 +    longint at;
 +    longint previous;
 +    at = start;
 +    previous = start;
 +    for (int k = 1; k < f.received_words(); k++) begin
++      if (k == f.pause_word)
++        at += f.pause_cycles;
 +      do
 +        at++;
 +      while (!data_cycle(at));
-+      if (at - previous > 200) begin
++      if (at - previous > 200 || k == f.pause_word) begin
 +        f.key_word = k;
 +        f.key_cycle = at;
 +        f.key_held_cycle = previous;
@@ -216,7 +301,7 @@
    task automatic wait_sent();
      while (send_queue.size() > 0 || sending != null)
        @(posedge core_clk);
-@@ -437,6 +460,8 @@
+@@ -479,6 +508,8 @@
      end
      beat_index++;
      if (axis_tlast || beat_index >= current_packet.beats.size()) begin
@@ -225,7 +310,7 @@
        void'(model.packets.pop_front());
        packets_seen += axis_tlast;
        joined_seen += axis_tlast && current_packet.joined;
-@@ -494,14 +519,20 @@
+@@ -536,14 +567,20 @@
    realtime access_start;
    realtime access_phase;
    realtime access_end;
@@ -251,7 +336,7 @@
      @(posedge apb_clk);
      while ($realtime + 2 * APB_PERIOD <= phase_after)
        @(posedge apb_clk);
-@@ -512,6 +543,7 @@
+@@ -554,6 +591,7 @@
      apb_paddr = address;
      apb_pwdata = wdata;
      access_start = $realtime;
@@ -259,7 +344,7 @@
      @(posedge apb_clk);
      #1;
      apb_penable = 1;
-@@ -538,11 +570,13 @@
+@@ -580,11 +618,13 @@
      end
      @(posedge apb_clk);
      access_end = $realtime;
@@ -274,7 +359,7 @@
    endtask
  
    task automatic write_register(logic [11:0] address, logic [31:0] value);
-@@ -1046,6 +1080,7 @@
+@@ -1136,6 +1176,7 @@
      longint first;
      longint counted;
      bit ploam_done;
@@ -282,7 +367,7 @@
      start_up();
      configure();
      set_cadence(1);
-@@ -1053,10 +1088,17 @@
+@@ -1143,10 +1184,17 @@
      stream_ready = READY_SHORT_GAPS;
      grant_ready = READY_SHORT_GAPS;
      grant_timing_exact = 1;
@@ -303,7 +388,7 @@
      send(idle_frame());
      word_cycles.delete();
      record_words = 1;
-@@ -1067,6 +1109,10 @@
+@@ -1157,6 +1205,10 @@
          wait_sent();
          ploam_done = 1;
        end
@@ -314,7 +399,7 @@
        while (!ploam_done || model.ploam_queue.size() > 0) begin
          logic [31:0] waiting;
          wait_apb_cycles(20);
-@@ -1085,7 +1131,10 @@
+@@ -1175,7 +1227,10 @@
          error($sformatf("workload: the model expects %s to move", counter.name()));
      end
      check_irq_status("workload");
@@ -326,7 +411,7 @@
  
      // whole bursts from the first traffic word
      first = word_cycles[0];
-@@ -1794,6 +1843,7 @@
+@@ -1904,6 +1959,7 @@
      list.push_back(frame_with(null, null, null, 2));
      reassembly_case("tails after sync gain", list);
  
@@ -334,7 +419,7 @@
      check_counters("reassembly");
      check_irq_status("reassembly");
      figure("cycles", real'(cycle));
-@@ -2342,6 +2392,8 @@
+@@ -2490,6 +2546,8 @@
      for (int direct = 0; direct < 2; direct++)
        for (int left = 0; left <= int'(LEFT_BLOCK); left++)
          reset_with_contexts_left(left_e'(left), direct);
@@ -343,7 +428,7 @@
      figure("cycles", real'(cycle));
    endtask
  
-@@ -2631,6 +2683,7 @@
+@@ -2787,6 +2845,7 @@
      check_irq_pin(1, "after the APB reset in test mode");
      expect_register(ADDR_ONU_ID, 32'(model.onu_id), "ONU_ID after the APB reset in test mode");
  
@@ -351,7 +436,7 @@
      check_counters("apb_reset");
      figure("cycles", real'(cycle));
    endtask
-@@ -3039,6 +3092,7 @@
+@@ -3195,6 +3254,7 @@
      room_drops_end("row write during lookups");
      check_row(8'h7E);
  
@@ -359,7 +444,7 @@
      check_counters("filter");
      check_irq_status("filter");
      figure("cycles", real'(cycle));
-@@ -3066,6 +3120,7 @@
+@@ -3222,6 +3282,7 @@
      for (int k = 0; k < 8; k++)
        expect_register(ADDR_BITMAP_DATA + 12'(4 * k), 0, $sformatf("BITMAP_DATA %0d", k));
      expect_register(ADDR_BITMAP_CMD, 0, "BITMAP_CMD");
@@ -367,7 +452,7 @@
      for (int c = 0; c < int'(COUNTER_COUNT); c++) begin
        counter_e counter = counter_e'(c);
        expect_register(counter_address(counter), 0, counter.name());
-@@ -3078,6 +3133,10 @@
+@@ -3234,6 +3295,10 @@
      write_register(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
      expect_register(ADDR_IRQ_ENABLE, 32'h3F, "IRQ_ENABLE written with ones");
      write_register(ADDR_IRQ_ENABLE, 32'h0);
@@ -378,7 +463,7 @@
      for (int i = 0; i < 16; i++)
        write_register(ADDR_ALLOC_ID + 12'(4 * i), 32'hFFFF_FFFF ^ 32'(i));
      for (int i = 0; i < 16; i++)
-@@ -3102,7 +3161,7 @@
+@@ -3258,7 +3323,7 @@
      expect_register(ADDR_ID, ID_VALUE, "ID after a write");
      expect_register(ADDR_SFC, 0, "SFC after a write");
      expect_register(ADDR_PLOAM_COUNT, 0, "PLOAM_COUNT after a write");
@@ -387,7 +472,7 @@
      misaligned = '{12'h001, 12'h006, 12'h009, 12'h043, 12'h0C2, 12'h101};
      foreach (unmapped[i]) begin
        expect_slverr(0, unmapped[i], 0, "read of an unmapped address");
-@@ -3180,6 +3239,7 @@
+@@ -3336,6 +3401,7 @@
      expect_register(ADDR_IRQ_STATUS, 32'h4, "IRQ_STATUS bit 2 cleared while messages keep arriving", 32'h4);
      read_all_ploam("registers");
      flush("clears against running events");
@@ -395,7 +480,7 @@
      write_register(ADDR_IRQ_STATUS, 32'h3F);
      model.irq_status = '0;
      expect_register(ADDR_IRQ_STATUS, 0, "IRQ_STATUS after clearing every bit");
-@@ -3335,6 +3395,650 @@
+@@ -3491,6 +3557,693 @@
      figure("cycles", real'(cycle));
    endtask
  
@@ -714,7 +799,8 @@
 +    key_write_during_traffic();
 +  endtask
 +
-+  // fragmented SDUs across changes of KEY_VALID, each written after the FS frame before it was checked
++  // fragmented SDUs across changes of KEY_VALID, each written after the FS frame before it was checked,
++  // or in the decoder pause of a frame with key_change set
 +  task automatic key_case(string what, fs_frame list[$], int keys[$]);
 +    longint drops_before;
 +    longint drops_after;
@@ -730,6 +816,8 @@
 +        set_key_valid(32'(keys[i]));
 +      end
 +      send(list[i]);
++      if (list[i].key_change)
++        key_write_at_gap(list[i]);
 +    end
 +    flush(what);
 +    check_counters(what);
@@ -798,8 +886,9 @@
 +    keys = '{3'b110, 3'b010, 3'b110};
 +    key_case("middle fragment dropped by the key check", list, keys);
 +
-+    // the stated outcome of two key indices on one port in one FS frame: the later frame is taken
-+    // as the continuation
++    // two key indices on one port in one FS frame: the dropped continuation ends its context, so the
++    // later frame leaves alone. The dropped middle fragment of the other port blocks its context, so
++    // that port's tail matches two contexts and is dropped.
 +    port = enabled_ports[46];
 +    other = enabled_ports[47];
 +    a = '{fragment(port, 150, 1, 1), fragment(other, 100, 0, 1), fragment(port, 75, 1, 2), fragment(other, 60, 0, 2)};
@@ -808,6 +897,41 @@
 +             frame_with(fragment(other, 50, 1, 2), fragment(enabled_ports[35], 50, 1, 0), null, 0)};
 +    keys = '{3'b110, 3'b100, -1};
 +    key_case("two key indices on one port in one FS frame", list, keys);
++
++    // the stored first fragment is discarded with its dropped tail, and the next SDU of the port leaves
++    // alone, also when its key index is marked valid again inside the FS frame
++    port = enabled_ports[20];
++    other = enabled_ports[21];
++    a = '{fragment(port, 100, 1, 1), fragment(other, 100, 1, 0), fragment(port, 150, 1, 1)};
++    list = '{frame_with(fragment(other, 60, 1, 0), fragment(port, 400, 0, 1), null, 0),
++             content_frame(a, 0)};
++    list[1].pause_word = a[2].first_word() - 1;
++    list[1].pause_cycles = 150;
++    list[1].key_change = 1;
++    list[1].key_after = 3'b110;
++    if (a[0].first_word() + 2 > list[1].pause_word)
++      error("bench: the dropped tail is not checked before the pause");
++    keys = '{3'b110, 3'b100};
++    key_case("continuation dropped, key index 1 valid again before the next SDU of the port", list, keys);
++
++    port = enabled_ports[22];
++    other = enabled_ports[23];
++    a = '{fragment(port, 100, 1, 1), fragment(other, 100, 1, 0), fragment(port, 150, 1, 2)};
++    list = '{frame_with(fragment(other, 60, 1, 0), fragment(port, 400, 0, 1), null, 0),
++             content_frame(a, 0)};
++    keys = '{3'b110, 3'b100};
++    key_case("continuation dropped, next SDU of the port with key index 2", list, keys);
++
++    // a dropped middle fragment blocks its context, so the later SDUs of the port leave alone and the
++    // tail in the next FS frame is dropped
++    port = enabled_ports[24];
++    other = enabled_ports[25];
++    a = '{fragment(port, 300, 0, 1), fragment(other, 100, 1, 0), fragment(port, 80, 1, 2), fragment(port, 60, 1, 0)};
++    list = '{frame_with(fragment(port, 500, 0, 1), null, null, 0),
++             content_frame(a, 0),
++             frame_with(fragment(port, 120, 1, 1), fragment(port, 40, 1, 0), null, 0)};
++    keys = '{3'b110, 3'b100, 3'b110};
++    key_case("middle fragment dropped, later SDUs of the port and the tail", list, keys);
 +
 +    // dropped first fragments take no context, so every context is free for the valid ones
 +    a.delete();
@@ -1024,10 +1148,14 @@
 +  // KEY_VALID written in the gap of the cadence before f.key_word. The bus is taken from the frame
 +  // before, so that no other access delays the write out of the gap.
 +  task automatic key_write_in_gap(fs_frame previous, fs_frame f);
-+    logic [31:0] unused;
-+    bit slverr;
 +    while (sending != previous)
 +      @(posedge core_clk);
++    key_write_at_gap(f);
++  endtask
++
++  task automatic key_write_at_gap(fs_frame f);
++    logic [31:0] unused;
++    bit slverr;
 +    while (apb_busy)
 +      @(posedge apb_clk);
 +    apb_busy = 1;
@@ -1038,7 +1166,7 @@
 +    apb_access(1, ADDR_KEY_VALID, 32'(f.key_after), unused, slverr, 600, 0, 1);
 +    apb_busy = 0;
 +    if (slverr)
-+      error("KEY_VALID write in the workload ended with apb_pslverr");
++      error("KEY_VALID write in a decoder gap ended with apb_pslverr");
 +    if (access_end_cycle + 8 > f.key_cycle)
 +      error($sformatf("bench: the KEY_VALID write ended in cycle %0d, too close to the word of cycle %0d", access_end_cycle, f.key_cycle));
 +  endtask

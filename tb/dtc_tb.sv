@@ -84,6 +84,8 @@ module dtc_tb;
   string figures[$];
 
   function automatic void finish_run();
+    if (grant_queued_count > 0)
+      figure("grant_queued_latency_cycles", grant_queued_max);
     foreach (figures[i])
       $display("%s", figures[i]);
     if (error_count == 0) begin
@@ -311,6 +313,9 @@ module dtc_tb;
   int          taken_grant_numbers[$];
   int          grant_latency_max;
   int          grant_queued_max;
+  int          grant_queued_count;
+  int          grant_case_max;
+  bit          grant_ready_low;
   bit          grant_timing_exact;
   int          grant_idle_due;
   bit          grant_unexpected_said;
@@ -355,8 +360,15 @@ module dtc_tb;
                         head.number, head.frame.number, now, due, arrival, last_grant_transfer, waiting));
       if (waiting == 0 && latency > grant_latency_max)
         grant_latency_max = latency;
+    end
+
+    // a wait behind gnt_ready low is the controller's, so such grants are left out of the worst case
+    if (!grant_ready_low && head.data == gnt_data) begin
+      grant_queued_count++;
       if (latency > grant_queued_max)
         grant_queued_max = latency;
+      if (latency > grant_case_max)
+        grant_case_max = latency;
     end
   endfunction
 
@@ -370,6 +382,10 @@ module dtc_tb;
     grant_transfers.push_back(now);
     if (grant_transfers.size() > 256)
       void'(grant_transfers.pop_front());
+  endfunction
+
+  function automatic bit grant_waiting();
+    return model.grants.size() > 0 && model.grants[0].arrived();
   endfunction
 
   function automatic void watch_grants();
@@ -394,6 +410,12 @@ module dtc_tb;
       grant_pending = gnt_valid;
       grant_held = gnt_data;
     end
+
+    // gnt_ready low while a grant waits marks every grant until the grant path is empty again
+    if (!gnt_ready && (gnt_valid || grant_waiting()))
+      grant_ready_low = 1;
+    else if (!gnt_valid && !grant_waiting())
+      grant_ready_low = 0;
 
     // with the queue macro in use a waiting grant still leaves at least every other cycle
     grant_idle_due = (gnt_valid || !gnt_ready) ? 0 : grant_idle_due;
@@ -1203,6 +1225,25 @@ module dtc_tb;
     drain(what);
   endtask
 
+  // own structures back to back from an empty grant path, with gnt_ready high
+  task automatic grant_burst(string what, int first_part, int second_part);
+    fs_frame f;
+    progress({"grants: ", what});
+    f = frames.next();
+    // part 1 starts at slot 2, so two other structures put a lone part 1 at the start of a word
+    if (second_part == 0)
+      add_allocs(f, 0, 2, 0);
+    add_allocs(f, first_part, 0, 0);
+    add_allocs(f, second_part, 0, 1);
+    f.build();
+    grant_case_max = 0;
+    send(f);
+    send(idle_frame());
+    wait_sent();
+    drain(what);
+    progress($sformatf("grants: %s: longest latency %0d cycles", what, grant_case_max));
+  endtask
+
   task automatic test_grants();
     fs_frame f;
     alloc_structure s;
@@ -1218,6 +1259,8 @@ module dtc_tb;
     grant_ready = READY_HIGH;
     progress("grants: runs of 1, 4, 5 and 16 own structures");
     grant_runs("grant runs");
+    grant_burst("four words of four own structures", 16, 0);
+    grant_burst("32 own structures in both BWmap parts", 16, 16);
 
     progress("grants: gnt_ready low until the grant path is full");
     grant_timing_exact = 0;
@@ -1328,7 +1371,6 @@ module dtc_tb;
     model.clear_counter(GRANT_DROP);
     expect_register(counter_address(GRANT_DROP), 0, "GRANT_DROP after a write");
     figure("grant_latency_cycles", grant_latency_max);
-    figure("grant_queued_latency_cycles", grant_queued_max);
     figure("cycles", real'(cycle));
   endtask
 
@@ -3463,6 +3505,9 @@ module dtc_tb;
     grants_skipped = 0;
     grant_latency_max = 0;
     grant_queued_max = 0;
+    grant_queued_count = 0;
+    grant_case_max = 0;
+    grant_ready_low = 0;
     grant_timing_exact = 1;
     grant_idle_due = 0;
     grant_unexpected_said = 0;
