@@ -115,7 +115,7 @@ $(ECO_BUILD)/dtc/5_2_route.odb: $(ECO_BUILD)/dtc/eco_2_repair.odb eco/route.tcl 
 
 # extraction, the routed repair, its second round and fill by the frozen flow's own stages; -o keeps that make
 # from rebuilding the routed database by the frozen flow's rule
-$(ECO_BUILD)/dtc/6_final.odb: $(ECO_BUILD)/dtc/5_2_route.odb flow/route_extract.tcl flow/route_repair.tcl flow/route_eco.tcl flow/route_fix.tcl flow/route_fix_procs.tcl flow/routed.tcl flow/routed_detail.tcl flow/final.tcl
+$(ECO_BUILD)/dtc/6_final.odb: $(ECO_BUILD)/dtc/5_2_route.odb flow/route_extract.tcl flow/route_repair.tcl flow/route_eco.tcl flow/route_fix.tcl flow/route_fix_procs.tcl flow/route_swap.tcl flow/routed.tcl flow/routed_detail.tcl flow/final.tcl
 	$(MAKE) --no-print-directory -f flow/flow.mk $(ECO_ENV) $@ -o $<
 
 # the frozen design's stream step on the ECO build; -o keeps make from rebuilding the ECO

@@ -1,5 +1,5 @@
 source flow/tree.tcl
-load_tree_stage 5_5_fix.odb
+load_tree_stage 5_6_swap.odb
 
 # row fill
 # Only plain fillers go in, since decap cells added after routing can break spacing to the

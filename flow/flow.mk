@@ -97,7 +97,9 @@ $(FLOW_BUILD)/5_3_repair.spef: $(DTC_BUILD)/5_3_repair.odb
 # flow/route_fix.tcl)
 $(eval $(call stage,5_5_fix,5_4_eco,route_fix,$(FLOW_BUILD)/5_4_eco.spef $(FLOW_DIR)/route_fix_procs.tcl $(FLOW_DIR)/routed.tcl $(FLOW_DIR)/routed_detail.tcl $(FLOW_DIR)/rcx_guard.tcl,$(ROUTE_OPENROAD)))
 $(FLOW_BUILD)/5_4_eco.spef: $(DTC_BUILD)/5_4_eco.odb
-$(eval $(call stage,6_final,5_5_fix,final,$(FLOW_DIR)/tree.tcl))
+# threshold swaps on the misses left, with no wire changed (see flow/route_swap.tcl)
+$(eval $(call stage,5_6_swap,5_5_fix,route_swap,$(FLOW_BUILD)/5_5_fix.spef $(FLOW_DIR)/routed.tcl $(FLOW_DIR)/rcx_guard.tcl))
+$(eval $(call stage,6_final,5_6_swap,final,$(FLOW_DIR)/tree.tcl))
 
 include $(FLOW_DIR)/gds.mk
 include $(FLOW_DIR)/clock.mk
