@@ -414,3 +414,13 @@ fakeram views and are estimates.
      - 0 from the router in every stage; sign-off drc and lvs pass
      - 127,503 instances
      - ``route-eleventh.rst``
+   * - twelfth pass: the whole flow from synthesis on a new machine, every routed stage with SPEF per corner, and threshold swaps (``5_6_swap``)
+     - 23f0ffb
+     - synthesis to GDS in 3 h 41 min, swaps and GDS 28 min more; whole sign-off run started at 21:48
+     - -21.4 after the route, -21.7 after the first round, -27.3 after the second, -3.6 after the last-violation stage and the swaps (flow extraction)
+     - -0.231, -0.224, -0.132, -0.004 (flow extraction)
+     - -17.6, -4.5, -1.8, -2.6 (flow extraction, FF)
+     - 0
+     - 0 from the router in every stage
+     - 127,658 instances
+     - ``route-twelfth.rst``
