@@ -103,3 +103,8 @@ Own checks on the final database: ``scripts/check_scan.sh`` passed (16
 chains, 23,070 flops), ``make check-floorplan`` passed, and the SLVT share is
 8.6% of 116,369 cells (limit 25%). The layout picture is
 ``runs/dtc-routed.png`` (``make routed-image``).
+
+``make check-clock-tree`` on sign-off's SS and FF parasitics fails: 222
+``core_clk`` port registers lie more than 30 ps from the register mean at FF
+(-35.2 to +33.8 ps; mean 260.8 ps, skew 82.1 ps) and the 32 ``apb_prdata``
+registers at SS (eleventh pass: 59 and 32).

@@ -135,6 +135,9 @@ latest routed run that measured it.
 | row | check | figure |
 |---|---|---|
 | `dtc:slack:*` | slack | eleventh pass, corrected last stage: hold met; setup -0.69 ps at SS (func and capture, 1 endpoint). Before the correction: setup +0.2 ps, hold -3.2 ps at FF (7 scan-in endpoints) |
+| `dtc:size` | size | 108,212 cells at synthesis against the planned 50,000 (sign-off allows 75,000); cause by unit in the specification's Size section |
+| `dtc:goals:bench_max_grant_queued_latency_cycles` | goals | 29 cycles against at most 9, with 32 own allocation structures in one BWmap (`test=grants`); the link offers one grant a cycle behind up to four structures a word |
+| `dtc_eco:size`, `dtc_eco:goals:bench_max_grant_queued_latency_cycles` | size, goals | as for the frozen revision; the ECO adds 457 cells and leaves the grant path as it is |
 
 The electrical row is gone: every slew, capacitance and fanout item passes
 on the eleventh pass, and sign-off asked for the row's removal. The drc,
