@@ -8,35 +8,28 @@ frames, reassembles fragmented SDUs and sends the still-encrypted payload out
 on a 256-bit AXI4-Stream. It is one flat block in ASAP7 at 1.0 GHz, with
 SystemVerilog RTL, ORFS synthesis and the project's own Tcl stages after it.
 
-![routed layout, eleventh pass](runs/dtc-routed.png)
+![routed layout, twelfth pass](runs/dtc-routed.png)
 
-**Status: not signed off.** The eleventh pass (RTL of commit 23f0ffb, flow
-of commit 53ba3fd, `runs/route-eleventh.rst`) rebuilt the block from
-synthesis to GDS in 3 h 23 min on a new machine. A new stage after the two
-routed repair rounds, `5_5_fix`, mends the last misses with named cells and
-routes them on top of the kept wires. On the flow's extraction of the final
-database, setup reads +0.8 ps at SS and hold +9.5 ps at FF, with no pin over
-the slew limit. A whole sign-off run on this database (`signoff run signoff/dtc.toml -j 8
---record`, 1 h 47 min) ended `SIGNOFF FAIL dtc (not signed off): 26 passed;
-failed: electrical; open: slack`. Setup is met in every mode at every corner
-(+0.2 ps), and every slew, capacitance and fanout item passes: the
-electrical failure is only the pending row, removed since. Hold misses by
-3.2 ps at FF on 7 scan-in endpoints, which the flow read at +18.9 ps because
-its routed stages read their SPEF without `-corner`; commit f3f5ec0 fixes
-that reading. Drc, lvs, routing, clocks, ir, power (103.888 mW) and 20 more
-checks passed. The own clock-tree check fails (62 port registers over 30 ps
-at FF, 32 at SS on apb_clk). The views build and read back (`views: PASS`).
+**Status: not signed off.** The twelfth pass (RTL of commit 23f0ffb, flow
+of commit ad951b1, `runs/route-twelfth.rst`) rebuilt the block from
+synthesis to GDS on a new machine in 3 h 41 min, and a stage of threshold
+swaps (`5_6_swap`) followed the last-violation stage. In a whole sign-off
+run on its database (`signoff run signoff/dtc.toml -j 8 --record`, from
+21:48) setup misses by 2.7 ps at SS on one output path
+(`u_egress.u_slice.read_copy[14][2]` to `axis_tdata[222]`, func and
+capture) and hold by 2.6 ps at FF on one stage-0 register of the port
+filter (func, shift and capture); the flow read -3.6 and -2.6 ps. Equiv,
+rtl, gatesim, bench, coverage, mutants, crossings, drc, lvs, placement,
+grid, power, parasitics, electrical (19 of 19), macros and corners passed.
+The own scan, floorplan and SLVT checks pass, and the own clock-tree check
+fails (222 port registers over 30 ps at FF). The planned 50,000 cells and
+the grant bound for every grant are not met (see the table below).
 
-With the SPEF read for each corner, the stage `5_5_fix` was run again on
-the same second-round database (14 hold buffers), and the final stage, GDS
-and a second whole sign-off run followed (`-j 10 --record`, from 04:15).
-When this was written (05:45) its slack check read hold met in every mode
-at every corner and setup -0.69 ps at SS on one endpoint (`axis_tready` to
-`u_egress.u_slice.read_copy[4][3]` D, func and capture); electrical (19 of
-19), drc, lvs, routing, clocks, ir, power and 19 more checks passed. The
-run ended `SIGNOFF OPEN dtc (not signed off): 27 passed; open: slack`
-(`runs/route-eleventh.rst`). The views of this
-database read setup +1.8 ps and hold +4.6 ps (`views: PASS`).
+The eleventh pass's database, built on the machine before, ended its whole
+sign-off run `SIGNOFF OPEN dtc (not signed off): 27 passed; open: slack`
+(setup -0.69 ps on one endpoint, hold met) and its views read back
+(`views: PASS`, `runs/route-eleventh.rst`). The views of the twelfth pass
+have not been built.
 
 The tenth pass (`runs/route-tenth.rst`) read hold -0.053 ps on one endpoint
 and 3 slew pins in sign-off. The eighth pass was the last whole sign-off run
@@ -48,19 +41,19 @@ earlier passes are in `runs/index.rst`.
 
 | target | limit | result | run |
 |---|---|---|---|
-| clock | core_clk 1.0 GHz, apb_clk 100 MHz | met for setup in every mode at every corner on the eleventh pass, sign-off's timing (tenth: met; eighth: -20.2 ps) | `runs/route-eleventh.rst` |
-| setup and hold in every mode | met at SS and FF with OCV | not met, by 0.69 ps: on the eleventh pass with the corrected last stage, hold is met in every mode and setup misses by 0.69 ps at SS on one endpoint (`axis_tready` to `u_egress.u_slice.read_copy[4][3]` D), in a whole sign-off run that ended SIGNOFF OPEN on that row alone. Before the correction, by 3.2 ps: on the eleventh pass (23f0ffb, flow 53ba3fd), in a whole sign-off run, setup is met in every mode at every corner (+0.2 ps). Hold misses by 3.2 ps at FF in every mode on 7 scan-in endpoints of the PLOAM staging registers (10.5 ps in all). Tenth pass: hold -0.053 ps (1 endpoint); eighth: setup -20.2 ps, hold -8.7 ps; second: setup -386.4 ps | `runs/route-eleventh.rst`, `runs/route-tenth.rst`, `runs/route-eighth.rst` |
-| slew, capacitance | within Liberty limits | met on the eleventh pass: every slew, capacitance and fanout item of sign-off passes in every mode at every corner. Tenth pass: 3 pins over 0.32 ns at SS; eighth: 4; sixth: 52 | `runs/route-eleventh.rst`, `runs/route-tenth.rst` |
+| clock | core_clk 1.0 GHz, apb_clk 100 MHz | not met by 2.7 ps on one output path at SS on the twelfth pass, sign-off's timing (eleventh: -0.69 ps on one endpoint; tenth: met) | `runs/route-twelfth.rst` |
+| setup and hold in every mode | met at SS and FF with OCV | not met: on the twelfth pass (23f0ffb, flow ad951b1), in a whole sign-off run, setup misses by 2.7 ps at SS in func and capture on one endpoint (`u_egress.u_slice.read_copy[14][2]` to `axis_tdata[222]`), and hold by 2.6 ps at FF in func, shift and capture on one endpoint (`u_delineate.hdr_data[81]` to `u_port_filter.g_stage[0].word_value[132]` D). Eleventh pass with the corrected last stage: hold met, setup -0.69 ps on one endpoint; tenth: hold -0.053 ps; eighth: setup -20.2 ps, hold -8.7 ps | `runs/route-twelfth.rst`, `runs/route-eleventh.rst` |
+| slew, capacitance | within Liberty limits | met on the twelfth and eleventh passes: every slew, capacitance and fanout item of sign-off passes in every mode at every corner. Tenth pass: 3 pins over 0.32 ns at SS | `runs/route-twelfth.rst`, `runs/route-eleventh.rst` |
 | line rate on the workload | at least 42 Gb/s | 42.05 Gb/s | bench `test=workload` |
-| allocation structure to grant | at most 9 cycles, every grant | not met: 6 cycles for a grant that finds none waiting, up to 18 with 16 structures in four words (figure `grant_queued_latency_cycles`); the link sends one grant a cycle behind four structures a word | bench `test=grants` |
+| allocation structure to grant | at most 9 cycles, every grant | not met: 6 cycles for a grant that finds none waiting, 18 with 16 structures in four words and 29 with 32 structures in one BWmap (figure `grant_queued_latency_cycles`); the link sends one grant a cycle behind four structures a word | bench `test=grants` |
 | header-position recurrence | 1 cycle | 1 cycle | bench `test=headers` |
 | starting utilization | 54% | 54.0% at the floorplan of the frozen RTL; 54.66% for 23f0ffb in the same outline (`make check-floorplan`, sixth pass) | `make check-floorplan` |
-| SLVT share | at most 25% of cells | 8.6% of 116,214 cells on the routed eleventh pass | `scripts/check_vt_share.tcl`, `runs/route-eleventh.rst` |
-| port registers | within 30 ps of the mean arrival (sign-off limit 50) | not met on the eleventh pass (own check on sign-off's SPEF): core_clk 0 of 2,229 over 30 ps at SS (-26.3 to +27.6 ps), 62 over at FF (-30.7 to +32.8 ps; tenth pass 209, eighth 128); apb_clk 32 of 86 over at SS (worst -34.2 ps) | `make check-clock-tree`, `runs/route-eleventh.rst` |
-| scan | 16 chains, no chain mixes clocks | 16 chains, 23,070 flops (core_clk chains of 1,531 and 1,532, apb_clk chain of 96), shifted through on the eleventh pass | `scripts/check_scan.sh`, `runs/route-eleventh.rst` |
+| SLVT share | at most 25% of cells | 8.6% of 116,369 cells on the routed twelfth pass | `scripts/check_vt_share.tcl`, `runs/route-twelfth.rst` |
+| port registers | within 30 ps of the mean arrival (sign-off limit 50 ps on core_clk, 500 ps on apb_clk) | not met on the twelfth pass (own check on sign-off's SPEF): 222 core_clk port registers over 30 ps at FF (-35.2 to +33.8 ps; eleventh pass 62, tenth 209); the 32 apb_prdata registers over 30 ps at SS | `make check-clock-tree`, `runs/route-twelfth.rst` |
+| scan | 16 chains, no chain mixes clocks | 16 chains, 23,070 flops (core_clk chains of 1,531 and 1,532, apb_clk chain of 96), shifted through on the twelfth pass | `scripts/check_scan.sh`, `runs/route-twelfth.rst` |
 | static IR drop | at most 2% per rail | met, sign-off `ir` passes 2 of 2 items on the eleventh pass | `runs/route-eleventh.rst` |
 | power | the locked macro powers with the workload's activity | sign-off `power` passes 4 of 4 items on the eleventh pass: 103.888 mW, in `runs/signoff.csv` | `runs/route-eleventh.rst` |
-| DRC, LVS | clean | met on the eleventh pass (drc 3 of 3 items, lvs 7 of 7), and on the tenth, eighth and seventh | `runs/route-eleventh.rst`, `runs/route-tenth.rst` |
+| DRC, LVS | clean | met on the twelfth pass (drc 3 of 3 items, lvs 7 of 7), and on the eleventh, tenth, eighth and seventh | `runs/route-twelfth.rst` |
 | cells | about 50,000 | not met: 108,212 at synthesis of 23f0ffb, 126,843 instances after the routed repair stage; 106,029 at synthesis of df03c82, with the cause by unit in the specification's Size section | `runs/route-sixth.rst`, `make size-table` |
 
 Every figure that involves an SRAM rests on the abstract fakeram views with a
