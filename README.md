@@ -253,6 +253,29 @@ every item.
   stopped, to leave the machine to the frozen design's sign-off, so it has
   not been seen to run. The ECO has no sign-off, own checks or views on
   record.
+- The key check's first patch dropped a header through the lane keep bit, so
+  a continuation that it dropped left its context open, and a later frame
+  of the port in the same FS frame was joined to the stored first fragment.
+  The mended patch (commit 43ce0c2) keeps the keep bit, carries a key-drop
+  bit to reassembly and has admission refuse the lane as a double match, so
+  the context turns stale or block by the context rules
+  (`runs/eco-key-context.rst`). `make eco-check` passes on the twelfth
+  pass's synthesis (27,232 endpoints, 0 differ; the four `ring_ok` cones
+  were proved by one long solver query each), `make eco-check-fault` fails
+  on the frozen netlist as it should (53 endpoints), and the ECO bench's
+  three new cases fail on the first patch and pass on the mended one. On
+  the ECO revision, `signoff run signoff/dtc_eco.toml --only
+  lock,design,bench,coverage,mutants,rtl` passed lock, design, bench (16 of
+  16), coverage (lines 99.5%, branches 98.5%) and mutants (86.7% in all,
+  85.0% in control logic, the frozen design's seven survivors); its rtl
+  check could not run without the ECO's final database. On the twelfth
+  pass's database the patch took 450 cells and read -405.8 ps, its repair
+  +7.0 ps with hold -85.7 ps left to the routed rounds, and its route on the
+  kept wires stopped once at DRT-0206 on one net (`_030380_`), whose wires
+  were removed, and then ended with 81 violations for the routed rounds to
+  take. The ECO's routed rounds were still running when this was written,
+  so the ECO has no final database, whole sign-off run, own checks or views
+  on record.
 - The hand-off views of the frozen design were built from the eleventh pass
   with sign-off's parasitics and read back (`make -j2 views`, `views: PASS`,
   `runs/route-eleventh.rst`). On the views' netlist and SPEF, func and
