@@ -13,14 +13,16 @@ SystemVerilog RTL, ORFS synthesis and the project's own Tcl stages after it.
 **Status: not signed off.** The twelfth pass (RTL of commit 23f0ffb, flow
 of commit ad951b1, `runs/route-twelfth.rst`) rebuilt the block from
 synthesis to GDS on a new machine in 3 h 41 min, and a stage of threshold
-swaps (`5_6_swap`) followed the last-violation stage. In a whole sign-off
-run on its database (`signoff run signoff/dtc.toml -j 8 --record`, from
-21:48) setup misses by 2.7 ps at SS on one output path
+swaps (`5_6_swap`) followed the last-violation stage. A whole sign-off
+run on its database (`signoff run signoff/dtc.toml -j 8 --record`, 21:48 to
+23:54) ended `SIGNOFF OPEN dtc (not signed off): 25 passed; open: size,
+slack, goals`, every failure on its pending row. Setup misses by 2.7 ps at SS on one output path
 (`u_egress.u_slice.read_copy[14][2]` to `axis_tdata[222]`, func and
 capture) and hold by 2.6 ps at FF on one stage-0 register of the port
 filter (func, shift and capture); the flow read -3.6 and -2.6 ps. Equiv,
 rtl, gatesim, bench, coverage, mutants, crossings, drc, lvs, placement,
-grid, power, parasitics, electrical (19 of 19), macros and corners passed.
+grid, power (103.92 mW), parasitics, electrical (19 of 19), macros, corners,
+routing, ir, clocks, sdc, constrained and exceptions passed.
 The own scan, floorplan and SLVT checks pass, and the own clock-tree check
 fails (222 port registers over 30 ps at FF). The planned 50,000 cells and
 the grant bound for every grant are not met (see the table below).
@@ -51,8 +53,8 @@ earlier passes are in `runs/index.rst`.
 | SLVT share | at most 25% of cells | 8.6% of 116,369 cells on the routed twelfth pass | `scripts/check_vt_share.tcl`, `runs/route-twelfth.rst` |
 | port registers | within 30 ps of the mean arrival (sign-off limit 50 ps on core_clk, 500 ps on apb_clk) | not met on the twelfth pass (own check on sign-off's SPEF): 222 core_clk port registers over 30 ps at FF (-35.2 to +33.8 ps; eleventh pass 62, tenth 209); the 32 apb_prdata registers over 30 ps at SS | `make check-clock-tree`, `runs/route-twelfth.rst` |
 | scan | 16 chains, no chain mixes clocks | 16 chains, 23,070 flops (core_clk chains of 1,531 and 1,532, apb_clk chain of 96), shifted through on the twelfth pass | `scripts/check_scan.sh`, `runs/route-twelfth.rst` |
-| static IR drop | at most 2% per rail | met, sign-off `ir` passes 2 of 2 items on the eleventh pass | `runs/route-eleventh.rst` |
-| power | the locked macro powers with the workload's activity | sign-off `power` passes 4 of 4 items on the eleventh pass: 103.888 mW, in `runs/signoff.csv` | `runs/route-eleventh.rst` |
+| static IR drop | at most 2% per rail | met, sign-off `ir` passes 2 of 2 items on the twelfth pass | `runs/route-twelfth.rst` |
+| power | the locked macro powers with the workload's activity | sign-off `power` passes 4 of 4 items on the twelfth pass: 103.92 mW, in `runs/signoff.csv` | `runs/route-twelfth.rst` |
 | DRC, LVS | clean | met on the twelfth pass (drc 3 of 3 items, lvs 7 of 7), and on the eleventh, tenth, eighth and seventh | `runs/route-twelfth.rst` |
 | cells | about 50,000 | not met: 108,212 at synthesis of 23f0ffb, 126,843 instances after the routed repair stage; 106,029 at synthesis of df03c82, with the cause by unit in the specification's Size section | `runs/route-sixth.rst`, `make size-table` |
 
