@@ -128,3 +128,7 @@ The same two endpoints miss in capture (setup) and in shift and capture
 it had read the eleventh pass's last miss 2.5 ps worse. Every other check
 passed, electrical with 19 of 19 items and power at 103.92 mW. The figures
 are in ``runs/signoff.csv`` (``--record``).
+
+``make -j2 views`` on this database, with sign-off's parasitics, ended
+``views: PASS``. On the views' netlist and SPEF the func constraints read
+setup -3.6 ps and hold -2.6 ps, and shift +230.5 ps and +8.9 ps.

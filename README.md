@@ -30,8 +30,10 @@ the grant bound for every grant are not met (see the table below).
 The eleventh pass's database, built on the machine before, ended its whole
 sign-off run `SIGNOFF OPEN dtc (not signed off): 27 passed; open: slack`
 (setup -0.69 ps on one endpoint, hold met) and its views read back
-(`views: PASS`, `runs/route-eleventh.rst`). The views of the twelfth pass
-have not been built.
+(`views: PASS`, `runs/route-eleventh.rst`). The twelfth pass's views,
+built with sign-off's parasitics (`make -j2 views`), read back with
+`views: PASS`; on the views' netlist and SPEF, func reads setup -3.6 ps and
+hold -2.6 ps, and shift +230.5 ps and +8.9 ps.
 
 The tenth pass (`runs/route-tenth.rst`) read hold -0.053 ps on one endpoint
 and 3 slew pins in sign-off. The eighth pass was the last whole sign-off run
