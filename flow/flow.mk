@@ -144,8 +144,10 @@ place-modes: $(DTC_BUILD)/3_place.odb
 placed-image: $(DTC_BUILD)/3_place.odb
 	xvfb-run -a openroad -gui -no_init -threads 1 $(FLOW_DIR)/placed_image.tcl
 
+# ROUTED_IMAGE names another picture, such as runs/dtc_eco-routed.png for DTC_BUILD=build/eco/dtc
+ROUTED_IMAGE ?= runs/dtc-routed.png
 routed-image: $(DTC_BUILD)/6_final.odb
-	xvfb-run -a openroad -gui -no_init -threads 1 $(FLOW_DIR)/routed_image.tcl
+	ROUTED_IMAGE=$(ROUTED_IMAGE) xvfb-run -a openroad -gui -no_init -threads 1 $(FLOW_DIR)/routed_image.tcl
 
 signoff-early: $(DTC_BUILD)/3_place.odb
 	signoff run signoff/dtc.toml -j $(FLOW_THREADS) --early $(DTC_BUILD)/3_place.odb --out build/signoff-early

@@ -13,5 +13,5 @@ gui::set_display_controls "Shape Types/Pins" visible true
 set die [[ord::get_db_block] getDieArea]
 save_image -width 760 \
   -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] \
-  runs/dtc-routed.png
+  [expr {[info exists ::env(ROUTED_IMAGE)] ? $::env(ROUTED_IMAGE) : "runs/dtc-routed.png"}]
 exit

@@ -40,6 +40,17 @@ except = [
   "place*",
   "hold*",
   "wire*",
+  # port buffers and repair buffers of the frozen flow that the ECO's routed repair rounds
+  # resize: the legalization after a resize moves the cell, by at most 2.7 um on the ECO of
+  # the twelfth pass
+  "input*",
+  "output*",
+  "rebuffer*",
+  "fix_hold*",
+  # tie cells, which the routed repair's tie step takes off and puts back under new names;
+  # they are named after the flop whose pin they tie, with a number, and are the only cells
+  # of the frozen database with '__' after '$_'
+  "*$_*__*",
 ]
 reason = "a functional ECO: the cones of the changed registers are replaced, and the key check adds 53 flops and one clock gate; macros, pins, outline, every other flop and the existing tree cells stay where they were, and only new and resized cells are legalized"
 
