@@ -115,8 +115,15 @@ $(ECO_BUILD)/dtc/5_2_route.odb: $(ECO_BUILD)/dtc/eco_2_repair.odb eco/route.tcl 
 
 # extraction, the routed repair, its second round and fill by the frozen flow's own stages; -o keeps that make
 # from rebuilding the routed database by the frozen flow's rule
-$(ECO_BUILD)/dtc/6_final.odb: $(ECO_BUILD)/dtc/5_2_route.odb flow/route_extract.tcl flow/route_repair.tcl flow/route_eco.tcl flow/route_fix.tcl flow/route_fix_procs.tcl flow/route_swap.tcl flow/routed.tcl flow/routed_detail.tcl flow/final.tcl
+# The event registers are then given the patched synthesis's names (eco/names.tcl), which
+# renames cells only, once.
+$(ECO_BUILD)/dtc/6_final.odb: $(ECO_BUILD)/dtc/5_2_route.odb flow/route_extract.tcl flow/route_repair.tcl flow/route_eco.tcl flow/route_fix.tcl flow/route_fix_procs.tcl flow/route_swap.tcl flow/routed.tcl flow/routed_detail.tcl flow/final.tcl \
+  eco/names.tcl $(ECO_BUILD)/dtc/1_synth.v $(ECO_START_NETLIST)
 	$(MAKE) --no-print-directory -f flow/flow.mk $(ECO_ENV) $@ -o $<
+	ECO_NAMES_DB=$@ ECO_NAMES_SYNTH=$(ECO_BUILD)/dtc/1_synth.v ECO_NAMES_FROZEN=$(ECO_START_NETLIST) \
+	  openroad -exit -no_init -threads 1 eco/names.tcl > $(ECO_BUILD)/flow/logs/eco_names.log 2>&1 || \
+	  { tail -n 5 $(ECO_BUILD)/flow/logs/eco_names.log; exit 1; }
+	grep '^names:' $(ECO_BUILD)/flow/logs/eco_names.log
 
 # the frozen design's stream step on the ECO build; -o keeps make from rebuilding the ECO
 # database by the frozen flow's rule
