@@ -435,10 +435,10 @@ view is missing, empty or fails one of these checks, and
 ECO revision
 ------------
 
-The late change lands as an ECO on the signed-off database, and its views are
-built as ``dtc_eco`` from ``build/eco/dtc/``. The outline, the pins and the
-macro placement stay as they are, so the pin map, the abstract's pins and the
-supply straps above hold for both revisions, and no port changes.
+The late change lands as an ECO on the frozen revision's routed database, and
+its views are built as ``dtc_eco`` from ``build/eco/dtc/``. The outline, the
+pins and the macro placement stay as they are, so the pin map, the abstract's
+pins and the supply straps above hold for both revisions, and no port changes.
 
 The ECO revision drops every XGEM frame whose key index (1 or 2) names a key
 that software has not marked valid, on each header lane beside the bitmap

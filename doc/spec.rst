@@ -18,7 +18,7 @@ The block exists in two revisions. The frozen revision (``ID`` 0x0D7C0001)
 is built from the RTL as frozen for sign-off. The ECO revision (``ID``
 0x0D7C0002) is the same RTL with the patch in ``eco/``, applied to a copy at
 build time, and adds the key check of the header lanes (see Key check). It is
-implemented as an ECO on the signed-off database of the frozen revision.
+implemented as an ECO on the routed database of the frozen revision.
 Everything in this document holds for both revisions unless a section says
 otherwise.
 

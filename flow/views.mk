@@ -3,6 +3,9 @@
 # folder.
 VIEWS_BUILD ?= $(DTC_BUILD)
 VIEWS_NAME ?= dtc
+# the cell that every view describes: the block's top module, the same in both revisions, since
+# the ECO's views replace the frozen ones as a whole
+VIEWS_CELL ?= dtc
 
 # The views take the database and GDS as they stand (make route gds first). Their absolute
 # paths match no flow rule, so a views run never starts a flow stage with its 8 or 12 threads.
@@ -27,7 +30,7 @@ VIEWS_SDCS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_PREFIX)_$(mode).sdc)
 VIEWS_LIBS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_PREFIX)_$(mode)_$(corner).lib))
 VIEWS_LAYOUT := $(VIEWS_PREFIX).lef $(VIEWS_PREFIX).v $(VIEWS_PREFIX)_power.v
 VIEWS_FILES := $(VIEWS_PREFIX).gds $(VIEWS_LAYOUT) $(VIEWS_SPEFS) $(VIEWS_SDCS) $(VIEWS_LIBS)
-VIEWS_ENV := VIEWS_NAME=$(VIEWS_NAME) VIEWS_DB=$(VIEWS_DB)
+VIEWS_ENV := VIEWS_NAME=$(VIEWS_NAME) VIEWS_CELL=$(VIEWS_CELL) VIEWS_DB=$(VIEWS_DB)
 
 .PHONY: views views-fault
 
@@ -100,7 +103,7 @@ $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call vi
 
 # each mode's constraints on the netlist and parasitics views alone
 $(VIEWS_DIR)/check_%.txt: $(VIEWS_PREFIX)_%.sdc $(VIEWS_PREFIX).v $(VIEWS_SPEFS) scripts/check_view_sdc.tcl
-	VIEWS_DIR=$(VIEWS_DIR) VIEWS_NAME=$(VIEWS_NAME) VIEWS_MODE=$* \
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_NAME=$(VIEWS_NAME) VIEWS_CELL=$(VIEWS_CELL) VIEWS_MODE=$* \
 	  $(VIEWS_OPENROAD) -log $(VIEWS_LOGS)/check_$*.log scripts/check_view_sdc.tcl
 	grep '^sdc:' $(VIEWS_LOGS)/check_$*.log > $@
 
@@ -111,7 +114,7 @@ $(VIEWS_DIR)/check.txt: $(VIEWS_FILES) $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR
 	  [ -s $$file ] || { echo "views: $$file is missing or empty"; exit 1; }; \
 	done
 	cat $(VIEWS_DIR)/parasitics.txt > $@.tmp
-	VIEWS_DIR=$(VIEWS_DIR) VIEWS_NAME=$(VIEWS_NAME) $(VIEWS_OPENROAD) -log $(VIEWS_LOGS)/check.log scripts/check_views.tcl
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_NAME=$(VIEWS_NAME) VIEWS_CELL=$(VIEWS_CELL) $(VIEWS_OPENROAD) -log $(VIEWS_LOGS)/check.log scripts/check_views.tcl
 	grep -E '^(lef|lib|verilog|spef|sdc|views):|^FAIL' $(VIEWS_LOGS)/check.log >> $@.tmp
 	cat $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/check_$(mode).txt) >> $@.tmp
 	for mode in $(VIEWS_MODES); do \
@@ -151,7 +154,7 @@ views-fault-corners: $(VIEWS_FILES)
 views-fault-netlist: $(VIEWS_FILES)
 	$(call views_fault_folder,netlist)
 	ln -sf $(abspath $(VIEWS_PREFIX)_power.v) $(VIEWS_FAULT)/netlist/$(VIEWS_NAME).v
-	if VIEWS_DIR=$(VIEWS_FAULT)/netlist VIEWS_NAME=$(VIEWS_NAME) $(VIEWS_OPENROAD) scripts/check_views.tcl \
+	if VIEWS_DIR=$(VIEWS_FAULT)/netlist VIEWS_NAME=$(VIEWS_NAME) VIEWS_CELL=$(VIEWS_CELL) $(VIEWS_OPENROAD) scripts/check_views.tcl \
 	    > $(VIEWS_LOGS)/fault_netlist.log 2>&1; then \
 	  echo "check_views passed a plain netlist with taps"; exit 1; \
 	fi
@@ -169,7 +172,7 @@ views-fault-read: $(VIEWS_FILES)
 	  > $(VIEWS_FAULT)/read/model/func_FF.sdc
 	awk '/^\*D_NET / && !dropped { dropped = 1; skip = 1 } skip && /^\*END/ { skip = 0; next } !skip' \
 	  $(VIEWS_PREFIX)_FF.spef > $(VIEWS_FAULT)/read/$(VIEWS_NAME)_FF.spef
-	if VIEWS_DIR=$(VIEWS_FAULT)/read VIEWS_NAME=$(VIEWS_NAME) $(VIEWS_OPENROAD) scripts/check_views.tcl \
+	if VIEWS_DIR=$(VIEWS_FAULT)/read VIEWS_NAME=$(VIEWS_NAME) VIEWS_CELL=$(VIEWS_CELL) $(VIEWS_OPENROAD) scripts/check_views.tcl \
 	    > $(VIEWS_LOGS)/fault_read.log 2>&1; then \
 	  echo "check_views passed a moved pin, a driven model and a missing net"; exit 1; \
 	fi
@@ -183,7 +186,7 @@ views-fault-sdc: $(VIEWS_FILES)
 	rm $(VIEWS_FAULT)/sdc/$(VIEWS_NAME)_func.sdc
 	sed 's|-reference_pin \[get_pins {[^}]*}\]|-reference_pin [get_pins {u_moved/CLK}]|' $(VIEWS_PREFIX)_func.sdc \
 	  > $(VIEWS_FAULT)/sdc/$(VIEWS_NAME)_func.sdc
-	if VIEWS_DIR=$(VIEWS_FAULT)/sdc VIEWS_NAME=$(VIEWS_NAME) VIEWS_MODE=func $(VIEWS_OPENROAD) scripts/check_view_sdc.tcl \
+	if VIEWS_DIR=$(VIEWS_FAULT)/sdc VIEWS_NAME=$(VIEWS_NAME) VIEWS_CELL=$(VIEWS_CELL) VIEWS_MODE=func $(VIEWS_OPENROAD) scripts/check_view_sdc.tcl \
 	    > $(VIEWS_LOGS)/fault_sdc.log 2>&1; then \
 	  echo "check_view_sdc passed a reference pin that is not in the netlist"; exit 1; \
 	fi

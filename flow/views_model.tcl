@@ -45,4 +45,5 @@ if {[regexp -line {^\[WARNING STA-\d+\].*not found} $sdc_log line]} {
 }
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name ${name}_${mode}_${process} -cell_name $name $::env(VIEWS_LIB)
+# the cell is the block's top module in both revisions, and the library is named after the views
+write_timing_model -library_name ${name}_${mode}_${process} -cell_name $::env(VIEWS_CELL) $::env(VIEWS_LIB)

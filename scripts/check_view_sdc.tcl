@@ -1,7 +1,7 @@
-# usage: VIEWS_DIR=build/views/dtc VIEWS_NAME=dtc VIEWS_MODE=func openroad -exit -no_init -threads 1 scripts/check_view_sdc.tcl
+# usage: VIEWS_DIR=build/views/dtc VIEWS_NAME=dtc VIEWS_CELL=dtc VIEWS_MODE=func openroad -exit -no_init -threads 1 scripts/check_view_sdc.tcl
 source flow/common.tcl
 
-foreach variable {VIEWS_DIR VIEWS_NAME VIEWS_MODE} {
+foreach variable {VIEWS_DIR VIEWS_NAME VIEWS_CELL VIEWS_MODE} {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {
     puts "sdc: FAIL $variable is not set"
     exit 1
@@ -21,7 +21,8 @@ foreach ram $ram_masters {
 }
 read_libraries
 read_verilog $dir/$name.v
-link_design $name
+# the block's top module, the same in both revisions
+link_design $::env(VIEWS_CELL)
 read_spef -corner slow $dir/${name}_SS.spef
 read_spef -corner fast $dir/${name}_FF.spef
 

@@ -1,4 +1,4 @@
-# usage: VIEWS_DIR=build/views/dtc VIEWS_NAME=dtc openroad -exit -no_init -threads 1 scripts/check_views.tcl
+# usage: VIEWS_DIR=build/views/dtc VIEWS_NAME=dtc VIEWS_CELL=dtc openroad -exit -no_init -threads 1 scripts/check_views.tcl
 source flow/common.tcl
 
 set failures {}
@@ -13,11 +13,13 @@ proc stop {message} {
   exit 1
 }
 
-foreach variable {VIEWS_DIR VIEWS_NAME} {
+foreach variable {VIEWS_DIR VIEWS_NAME VIEWS_CELL} {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} { stop "$variable is not set" }
 }
 set dir $::env(VIEWS_DIR)
 set name $::env(VIEWS_NAME)
+# the cell that every view describes, the block's top module
+set cell $::env(VIEWS_CELL)
 set modes {func shift capture}
 set corners {SS FF}
 set files [list $dir/$name.gds $dir/$name.lef $dir/$name.v $dir/${name}_power.v]
@@ -40,8 +42,8 @@ proc differ {first second} {
 # abstract
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $dir/$name.lef
-set abstract [[ord::get_db] findMaster $name]
-if {$abstract eq "NULL"} { stop "$dir/$name.lef holds no macro $name" }
+set abstract [[ord::get_db] findMaster $cell]
+if {$abstract eq "NULL"} { stop "$dir/$name.lef holds no macro $cell" }
 set lef_pins {}
 set supplies {}
 foreach mterm [$abstract getMTerms] {
@@ -54,7 +56,7 @@ foreach mterm [$abstract getMTerms] {
 set signal_pins [lsort $lef_pins]
 set lef_pins [lsort [concat $lef_pins $supplies]]
 set obstructed [lsort -unique [lmap box [$abstract getObstructions] { [$box getTechLayer] getName }]]
-puts [format "lef: %s %s, %.3f x %.3f um, %d signal pins, supplies %s, obstructions on %s" $name [$abstract getType] \
+puts [format "lef: %s %s, %.3f x %.3f um, %d signal pins, supplies %s, obstructions on %s" $cell [$abstract getType] \
   [ord::dbu_to_microns [$abstract getWidth]] [ord::dbu_to_microns [$abstract getHeight]] [llength $signal_pins] \
   [join [lsort $supplies] ,] [join $obstructed ,]]
 if {[$abstract getType] ne "BLOCK"} { fail "the abstract is of class [$abstract getType], not BLOCK" }
@@ -145,8 +147,8 @@ foreach mode $modes {
   foreach corner $corners process {slow fast} {
     set library ${name}_${mode}_$corner
     read_liberty -corner $process $dir/$library.lib
-    set model [[sta::find_liberty $library] find_liberty_cell $name]
-    if {$model eq "NULL"} { fail "$library.lib holds no cell $name"; continue }
+    set model [[sta::find_liberty $library] find_liberty_cell $cell]
+    if {$model eq "NULL"} { fail "$library.lib holds no cell $cell"; continue }
     set roles {}
     foreach arcs [$model timing_arc_sets] { dict incr roles [$arcs role] }
     set counts [lmap role {setup hold "Reg Clk to Q"} { expr {[dict exists $roles $role] ? [dict get $roles $role] : 0} }]
@@ -179,7 +181,7 @@ foreach lef [list {*}[lmap vt {R L SL} { format $platform/lef/asap7sc7p5t_28_%s_
   read_lef $lef
 }
 read_verilog $dir/$name.v
-link_design $name
+link_design $cell
 set block [ord::get_db_block]
 set ports [lsort [lmap bterm [$block getBTerms] { $bterm getName }]]
 puts "verilog: $name.v links with [llength [$block getInsts]] instances and [llength $ports] ports"

@@ -7,4 +7,4 @@ read_sdc $::env(VIEWS_MODEL_SDC)
 set_propagated_clock [all_clocks]
 
 # the fast model from a session that holds the slow corner too
-write_timing_model -scene fast -library_name $::env(VIEWS_NAME)_func_FF -cell_name $::env(VIEWS_NAME) $::env(VIEWS_LIB)
+write_timing_model -scene fast -library_name $::env(VIEWS_NAME)_func_FF -cell_name $::env(VIEWS_CELL) $::env(VIEWS_LIB)
