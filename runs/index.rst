@@ -416,7 +416,7 @@ fakeram views and are estimates.
      - ``route-eleventh.rst``
    * - twelfth pass: the whole flow from synthesis on a new machine, every routed stage with SPEF per corner, and threshold swaps (``5_6_swap``)
      - 23f0ffb
-     - synthesis to GDS in 3 h 41 min, swaps and GDS 28 min more; whole sign-off run started at 21:48
+     - synthesis to GDS in 3 h 41 min, swaps and GDS 28 min more; whole sign-off run, SIGNOFF OPEN: size, slack and goals open on their pending rows, setup -2.7 ps at SS and hold -2.6 ps at FF on one endpoint each
      - -21.4 after the route, -21.7 after the first round, -27.3 after the second, -3.6 after the last-violation stage and the swaps (flow extraction)
      - -0.231, -0.224, -0.132, -0.004 (flow extraction)
      - -17.6, -4.5, -1.8, -2.6 (flow extraction, FF)

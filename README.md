@@ -27,6 +27,25 @@ The own scan, floorplan and SLVT checks pass, and the own clock-tree check
 fails (222 port registers over 30 ps at FF). The planned 50,000 cells and
 the grant bound for every grant are not met (see the table below).
 
+**ECO revision: not signed off.** The late change (the key check, with the
+key-drop rule of commit 43ce0c2) was taken as an ECO into a copy of the
+twelfth pass's routed database (`runs/eco-route-twelfth.rst`): 457 cells
+from the patched synthesis, 49 endpoints rewired, then the frozen flow's two
+routed repair rounds, its last-violation and swap stages, fill and GDS, and a
+step that gives the counters' event registers the patched synthesis's names
+(`eco/names.tcl`). Its whole sign-off run (`signoff run signoff/dtc_eco.toml
+-j 12 --record`, commit aba195b's database, from 03:46) was still running
+when this was written; slack and electrical had failed, and lock, structure,
+design, frozen, bench, placement, coverage, rtl, crossings, gatesim, grid,
+mutants, drc, lvs, power, macros, parasitics, corners and ir had passed.
+Setup misses by 5.0 ps at SS on the frozen revision's output path
+(`axis_tdata[222]`), hold is met, and one new gate reads the `core_rst_n`
+port beside its input buffer (`electrical`, port buffers). The own scan,
+reset, floorplan and SLVT checks pass on the ECO, and the clock-tree check
+fails as on the frozen revision (390 port registers over 30 ps at FF). Its
+views read back with `views: PASS` (func setup -2.6 ps and hold +6.0 ps on
+the views' netlist and SPEF).
+
 The eleventh pass's database, built on the machine before, ended its whole
 sign-off run `SIGNOFF OPEN dtc (not signed off): 27 passed; open: slack`
 (setup -0.69 ps on one endpoint, hold met) and its views read back
@@ -43,22 +62,27 @@ earlier passes are in `runs/index.rst`.
 
 ## Targets and results
 
-| target | limit | result | run |
-|---|---|---|---|
-| clock | core_clk 1.0 GHz, apb_clk 100 MHz | not met by 2.7 ps on one output path at SS on the twelfth pass, sign-off's timing (eleventh: -0.69 ps on one endpoint; tenth: met) | `runs/route-twelfth.rst` |
-| setup and hold in every mode | met at SS and FF with OCV | not met: on the twelfth pass (23f0ffb, flow ad951b1), in a whole sign-off run, setup misses by 2.7 ps at SS in func and capture on one endpoint (`u_egress.u_slice.read_copy[14][2]` to `axis_tdata[222]`), and hold by 2.6 ps at FF in func, shift and capture on one endpoint (`u_delineate.hdr_data[81]` to `u_port_filter.g_stage[0].word_value[132]` D). Eleventh pass with the corrected last stage: hold met, setup -0.69 ps on one endpoint; tenth: hold -0.053 ps; eighth: setup -20.2 ps, hold -8.7 ps | `runs/route-twelfth.rst`, `runs/route-eleventh.rst` |
-| slew, capacitance | within Liberty limits | met on the twelfth and eleventh passes: every slew, capacitance and fanout item of sign-off passes in every mode at every corner. Tenth pass: 3 pins over 0.32 ns at SS | `runs/route-twelfth.rst`, `runs/route-eleventh.rst` |
-| line rate on the workload | at least 42 Gb/s | 42.05 Gb/s | bench `test=workload` |
-| allocation structure to grant | at most 9 cycles, every grant | not met: 6 cycles for a grant that finds none waiting, 18 with 16 structures in four words and 29 with 32 structures in one BWmap (figure `grant_queued_latency_cycles`); the link sends one grant a cycle behind four structures a word | bench `test=grants` |
-| header-position recurrence | 1 cycle | 1 cycle | bench `test=headers` |
-| starting utilization | 54% | 54.0% at the floorplan of the frozen RTL; 54.66% for 23f0ffb in the same outline (`make check-floorplan`, sixth pass) | `make check-floorplan` |
-| SLVT share | at most 25% of cells | 8.6% of 116,369 cells on the routed twelfth pass | `scripts/check_vt_share.tcl`, `runs/route-twelfth.rst` |
-| port registers | within 30 ps of the mean arrival (sign-off limit 50 ps on core_clk, 500 ps on apb_clk) | not met on the twelfth pass (own check on sign-off's SPEF): 222 core_clk port registers over 30 ps at FF (-35.2 to +33.8 ps; eleventh pass 62, tenth 209); the 32 apb_prdata registers over 30 ps at SS | `make check-clock-tree`, `runs/route-twelfth.rst` |
-| scan | 16 chains, no chain mixes clocks | 16 chains, 23,070 flops (core_clk chains of 1,531 and 1,532, apb_clk chain of 96), shifted through on the twelfth pass | `scripts/check_scan.sh`, `runs/route-twelfth.rst` |
-| static IR drop | at most 2% per rail | met, sign-off `ir` passes 2 of 2 items on the twelfth pass | `runs/route-twelfth.rst` |
-| power | the locked macro powers with the workload's activity | sign-off `power` passes 4 of 4 items on the twelfth pass: 103.92 mW, in `runs/signoff.csv` | `runs/route-twelfth.rst` |
-| DRC, LVS | clean | met on the twelfth pass (drc 3 of 3 items, lvs 7 of 7), and on the eleventh, tenth, eighth and seventh | `runs/route-twelfth.rst` |
-| cells | about 50,000 | not met: 108,212 at synthesis of 23f0ffb, 126,843 instances after the routed repair stage; 106,029 at synthesis of df03c82, with the cause by unit in the specification's Size section | `runs/route-sixth.rst`, `make size-table` |
+The frozen revision's figures are from the twelfth pass (RTL 23f0ffb, flow
+ad951b1, `runs/route-twelfth.rst`), the ECO revision's from the ECO on that
+database (`runs/eco-route-twelfth.rst`); each sign-off figure is from the
+configuration's whole run.
+
+| target | limit | frozen revision | ECO revision | run |
+|---|---|---|---|---|
+| clock | core_clk 1.0 GHz, apb_clk 100 MHz | not met by 2.7 ps on one output path at SS (eleventh pass: -0.69 ps on one endpoint; tenth: met) | not met by 5.0 ps on the same output path at SS | sign-off `slack` |
+| setup and hold in every mode | met at SS and FF with OCV | not met: setup -2.7 ps at SS in func and capture on one endpoint (`u_egress.u_slice.read_copy[14][2]` to `axis_tdata[222]`), hold -2.6 ps at FF in func, shift and capture on one endpoint (`u_delineate.hdr_data[81]` to `u_port_filter.g_stage[0].word_value[132]` D) | not met: setup -5.0 ps at SS in func and capture on the same endpoint, hold met in every mode | sign-off `slack` |
+| slew, capacitance | within Liberty limits | met: every slew, capacitance and fanout item passes in every mode at every corner | met; the port-buffer item fails, since one new gate reads `core_rst_n` beside its input buffer | sign-off `electrical` |
+| line rate on the workload | at least 42 Gb/s | 42.05 Gb/s | 42.05 Gb/s | bench `test=workload` |
+| allocation structure to grant | at most 9 cycles, every grant | not met: 6 cycles for a grant that finds none waiting, 18 with 16 structures in four words and 29 with 32 structures in one BWmap (figure `grant_queued_latency_cycles`); the link sends one grant a cycle behind four structures a word | not met, as the frozen revision: the ECO leaves the grant path as it is | bench `test=grants` |
+| header-position recurrence | 1 cycle | 1 cycle | 1 cycle | bench `test=headers` |
+| starting utilization | 54% | 54.0% at the floorplan of the frozen RTL; 54.66% for 23f0ffb in the same outline (sixth pass) | the frozen outline, pins and macros, kept (sign-off `frozen`) | `make check-floorplan` |
+| SLVT share | at most 25% of cells | 8.6% of 116,369 cells | 8.8% of 117,179 cells | `scripts/check_vt_share.tcl` |
+| port registers | within 30 ps of the mean arrival (sign-off limit 50 ps on core_clk, 500 ps on apb_clk) | not met (own check on sign-off's SPEF): 222 core_clk port registers over 30 ps at FF (-35.2 to +33.8 ps), the 32 apb_prdata registers over 30 ps at SS | not met: 390 core_clk port registers over 30 ps at FF (-33.8 to +35.7 ps), the 32 apb_prdata registers at SS | `make check-clock-tree` |
+| scan | 16 chains, no chain mixes clocks | 16 chains, 23,070 flops, shifted through | 16 chains, 23,121 flops (core_clk chains of 1,531 to 1,553), shifted through | `scripts/check_scan.sh` |
+| static IR drop | at most 2% per rail | met, `ir` 2 of 2 items | met, `ir` 2 of 2 items | sign-off `ir` |
+| power | the locked macro powers with the workload's activity | `power` 4 of 4 items: 103.92 mW | `power` 4 of 4 items | sign-off `power`, `runs/signoff.csv` |
+| DRC, LVS | clean | met (drc 3 of 3 items, lvs 7 of 7), as on the eleventh, tenth, eighth and seventh passes | met (drc 3 of 3, lvs 7 of 7) | sign-off `drc`, `lvs` |
+| cells | about 50,000 | not met: 108,212 at synthesis of 23f0ffb, with the cause by unit in the specification's Size section | not met: 457 cells more in the patch | sign-off `size`, `make size-table` |
 
 Every figure that involves an SRAM rests on the abstract fakeram views with a
 typical-only timing model and is an estimate.
@@ -131,10 +155,12 @@ latest routed run that measured it.
 
 | row | check | figure |
 |---|---|---|
-| `dtc:slack:*` | slack | eleventh pass, corrected last stage: hold met; setup -0.69 ps at SS (func and capture, 1 endpoint). Before the correction: setup +0.2 ps, hold -3.2 ps at FF (7 scan-in endpoints) |
-| `dtc:size` | size | 108,212 cells at synthesis against the planned 50,000 (sign-off allows 75,000); cause by unit in the specification's Size section |
-| `dtc:goals:bench_max_grant_queued_latency_cycles` | goals | 29 cycles against at most 9, with 32 own allocation structures in one BWmap (`test=grants`); the link offers one grant a cycle behind up to four structures a word |
-| `dtc_eco:size`, `dtc_eco:goals:bench_max_grant_queued_latency_cycles` | size, goals | as for the frozen revision; the ECO adds 457 cells and leaves the grant path as it is |
+| `dtc:slack:*` | slack | twelfth pass: setup -2.7 ps at SS (func and capture, `axis_tdata[222]`), hold -2.6 ps at FF (func, shift and capture, one port filter register) |
+| `dtc:size`, `dtc_eco:size` | size | 108,212 cells at synthesis against the planned 50,000 (sign-off allows 75,000); cause by unit in the specification's Size section; the ECO adds 457 cells |
+| `dtc:goals:bench_max_grant_queued_latency_cycles`, `dtc_eco:goals:...` | goals | 29 cycles against at most 9, with 32 own allocation structures in one BWmap (`test=grants`); the link offers one grant a cycle behind up to four structures a word; the ECO leaves the grant path as it is |
+| `dtc_eco:slack:*` | slack | ECO: setup -5.0 ps at SS (func and capture) on the frozen revision's `axis_tdata[222]` path; hold met |
+| `dtc_eco:electrical:port_buffers` | electrical | ECO: one gate of the patch's fragment reads the `core_rst_n` port net beside its input buffer, because `eco/fragment.map` names the port as its source; the fix needs the ECO laid out again |
+| `clock-tree` | own check | frozen: 222 core_clk port registers over 30 ps at FF and the 32 `apb_prdata` registers at SS; ECO: 390 and the same 32 |
 
 The electrical row is gone: every slew, capacitance and fanout item passes
 on the eleventh pass, and sign-off asked for the row's removal. The drc,
@@ -213,78 +239,48 @@ every item.
   interface does not give.
 - The late change (the key check, ECO revision) has its specification, the
   RTL and bench patches in `eco/` (`make eco-rtl`), `designs/dtc_eco.json` and
-  `signoff/dtc_eco.toml`. `make eco-bench` passes lock, design and bench on
-  commit fb2b460 (16 of 16 items, 42.052 Gb/s, grant latency 6, header
-  recurrence 1). Gate-level simulation and coverage of the ECO revision have
-  not been run. On the seventh pass's database (the sixth pass's, saved
-  before extraction) the ECO stage compared the netlists, took 397 cells into
-  a copy of the routed database with 38 endpoints rewired, and read -420.2 ps
-  on placement parasitics after the patch. Its repair before routing, now on
-  placement parasitics (global-route parasitics had stopped it at RSZ-0074
-  and GRT-0703 on the frozen database's stale guides), added 62 cells and
-  resized 130 and read -3.2 ps, hold -95.7 ps left to the routed repair. Its
-  incremental detailed route stopped twice at DRT-0206 on five nets of the
-  frozen repair stage whose wire misses a pin (1,857 violations left with the
-  guides of routed nets cleared, 45 with them kept). `eco/route.tcl` now
-  removes those nets' wires and routes again, and the second attempt ended
-  with 45 violations. The frozen flow's routed repair stage then routed with
-  0 violations and read setup -16.3 ps and hold -6.3 ps on its extraction, and
-  `make eco-gds` passed (`runs/eco-route-seventh.rst`). The ECO's whole
-  sign-off, own checks and views have not been run, and `make eco-check` was
-  not run on that netlist. On the ninth pass's synthesis of the frozen and the
-  patched RTL, `make eco-check` passed (27,221 endpoints, 0 differ; 6,547 of
-  them equal on random patterns only, outside the patch, where sign-off's
-  `equiv` decides; 2 solver calls undecided; 18 min) and `make eco-check-fault`
-  saw the check fail on the frozen netlist (38 endpoints differ, 42 registers
-  without a pair). `make signoff` now runs both. On commit 4ead7c7 the ECO
-  revision's RTL checks passed (`signoff run signoff/dtc_eco.toml --only
-  lock,design,bench,coverage,mutants`): bench 16 of 16 items, 42.052 Gb/s,
-  lines 99.5% and branches 98.5%; mutants 26 of 30 caught, and 17 of 20 in
-  control logic, with the same seven survivors as the frozen design. On the
-  tenth pass's database (`make eco-route ECO_THREADS=6 ROUTE_THREADS=6`), the
-  ECO took 397 cells and 10 spares and rewired 38 endpoints, and its detailed
-  route ended with 0 violations; that build was lost with its machine. On
-  the eleventh pass's synthesis, `make eco-check` passed again (27,221
-  endpoints, 0 differ, 2 solver calls undecided) and `make eco-check-fault`
-  failed as it should (38 endpoints differ). On the eleventh pass's database
-  (`nice make eco-route eco-gds ECO_THREADS=4 ROUTE_THREADS=6
-  FLOW_THREADS=4`, beside the sign-off run) the patch read -421.8 ps on
-  placement parasitics and its repair -5.6 ps (69 cells added, 154 resized),
-  hold -79.6 ps left to the routed repair. Its detailed route on top of the
-  kept wires stopped at DRT-1231 on `u_ploam.g_staging[15].value[0]` SI, an
-  untouched scan flop. `eco/route.tcl` now sends such a stop to a session of
-  its own that routes from the guides alone; that path was started and then
-  stopped, to leave the machine to the frozen design's sign-off, so it has
-  not been seen to run. The ECO has no sign-off, own checks or views on
-  record.
-- The key check's first patch dropped a header through the lane keep bit, so
-  a continuation that it dropped left its context open, and a later frame
-  of the port in the same FS frame was joined to the stored first fragment.
-  The mended patch (commit 43ce0c2) keeps the keep bit, carries a key-drop
-  bit to reassembly and has admission refuse the lane as a double match, so
-  the context turns stale or block by the context rules
-  (`runs/eco-key-context.rst`). `make eco-check` passes on the twelfth
-  pass's synthesis (27,232 endpoints, 0 differ; the four `ring_ok` cones
-  were proved by one long solver query each), `make eco-check-fault` fails
-  on the frozen netlist as it should (53 endpoints), and the ECO bench's
-  three new cases fail on the first patch and pass on the mended one. On
-  the ECO revision, `signoff run signoff/dtc_eco.toml --only
-  lock,design,bench,coverage,mutants,rtl` passed lock, design, bench (16 of
-  16), coverage (lines 99.5%, branches 98.5%) and mutants (86.7% in all,
-  85.0% in control logic, the frozen design's seven survivors); its rtl
-  check could not run without the ECO's final database. On the twelfth
-  pass's database the patch took 450 cells and read -405.8 ps, its repair
-  +7.0 ps with hold -85.7 ps left to the routed rounds, and its route on the
-  kept wires stopped once at DRT-0206 on one net (`_030380_`), whose wires
-  were removed, and then ended with 81 violations for the routed rounds to
-  take. The ECO's routed rounds were still running when this was written,
-  so the ECO has no final database, whole sign-off run, own checks or views
-  on record.
-- The hand-off views of the frozen design were built from the eleventh pass
-  with sign-off's parasitics and read back (`make -j2 views`, `views: PASS`,
-  `runs/route-eleventh.rst`). On the views' netlist and SPEF, func and
-  capture read setup +1.5 ps and hold -3.2 ps, and shift +222.6 ps and
-  +12.3 ps. The ECO's views have not been built.
+  `signoff/dtc_eco.toml`. The key check's first patch dropped a header
+  through the lane keep bit, so a continuation that it dropped left its
+  context open and a later frame of the port was joined to the stored first
+  fragment. The mended patch (commit 43ce0c2) carries a key-drop bit to
+  reassembly, where admission refuses the lane as a double match, so the
+  context turns stale or block by the context rules
+  (`runs/eco-key-context.rst`). `make eco-check` passes on the twelfth pass's
+  synthesis (27,232 endpoints, 0 differ) and `make eco-check-fault` fails on
+  the frozen netlist as it should (53 endpoints).
+- The ECO on the twelfth pass's database (`runs/eco-route-twelfth.rst`):
+  the patch read -405.8 ps on global-route parasitics and its repair +7.0 ps;
+  the route on the kept wires ended with 81 violations, which the first
+  routed round's route from the guides took to 0. The flow's extraction
+  then read setup -27.3, -7.6 and -2.6 ps and hold -45.8, -5.7 and +6.0 ps
+  after the first round, the second round and the last-violation stage.
+  The new counter's 32 flops hang behind a new clock gate on a leaf of the
+  frozen tree and are clocked about 100 ps after their scan neighbours at
+  FF, which gave -98.0 ps of hold on their scan inputs before the routed
+  rounds filled it with hold buffers; a gate hung at a tap net, as the
+  frozen tree's gates are, was not tried. Why the first round's hold repair
+  stopped at -47.7 ps, where the same repair alone reached +5.3 ps, is not
+  traced.
+- The ECO's whole sign-off run found three faults of the ECO steps, each
+  with its run in `runs/eco-route-twelfth.rst`. The `frozen` check counted
+  11 cells that the routed rounds resize and re-make; they are named in the
+  exceptions now. `equiv` and `rtl` failed on the counters, because each
+  frozen event register holds the bit that the patched synthesis names three
+  places higher; `eco/names.tcl` renames them after the final stage, and
+  `rtl` then passed 7 of 7 items. One gate of the fragment reads the
+  `core_rst_n` port net (`electrical`, port buffers), which is open on its
+  pending row: the patch step wires a port source of `eco/fragment.map` to
+  the port's own net, and a fix needs the ECO laid out again.
+- The hand-off views of both revisions read back with `views: PASS`
+  (`make -j2 views`, and `VIEWS_BUILD=build/eco/dtc VIEWS_NAME=dtc_eco` for
+  the ECO), with sign-off's parasitics; every view describes the cell `dtc`.
+  On the views' netlist and SPEF, the frozen revision reads func setup
+  -3.6 ps and hold -2.6 ps, shift +230.5 ps and +8.9 ps; the ECO func setup
+  -2.6 ps and hold +6.0 ps, shift +126.0 ps and +12.7 ps.
+  `make -j2 views-fault` on the ECO's views rejected each of its bad inputs.
+  The frozen revision's views were built before commit 40764f4 named the
+  cell by `VIEWS_CELL`, which leaves that revision's cell name `dtc`; they
+  were not built again.
 - Seven mutants survive the bench in the last draw (`make function` on
   commit b4d6eba), which catches 26 of 30 in all modules and 17 of 20 in
   control logic, one more proved equivalent, so the bars of the `mutants`
