@@ -51,8 +51,9 @@ Timing is the flow's: setup at SS, hold at FF, with ``constraints/flow.sdc``
 Against the frozen database on the same flow extraction (setup -3.6 ps and
 hold -2.6 ps after its own swap stage), the ECO ends 1.0 ps better in
 setup, on the same output path (``u_egress.u_slice.read_copy[14][2]`` to
-``axis_tdata[222]``), and meets hold by 6.0 ps, because its routed rounds
-ran again over the whole block.
+``axis_tdata[222]``), and meets hold by 6.0 ps; its routed rounds
+repaired the whole block again. Sign-off read that path 2.4 ps worse than
+the flow (below).
 
 The new counter's clock
 -----------------------
@@ -105,3 +106,62 @@ registers and the new register that had the suffix ``_eco``; it changes no
 master, place or wire, checks that each of the 42 event registers then holds
 a name of the patched synthesis, and does nothing on a database that it has
 renamed already. The GDS was streamed again from the renamed database.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/dtc_eco.toml -j 12 --record --out
+build/signoff/dtc_eco`` on the renamed database, 03:46 to 05:35:
+
+::
+
+    FAIL  electrical   18 of 19 items passed
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: core_rst_n
+    FAIL  slack        52 of 54 items passed
+            fail output_setup/func/SS: -0.005046 ns (at least 0), u_egress.u_slice.read_copy[14][2]$_SDFFCE_PN0P_/QN to axis_tdata[222]
+    ERROR equiv        5 of 6 items passed, 3009 s
+            error registers: 508 of 23117 registers' next states are undecided: u_delineate.check_bad[0], ...
+    SIGNOFF FAIL dtc_eco (not signed off): 24 passed; failed: equiv, slack, electrical; open: size, goals
+
+Frozen 7 of 7, rtl 7 of 7, gatesim 24 of 24, bench 16 of 16, coverage,
+mutants, crossings, drc 3 of 3, lvs 7 of 7, routing 6 of 6, placement, grid,
+ir, power (103.748 mW), parasitics, macros, corners, clocks 21 of 21, sdc,
+constrained and exceptions passed; hold is met in every mode (+6.6 ps).
+``runs/signoff.csv`` holds the run's figures under ``dtc_eco``. The pending
+rows of the three failures were written while the run went on; the run
+still counts them as failed.
+
+- ``electrical``: the fragment of the patch (``eco/fragment.sv``) reads
+  ``core_rst_n`` for the reset of its reassembly logic (the test-mode bypass), and
+  ``eco/fragment.map`` names the port as that input's source. The patch step
+  wired the new AND gate (``eco_gate_336``) to the port's own net, beside
+  the input buffer of the frozen flow. Taking the buffer's output needs a
+  change of the patch step and the ECO laid out again.
+- ``slack``: the frozen revision's output path, 2.3 ps worse than there
+  (-2.7 ps); the flow's extraction read -2.6 ps.
+- ``equiv``: 508 registers undecided, all outside the patched instances (204
+  of ``u_frame_sync.d1_struct``, 128 ``u_delineate.check_port``, 112
+  ``check_pli`` and the other header check registers); every other register,
+  output, clock, reset and macro input was proved. The frozen revision's
+  equiv proved every register in 290 s. The likely cause, not checked, is
+  that the patched resynthesis builds these XOR networks differently from
+  the frozen synthesis, whose gates the ECO database keeps.
+
+Own checks and views
+--------------------
+
+On the renamed database: ``scripts/check_scan.sh`` passed (16 chains,
+23,121 flops, core_clk chains of 1,531 to 1,553, apb_clk chain of 96),
+``make check-floorplan`` passed, ``scripts/check_vt_share.tcl`` passed (SLVT
+8.8% of 117,179 cells) and ``scripts/check_reset_x.sh`` on the patched RTL
+passed. ``make check-clock-tree`` on sign-off's SPEF failed: 390 core_clk
+port registers more than 30 ps from the register mean at FF (-33.8 to
++35.7 ps; frozen revision 222), the 32 ``apb_prdata`` registers at SS, and
+mean insertion 378.6 ps at SS and 261.9 ps at FF.
+
+``make -j3 views VIEWS_BUILD=build/eco/dtc VIEWS_NAME=dtc_eco`` read back
+with ``views: PASS`` once every view named the cell ``dtc`` (commit 40764f4;
+the first run stopped at STA-1398 on a module named ``dtc_eco``). On the
+views' netlist and SPEF: func and capture setup -2.6 ps and hold +6.0 ps,
+shift +126.0 ps and +12.7 ps. ``make -j2 views-fault`` on these views
+rejected each of its bad inputs.

@@ -424,3 +424,13 @@ fakeram views and are estimates.
      - 0 from the router in every stage
      - 127,658 instances
      - ``route-twelfth.rst``
+   * - ECO on the twelfth pass: the mended key check, the frozen flow's routed rounds, names of the event registers
+     - 23f0ffb with ``eco/rtl.patch`` of 43ce0c2
+     - patch to GDS; routed rounds to GDS 2 h 8 min on 12 threads; whole ECO sign-off run (see the record)
+     - -405.8 after the patch (global route), +7.0 after its repair; -49.6 after the route, -27.3, -7.6 and -2.6 after the two rounds and the last-violation stage (flow extraction); -5.0 at SS (sign-off, 1 endpoint)
+     - -0.428, -0.028, -0.003 after the two rounds and the last-violation stage (flow extraction)
+     - -98.0 after the route, -45.8, -5.7 and +6.0 (flow extraction, FF); met in sign-off
+     - 0
+     - 81 after the ECO's route, 0 from each routed round's route; sign-off drc and lvs pass
+     - 128,468 instances; 457 cells taken, 49 endpoints rewired
+     - ``eco-route-twelfth.rst``

@@ -34,10 +34,15 @@ from the patched synthesis, 49 endpoints rewired, then the frozen flow's two
 routed repair rounds, its last-violation and swap stages, fill and GDS, and a
 step that gives the counters' event registers the patched synthesis's names
 (`eco/names.tcl`). Its whole sign-off run (`signoff run signoff/dtc_eco.toml
--j 12 --record`, commit aba195b's database, from 03:46) was still running
-when this was written; slack and electrical had failed, and lock, structure,
-design, frozen, bench, placement, coverage, rtl, crossings, gatesim, grid,
-mutants, drc, lvs, power, macros, parasitics, corners and ir had passed.
+-j 12 --record`, commit aba195b's database, 03:46 to 05:35) ended `SIGNOFF
+FAIL dtc_eco (not signed off): 24 passed; failed: equiv, slack, electrical;
+open: size, goals`. The pending rows of the three failures were written
+while the run went on, and the run still counts them as failed. `equiv`
+left 508 registers undecided, the header error decoders of delineation and
+frame sync outside the patch, which the `rtl` check proved against the
+patched RTL. Frozen, rtl, gatesim, bench, coverage, mutants, crossings, drc,
+lvs, routing, placement, grid, ir, power (103.75 mW), parasitics, macros,
+corners, clocks, sdc, constrained and exceptions passed.
 Setup misses by 5.0 ps at SS on the frozen revision's output path
 (`axis_tdata[222]`), hold is met, and one new gate reads the `core_rst_n`
 port beside its input buffer (`electrical`, port buffers). The own scan,
@@ -72,7 +77,7 @@ configuration's whole run.
 | clock | core_clk 1.0 GHz, apb_clk 100 MHz | not met by 2.7 ps on one output path at SS (eleventh pass: -0.69 ps on one endpoint; tenth: met) | not met by 5.0 ps on the same output path at SS | sign-off `slack` |
 | setup and hold in every mode | met at SS and FF with OCV | not met: setup -2.7 ps at SS in func and capture on one endpoint (`u_egress.u_slice.read_copy[14][2]` to `axis_tdata[222]`), hold -2.6 ps at FF in func, shift and capture on one endpoint (`u_delineate.hdr_data[81]` to `u_port_filter.g_stage[0].word_value[132]` D) | not met: setup -5.0 ps at SS in func and capture on the same endpoint, hold met in every mode | sign-off `slack` |
 | slew, capacitance | within Liberty limits | met: every slew, capacitance and fanout item passes in every mode at every corner | met; the port-buffer item fails, since one new gate reads `core_rst_n` beside its input buffer | sign-off `electrical` |
-| line rate on the workload | at least 42 Gb/s | 42.05 Gb/s | 42.05 Gb/s | bench `test=workload` |
+| line rate on the workload | at least 42 Gb/s | 42.05 Gb/s | 42.05 Gb/s | bench `test=workload`, `runs/signoff.csv` |
 | allocation structure to grant | at most 9 cycles, every grant | not met: 6 cycles for a grant that finds none waiting, 18 with 16 structures in four words and 29 with 32 structures in one BWmap (figure `grant_queued_latency_cycles`); the link sends one grant a cycle behind four structures a word | not met, as the frozen revision: the ECO leaves the grant path as it is | bench `test=grants` |
 | header-position recurrence | 1 cycle | 1 cycle | 1 cycle | bench `test=headers` |
 | starting utilization | 54% | 54.0% at the floorplan of the frozen RTL; 54.66% for 23f0ffb in the same outline (sixth pass) | the frozen outline, pins and macros, kept (sign-off `frozen`) | `make check-floorplan` |
@@ -80,7 +85,7 @@ configuration's whole run.
 | port registers | within 30 ps of the mean arrival (sign-off limit 50 ps on core_clk, 500 ps on apb_clk) | not met (own check on sign-off's SPEF): 222 core_clk port registers over 30 ps at FF (-35.2 to +33.8 ps), the 32 apb_prdata registers over 30 ps at SS | not met: 390 core_clk port registers over 30 ps at FF (-33.8 to +35.7 ps), the 32 apb_prdata registers at SS | `make check-clock-tree` |
 | scan | 16 chains, no chain mixes clocks | 16 chains, 23,070 flops, shifted through | 16 chains, 23,121 flops (core_clk chains of 1,531 to 1,553), shifted through | `scripts/check_scan.sh` |
 | static IR drop | at most 2% per rail | met, `ir` 2 of 2 items | met, `ir` 2 of 2 items | sign-off `ir` |
-| power | the locked macro powers with the workload's activity | `power` 4 of 4 items: 103.92 mW | `power` 4 of 4 items | sign-off `power`, `runs/signoff.csv` |
+| power | the locked macro powers with the workload's activity | `power` 4 of 4 items: 103.92 mW | `power` 4 of 4 items: 103.75 mW | sign-off `power`, `runs/signoff.csv` |
 | DRC, LVS | clean | met (drc 3 of 3 items, lvs 7 of 7), as on the eleventh, tenth, eighth and seventh passes | met (drc 3 of 3, lvs 7 of 7) | sign-off `drc`, `lvs` |
 | cells | about 50,000 | not met: 108,212 at synthesis of 23f0ffb, with the cause by unit in the specification's Size section | not met: 457 cells more in the patch | sign-off `size`, `make size-table` |
 
@@ -160,6 +165,7 @@ latest routed run that measured it.
 | `dtc:goals:bench_max_grant_queued_latency_cycles`, `dtc_eco:goals:...` | goals | 29 cycles against at most 9, with 32 own allocation structures in one BWmap (`test=grants`); the link offers one grant a cycle behind up to four structures a word; the ECO leaves the grant path as it is |
 | `dtc_eco:slack:*` | slack | ECO: setup -5.0 ps at SS (func and capture) on the frozen revision's `axis_tdata[222]` path; hold met |
 | `dtc_eco:electrical:port_buffers` | electrical | ECO: one gate of the patch's fragment reads the `core_rst_n` port net beside its input buffer, because `eco/fragment.map` names the port as its source; the fix needs the ECO laid out again |
+| `dtc_eco:equiv:registers` | equiv | ECO: 508 registers' next states undecided after 3,009 s, the header error decoders of delineation and frame sync outside the patch; likely cause, not checked: the patched resynthesis builds their XOR networks differently; `rtl` proved them against the patched RTL |
 | `clock-tree` | own check | frozen: 222 core_clk port registers over 30 ps at FF and the 32 `apb_prdata` registers at SS; ECO: 390 and the same 32 |
 
 The electrical row is gone: every slew, capacitance and fanout item passes
@@ -261,7 +267,7 @@ every item.
   frozen tree's gates are, was not tried. Why the first round's hold repair
   stopped at -47.7 ps, where the same repair alone reached +5.3 ps, is not
   traced.
-- The ECO's whole sign-off run found three faults of the ECO steps, each
+- The ECO's whole sign-off runs found three faults of the ECO steps, each
   with its run in `runs/eco-route-twelfth.rst`. The `frozen` check counted
   11 cells that the routed rounds resize and re-make; they are named in the
   exceptions now. `equiv` and `rtl` failed on the counters, because each
@@ -270,7 +276,14 @@ every item.
   `rtl` then passed 7 of 7 items. One gate of the fragment reads the
   `core_rst_n` port net (`electrical`, port buffers), which is open on its
   pending row: the patch step wires a port source of `eco/fragment.map` to
-  the port's own net, and a fix needs the ECO laid out again.
+  the port's own net, and a fix needs the ECO laid out again. `equiv` left
+  508 registers undecided (pending row `dtc_eco:equiv:registers`): the
+  header error decoders of delineation and frame sync, outside the patch.
+  The likely cause, not checked, is that the patched resynthesis builds
+  their XOR networks differently from the frozen synthesis, whose gates the
+  ECO database keeps. No ECO
+  script or patch has been retired, so the tree has none that the layout
+  no longer needs.
 - The hand-off views of both revisions read back with `views: PASS`
   (`make -j2 views`, and `VIEWS_BUILD=build/eco/dtc VIEWS_NAME=dtc_eco` for
   the ECO), with sign-off's parasitics; every view describes the cell `dtc`.
