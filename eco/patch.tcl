@@ -66,17 +66,35 @@ if {$fillers} {
 }
 note "fillers removed: $fillers"
 
+# The net that a new load of a port takes. The frozen flow put an input buffer (input*) between
+# most input ports and their loads, and a new load takes that buffer's output, so that the port
+# still meets only its buffer (sign-off electrical, port buffers).
+proc port_net {name} {
+  global block
+  set net [[$block findBTerm $name] getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match input* [$inst getName]] &&
+        [string match BUF* [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { return [$output getNet] }
+      }
+    }
+  }
+  return $net
+}
+
 # database net of a source: a frozen net by its driver, a port, or a constant
 proc database_net {source} {
   global block
   set kind [lindex $source 0]
   if {$kind eq "port"} {
-    return [[$block findBTerm [lindex $source 1]] getNet]
+    return [port_net [lindex $source 1]]
   }
   foreach {cell pin} [lindex $source 1] {
     if {$cell eq ""} {
       set bterm [$block findBTerm $pin]
-      if {$bterm ne "NULL"} { return [$bterm getNet] }
+      if {$bterm ne "NULL"} { return [port_net $pin] }
       continue
     }
     set inst [$block findInst [db_name $cell]]
