@@ -135,8 +135,10 @@ still counts them as failed.
   ``core_rst_n`` for the reset of its reassembly logic (the test-mode bypass), and
   ``eco/fragment.map`` names the port as that input's source. The patch step
   wired the new AND gate (``eco_gate_336``) to the port's own net, beside
-  the input buffer of the frozen flow. Taking the buffer's output needs a
-  change of the patch step and the ECO laid out again.
+  the input buffer of the frozen flow. Commit 16761b7 has the patch step take
+  the buffer's output; ``make eco-edit`` with it puts ``eco_gate_336`` A on
+  the buffer's output net ``net24900``. The ECO has not been laid out again
+  with it.
 - ``slack``: the frozen revision's output path, 2.3 ps worse than there
   (-2.7 ps); the flow's extraction read -2.6 ps.
 - ``equiv``: 508 registers undecided, all outside the patched instances (204

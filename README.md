@@ -164,7 +164,7 @@ latest routed run that measured it.
 | `dtc:size`, `dtc_eco:size` | size | 108,212 cells at synthesis against the planned 50,000 (sign-off allows 75,000); cause by unit in the specification's Size section; the ECO adds 457 cells |
 | `dtc:goals:bench_max_grant_queued_latency_cycles`, `dtc_eco:goals:...` | goals | 29 cycles against at most 9, with 32 own allocation structures in one BWmap (`test=grants`); the link offers one grant a cycle behind up to four structures a word; the ECO leaves the grant path as it is |
 | `dtc_eco:slack:*` | slack | ECO: setup -5.0 ps at SS (func and capture) on the frozen revision's `axis_tdata[222]` path; hold met |
-| `dtc_eco:electrical:port_buffers` | electrical | ECO: one gate of the patch's fragment reads the `core_rst_n` port net beside its input buffer, because `eco/fragment.map` names the port as its source; the fix needs the ECO laid out again |
+| `dtc_eco:electrical:port_buffers` | electrical | ECO: one gate of the patch's fragment reads the `core_rst_n` port net beside its input buffer, because `eco/fragment.map` names the port as its source; the patch step of commit 16761b7 takes the buffer's output, and the ECO has not been laid out again with it |
 | `dtc_eco:equiv:registers` | equiv | ECO: 508 registers' next states undecided after 3,009 s, the header error decoders of delineation and frame sync outside the patch; likely cause, not checked: the patched resynthesis builds their XOR networks differently; `rtl` proved them against the patched RTL |
 | `clock-tree` | own check | frozen: 222 core_clk port registers over 30 ps at FF and the 32 `apb_prdata` registers at SS; ECO: 390 and the same 32 |
 
@@ -275,8 +275,12 @@ every item.
   places higher; `eco/names.tcl` renames them after the final stage, and
   `rtl` then passed 7 of 7 items. One gate of the fragment reads the
   `core_rst_n` port net (`electrical`, port buffers), which is open on its
-  pending row: the patch step wires a port source of `eco/fragment.map` to
-  the port's own net, and a fix needs the ECO laid out again. `equiv` left
+  pending row: the patch step wired a port source of `eco/fragment.map` to
+  the port's own net. Since commit 16761b7 it takes the port's input buffer
+  output, which the edit stage (`make eco-edit`) shows for that gate; the
+  ECO has not been laid out again with it, so the ECO database, sign-off
+  run, own checks and views on record come from the patch step before
+  that commit, and `make eco-route` now starts again from the patch. `equiv` left
   508 registers undecided (pending row `dtc_eco:equiv:registers`): the
   header error decoders of delineation and frame sync, outside the patch.
   The likely cause, not checked, is that the patched resynthesis builds
