@@ -8,7 +8,7 @@ RTL 23f0ffb, flow ad951b1). The start SPEF was the flow's extraction of the
 last routed stage of the frozen build (``5_5_fix.spef``; the swap stage after
 it changes no wire). The patch, its repair and its route ran with
 ``make eco-route eco-gds ECO_THREADS=6 ROUTE_THREADS=6 FLOW_THREADS=6``; that
-session ended during the first routed round. The same command with 12
+run was stopped during the first routed round. The same command with 12
 threads for every stage (``ECO_THREADS=12 ROUTE_THREADS=12
 FLOW_THREADS=12``) then took the ECO from its routed database
 (``5_2_route.odb``) through both routed repair rounds, the last-violation
@@ -65,7 +65,7 @@ the scan flop ahead of ``count[0]`` in its chain. That lateness, not a logic
 path, gave the -98.0 ps hold on the counter's scan inputs after the route,
 and the routed rounds filled it with hold buffers. Hanging the gate higher
 in the tree (at a tap net, as the frozen tree's gates are) would have left
-most of those buffers out; it was not tried, since the ECO is laid out once.
+most of those buffers out; it was not tried in this layout.
 
 The first round's hold repair stopped at -47.7 ps on those scan inputs and
 reported no buffers in its table, though the instance count rose by 151
