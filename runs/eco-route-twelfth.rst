@@ -64,7 +64,7 @@ buffer. At FF the flops' clock pins then see 328.3 ps, against 221.7 ps at
 the scan flop ahead of ``count[0]`` in its chain. That lateness, not a logic
 path, gave the -98.0 ps hold on the counter's scan inputs after the route,
 and the routed rounds filled it with hold buffers. Hanging the gate higher
-in the tree (at a tap net, as the frozen tree's gates are) would have left
+in the tree (at a tap net, as the frozen tree's gates are) might have left
 most of those buffers out; it was not tried in this layout.
 
 The first round's hold repair stopped at -47.7 ps on those scan inputs and
