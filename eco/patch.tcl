@@ -182,6 +182,20 @@ for {set round 0} {$round < 30} {incr round} {
       [expr {round([tcl::mathop::+ 0 {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]]
   }
 }
+# A new clock gate goes to the mean of the flops that it clocks, beside its clock buffer, as
+# the tree's gates stand by their subtrees. At the mean of its enable and scan enable sources
+# it stood 150 um from its flops, and took 65 ps to its buffer at FF.
+foreach cell $taken {
+  if {[cell_function $new_master($cell)] ne "ICG"} continue
+  set points {}
+  foreach other $taken {
+    lassign $new_clock($other) kind clock_driver
+    if {$kind eq "gate" && $clock_driver eq $cell && [info exists place($other)]} { lappend points $place($other) }
+  }
+  if {![llength $points]} continue
+  set place($cell) [list [expr {round([tcl::mathop::+ 0 {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}] \
+    [expr {round([tcl::mathop::+ 0 {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]]
+}
 foreach cell $taken {
   if {![info exists place($cell)]} { utl::error FLW 74 "no place found for $cell" }
 }
@@ -207,7 +221,8 @@ foreach cell $taken {
     set master SDFHx${drive}_ASAP7_75t_$vt
     set name [db_name $cell]
   } elseif {$function eq "ICG"} {
-    set master [string map {_75t_R _75t_SL} $master]
+    # the tree's own gates are ICGx5 in SLVT; an ICGx1 took 65 ps to its clock buffer at FF
+    set master ICGx5_ASAP7_75t_SL
     set name [db_name $cell]
   } else {
     set name eco_gate_[incr index]
@@ -353,10 +368,36 @@ proc nearest_leaf {root point} {
   return $best
 }
 
+# The frozen tree hangs each clock gate on a tap net, one level above the leaf buffers, and
+# the gate's lift buffer takes the place of a leaf buffer, so that its flops are clocked with
+# the ungated ones. A new gate hangs on the clock net of the nearest frozen gate under the same
+# root: on a leaf net, as in the ECO run before this rule, its flops were clocked about 200 ps
+# after their scan neighbours at FF on placement parasitics (hold -195.4 ps on their scan inputs).
+set gates [dict create]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} continue
+  dict lappend gates [clock_root $net] [list $net [location $inst] $inst]
+}
+proc nearest_gate_net {root point} {
+  global gates
+  set best ""
+  foreach entry [dict get $gates $root] {
+    lassign $entry net location inst
+    set gap [distance $location $point]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $entry
+      set best_gap $gap
+    }
+  }
+  return $best
+}
+
 # New flops hang on the nearest leaf of their gate's tree or on their new gate, and the new
-# gate on the nearest ungated core_clk leaf. A flop goes into the scan chain ahead of the
-# nearest flop on its leaf, or on any core_clk leaf where its gate is new, and shares that
-# flop's scan enable branch.
+# gate on the clock net of the nearest frozen gate (above). A flop goes into the scan chain
+# ahead of the nearest flop on its leaf, or on any core_clk leaf where its gate is new, and
+# shares that flop's scan enable branch.
 foreach cell $taken {
   set function [cell_function $new_master($cell)]
   if {$function ni {DFFHQN ICG}} continue
@@ -370,7 +411,12 @@ foreach cell $taken {
   } else {
     set root $clock_driver
     set current [[$inst findITerm CLK] getNet]
-    if {$current eq "NULL" || [clock_root $current] ne $root} {
+    if {$function eq "ICG"} {
+      lassign [nearest_gate_net $root $place($cell)] gate_clock_net location neighbour
+      [$inst findITerm CLK] disconnect
+      [$inst findITerm CLK] connect $gate_clock_net
+      note "  clock: [$inst getName] on [$gate_clock_net getName], the clock net of [$neighbour getName]"
+    } elseif {$current eq "NULL" || [clock_root $current] ne $root} {
       lassign [nearest_leaf $root $place($cell)] leaf_net
       [$inst findITerm CLK] disconnect
       [$inst findITerm CLK] connect $leaf_net
@@ -389,7 +435,8 @@ foreach cell $taken {
 }
 
 # A new clock gate drives its flops through one clock buffer at their centre, as the tree
-# builder gives the other gates a buffered subtree.
+# builder gives the other gates a buffered subtree. The buffer is the leaf buffers' BUFx24,
+# which drive up to 30 flops each; a BUFx6f took 65 ps to the new counter's 32 flops at FF.
 set clock_buffers 0
 set cell_of [dict create]
 dict for {cell inst} $created {
@@ -400,7 +447,7 @@ dict for {cell inst} $created {
   set gate_net [[$inst findITerm GCLK] getNet]
   set sinks [lmap iterm [$gate_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   if {![llength $sinks]} continue
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_SL] clkbuf_eco_[incr clock_buffers]]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_SL] clkbuf_eco_[incr clock_buffers]]
   set leaf_net [odb::dbNet_create $block clknet_eco_$clock_buffers]
   $leaf_net setSigType CLOCK
   $gate_net setSigType CLOCK
