@@ -129,3 +129,23 @@ $(ECO_BUILD)/dtc/6_final.odb: $(ECO_BUILD)/dtc/5_2_route.odb flow/route_extract.
 # database by the frozen flow's rule
 eco-gds: $(ECO_BUILD)/dtc/6_final.odb
 	$(MAKE) gds $(ECO_ENV) -o $(ECO_BUILD)/dtc/6_final.odb
+
+# The ECO database against the patched synthesis, every register's next state and every output
+# but the scan outputs, proved as one miter by ABC's iprove (scripts/eco_equiv.sh). The database is
+# taken as it stands, as for the views. The bad input inverts the D pin of one header check
+# register of delineation, a cone that sign-off's equiv leaves undecided.
+ECO_EQUIV_DB ?= $(ECO_BUILD)/dtc/6_final.odb
+ECO_EQUIV_FAULT = u_delineate.check_key[0]$$_DFF_P_
+.PHONY: check-eco-equiv check-eco-equiv-fault
+check-eco-equiv:
+	scripts/eco_equiv.sh $(ECO_EQUIV_DB) $(ECO_BUILD)/dtc/1_synth.v $(ECO_BUILD)/equiv
+
+# the check must fail there by finding the difference, not by any other failure
+check-eco-equiv-fault:
+	@mkdir -p $(ECO_BUILD)/equiv_fault
+	if scripts/eco_equiv.sh $(ECO_EQUIV_DB) $(ECO_BUILD)/dtc/1_synth.v $(ECO_BUILD)/equiv_fault '$(ECO_EQUIV_FAULT)' \
+	  > $(ECO_BUILD)/equiv_fault/check.log 2>&1; then \
+	  cat $(ECO_BUILD)/equiv_fault/check.log; echo "eco_equiv passed a netlist with an inverted D pin"; exit 1; \
+	fi
+	cat $(ECO_BUILD)/equiv_fault/check.log
+	grep -q "FAIL: the netlists differ" $(ECO_BUILD)/equiv_fault/check.log

@@ -86,6 +86,9 @@ step eco-reset scripts/check_reset_x.sh "$eco_own/reset_x" build/eco/rtl
 step eco-floorplan make check-floorplan PLACED_DB="$eco"
 step eco-vt env PLACED_DB="$eco" openroad -exit -no_init -threads 1 scripts/check_vt_share.tcl
 step eco-clock-tree make check-clock-tree CLOCK_DB="$eco" CLOCK_SPEF_SLOW="$eco_slow" CLOCK_SPEF_FAST="$eco_fast"
+# the stand-in for sign-off's equiv on the ECO (README, pending sign-off items), and its bad input
+step eco-equiv make check-eco-equiv
+fault eco-equiv-fault make check-eco-equiv-fault
 step eco-views make -j2 views VIEWS_BUILD=build/eco/dtc VIEWS_NAME=dtc_eco
 
 echo "failed steps: ${names[*]:-none}"
