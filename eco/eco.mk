@@ -114,12 +114,17 @@ $(ECO_BUILD)/dtc/5_2_route.odb: $(ECO_BUILD)/dtc/eco_2_repair.odb eco/route.tcl 
 	  $(ECO_OPENROAD) eco/route.tcl > $(ECO_BUILD)/flow/logs/eco_3_route.log 2>&1
 
 # extraction, the routed repair, its second round and fill by the frozen flow's own stages; -o keeps that make
-# from rebuilding the routed database by the frozen flow's rule
+# from rebuilding the routed database by the frozen flow's rule. A round whose detailed route
+# left violations is routed again on top of its kept wires (eco/route_retry.sh), and the frozen
+# flow's make then goes on from the next stage; that step has not yet ended a round clean
+# (runs/eco-route-gate.rst).
 # The event registers are then given the patched synthesis's names (eco/names.tcl), which
 # renames cells only, once.
 $(ECO_BUILD)/dtc/6_final.odb: $(ECO_BUILD)/dtc/5_2_route.odb flow/route_extract.tcl flow/route_repair.tcl flow/route_eco.tcl flow/route_fix.tcl flow/route_fix_procs.tcl flow/route_swap.tcl flow/routed.tcl flow/routed_detail.tcl flow/final.tcl \
   eco/names.tcl $(ECO_BUILD)/dtc/1_synth.v $(ECO_START_NETLIST)
-	$(MAKE) --no-print-directory -f flow/flow.mk $(ECO_ENV) $@ -o $<
+	$(MAKE) --no-print-directory -f flow/flow.mk $(ECO_ENV) $@ -o $< || \
+	  { eco/route_retry.sh $(ECO_BUILD)/dtc $(ECO_BUILD)/flow $(ROUTE_THREADS) && \
+	    $(MAKE) --no-print-directory -f flow/flow.mk $(ECO_ENV) $@ -o $<; }
 	ECO_NAMES_DB=$@ ECO_NAMES_SYNTH=$(ECO_BUILD)/dtc/1_synth.v ECO_NAMES_FROZEN=$(ECO_START_NETLIST) \
 	  openroad -exit -no_init -threads 1 eco/names.tcl > $(ECO_BUILD)/flow/logs/eco_names.log 2>&1 || \
 	  { tail -n 5 $(ECO_BUILD)/flow/logs/eco_names.log; exit 1; }

@@ -1,0 +1,34 @@
+# The global-route guides of the nets in ECO_RETRY_NETS and on the pins in ECO_RETRY_PINS, from a round's database after its
+# incremental global route (ECO_RETRY_GRT), as a guide file for eco/route_retry.tcl (ECO_RETRY_GUIDES):
+# a routed database keeps no guides, so nets stripped of their wires there take these.
+read_db $::env(ECO_RETRY_GRT)
+set block [ord::get_db_block]
+set out [open $::env(ECO_RETRY_GUIDES) w]
+set count 0
+set names [split [string trim $::env(ECO_RETRY_NETS)]]
+# and the nets on the pins in ECO_RETRY_PINS (INSTANCE/PIN)
+foreach pin [split [string trim $::env(ECO_RETRY_PINS)]] {
+  if {$pin eq ""} continue
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} { utl::error FLW 101 "no instance for pin $pin" }
+  lappend names [[[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet] getName]
+}
+foreach name $names {
+  if {$name eq ""} continue
+  set net [$block findNet $name]
+  # the database keeps a bus bit's brackets escaped
+  if {$net eq "NULL"} { set net [$block findNet [string map {"\[" "\\\[" "\]" "\\\]"} $name]] }
+  if {$net eq "NULL"} { utl::error FLW 99 "no net $name in $::env(ECO_RETRY_GRT)" }
+  if {[$net isSpecial]} continue
+  puts $out [$net getName]
+  puts $out "("
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    puts $out "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
+    incr count
+  }
+  puts $out ")"
+}
+close $out
+utl::info FLW 100 "guides written for the stripped nets: $count"

@@ -1,0 +1,141 @@
+ECO on the twelfth pass's database, laid out again: port buffer and clock gate
+=============================================================================
+
+The ECO of the mended key check (``runs/eco-route-twelfth.rst``) laid out
+again from the patch step, on a copy of the same frozen database (twelfth
+pass, RTL 23f0ffb, flow ad951b1, start SPEF ``5_5_fix.spef``), with two
+changes to the patch step:
+
+- commit 16761b7: a new load of an input port takes the port's input
+  buffer output (``eco_gate_336`` A on ``net24900`` instead of
+  ``core_rst_n``), for sign-off's port-buffer item;
+- commit a3d21d1: the new counter's clock gate stands at the mean of its 32
+  flops and hangs on the clock net of the nearest frozen gate, a tap net
+  (``clknet_core_clk_tap_5_split1_split2``, the net of
+  ``u_bwmap.g_staging[2].u_gate.u_icg_copy3``), as an ICGx5 in SLVT with a
+  BUFx24 to its flops, as the frozen tree's gates and leaf buffers are.
+
+The patched RTL, the bench patch, the patched synthesis and the netlist
+comparison were not run again: a fresh copy of the patched RTL and bench
+equalled ``build/eco/rtl`` and ``build/eco/tb``, and ``eco/compare.py`` run
+again on the same netlists wrote a patch and netlist byte for byte equal to
+the ones in ``build/eco/flow`` (5 min 34 s). The layout ran with
+``make eco-route eco-gds ECO_THREADS=12 ROUTE_THREADS=12 FLOW_THREADS=12``,
+with ``-o`` on those unchanged files and on the frozen database.
+
+The new counter's clock
+-----------------------
+
+A first start of this layout, with commit 16761b7 alone, read hold
+-195.4 ps at FF on placement parasitics after the patch's repair, on the
+new counter's scan inputs (``u_regs.g_counter[21].u_counter.count[0]`` SI);
+the run before it had read -85.7 ps there. It was stopped in its route.
+The path showed the cause: the gate hung on a leaf net, stood 150 um from
+its flops (at the mean of its enable and scan-enable sources), and drove
+them through an ICGx1 (65 ps) and a BUFx6f (65 ps), so the flops were
+clocked at 358 ps against 225 ps at their scan neighbour. ``make eco-edit``
+and a timing probe on its database (placement parasitics, FF) gave, for the
+same path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch step
+     - gate to buffer to flop clock (ps)
+     - hold (ps)
+   * - gate on the nearest leaf net, ICGx1, BUFx6f
+     - 287.9, 353.0, 358.3
+     - -101.7
+   * - the same with ICGx5 in SLVT and a BUFx24 (gate still 150 um away)
+     - 257.4, 322.0, 327.8
+     - -70.8
+   * - gate at the mean of its flops, on the nearest frozen gate's tap net (commit a3d21d1)
+     - 252.9, 271.0, 276.5
+     - +0.4
+
+Steps and figures
+-----------------
+
+Timing is the flow's: setup at SS, hold at FF, ``constraints/flow.sdc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - figures (``build/eco/flow/reports/``)
+   * - patch
+     - 457 cells taken, 450 added, 8 spares used, 0 dead cells; 450 of 454 new or resized cells moved in legalization, at most 18.5 um; 837 nets touched, 381 lost their wires; setup -397.8 ps, hold -12.5 ps on global-route parasitics
+   * - repair before routing, placement parasitics
+     - 58 cells added, 107 resized (5 moved); setup +7.0 ps, hold -9.8 ps
+   * - detailed route on the kept wires
+     - attempt 1 stopped at DRT-0206 on ``_030380_``, whose wires were removed; attempt 2 ended with 93 violations
+   * - flow extraction of the routed ECO
+     - setup -49.3 ps (TNS -2.682 ns), hold -15.2 ps (TNS -0.144 ns), 128,150 instances
+   * - first routed round (``5_3_repair``)
+     - 5 tie cells, 16 slew buffers in 11 nets; route from the guides 0 violations in 29 min; setup -27.2 ps (TNS -0.507 ns), hold +6.0 ps, 128,296 instances
+   * - second routed round (``5_4_eco``)
+     - 9 slew buffers in 11 nets, 49 cells resized by the setup repair, and hold repair (stopped at RSZ-0064 under its 15 ps margin); 72 cells added and 41 resized in all, 1,601 wires removed for its route; the route from the guides ended its 64 iterations with one violation (below), and the stage stopped
+
+Hold after the route is -15.2 ps against -98.0 ps in the layout before,
+and the first round meets hold (+6.0 ps against -45.8 ps).
+
+The second round's route
+------------------------
+
+The frozen flow's session from the guides alone ended with one M2 spacing
+violation, at (210.803, 74.124) um, between ``net29536`` and the left edge
+of the macro ``u_reassembly.g_ring_bank[0].g_half[1].u_ring.u_macro``. The
+net runs from ``wire29553`` (a BUFx2 of a ``repair_design`` step, 2.4 um left
+of the macro) to ``_098244_``, 28 um right of it, so it passes along the
+macro's edge. The count stayed at one from its 8th report to its last,
+and the stage stopped (FLW-0069). A route of the same database on top of
+its kept wires then stopped in its second iteration at DRT-1231 (no access
+point for ``u_bwmap.match_hit[2]`` D; 391 violations after the first).
+
+Three attempts to route the round again followed, each on 12 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - result
+   * - the same route from the guides in one session, then the violating net's wires removed and a second ``detailed_route`` in that session
+     - the first route ended as the flow's had, with the same counts in every iteration (all 49 counts equal: 45,399 after the first iteration, 1 from the 8th count to the last), in about 45 min; the second route stood in routing data preparation (2 s in a fresh session) for 12 min at ten cores and was stopped; the session saved nothing
+   * - a session of its own on top of the kept wires, with the wires of the DRT-1231 pin's net (``_026938_``) stripped; 1,698 nets to route
+     - 8,217 violations after the first iteration, 15 after the 20th (7 end-of-line keep-out, 5 shorts, 3 spacing, on 14 signal nets); saved as ``5_4_eco_retry.odb`` about 20 min after the start
+   * - a session of its own on that database, with those 14 nets stripped and their guides from the round's global route (a routed database keeps none; without them the router stopped at DRT-0626, no guides)
+     - stood in the router's guide preparation for more than 8 min at ten cores and was stopped, to land this record
+
+``eco/route_retry.sh`` and ``eco/route_retry.tcl`` hold the last two
+attempts as a step that the ECO's make rule calls when a routed round stops
+on FLW-0069 (``eco/route_guides.tcl`` writes the guides); the step has not
+yet ended a round clean. Why a route on a database with kept wires and few
+guided nets stands so long in its preparation is not traced. This layout
+has no routed second round, no final database, sign-off run, own checks or
+views.
+
+Netlist equivalence
+-------------------
+
+Sign-off's ``equiv`` on the first layout (``runs/eco-route-twelfth.rst``)
+left 508 registers undecided, the header error decoders of delineation and
+frame sync. Its ABC command (``&fraig -x -C 50000; &sat -a -z -C 50000`` on
+its miter) was run again by hand without a time-out: it ended after 94.7 min
+with 20,752 AND nodes of the miter still unproved, so a larger ``patience``
+would not settle them. ABC's ``iprove`` on the same miter proved it
+(UNSATISFIABLE, 814 s reported for its last SAT call). The project's own
+check ``make check-eco-equiv`` builds its own miter from the two netlists
+(``scripts/eco_equiv.sh``, README, pending sign-off items) and, on the first
+layout's database against the patched synthesis:
+
+- passed, ``UNSATISFIABLE`` after 879 s, 17 min 29 s in all: 23,113
+  registers matched by name (16 numbered ones paired by the named registers
+  that their outputs reach; paired in the order of their numbers, two of
+  them crossed and the miter was satisfiable on their two loads, which
+  showed the pairing rule was wrong), 2,944 macro outputs cut and 3,142
+  macro inputs compared;
+- with ``u_delineate.check_key[0]``'s D pin inverted
+  (``make check-eco-equiv-fault``), failed with ``SATISFIABLE`` in 0.1 s,
+  3 min 17 s in all. A first form of the fault target passed when the check
+  failed for a missing netlist; it now requires the failure to be the
+  difference found.

@@ -39,8 +39,11 @@ FAIL dtc_eco (not signed off): 24 passed; failed: equiv, slack, electrical;
 open: size, goals`. The pending rows of the three failures were written
 while the run went on, and the run still counts them as failed. `equiv`
 left 508 registers undecided, the header error decoders of delineation and
-frame sync outside the patch, which the `rtl` check proved against the
-patched RTL. Frozen, rtl, gatesim, bench, coverage, mutants, crossings, drc,
+frame sync outside the patch. The `rtl` check leaves the same registers
+undecided against the RTL, on both revisions, and rests them on its random
+runs. The own check `make check-eco-equiv` proved that database equal to
+the patched synthesis (every register, output and macro input), and its
+pending row is now a `tool:` row (pending sign-off items). Frozen, rtl, gatesim, bench, coverage, mutants, crossings, drc,
 lvs, routing, placement, grid, ir, power (103.75 mW), parasitics, macros,
 corners, clocks, sdc, constrained and exceptions passed.
 Setup misses by 5.0 ps at SS on the frozen revision's output path
@@ -50,6 +53,13 @@ reset, floorplan and SLVT checks pass on the ECO, and the clock-tree check
 fails as on the frozen revision (390 port registers over 30 ps at FF). Its
 views read back with `views: PASS` (func setup -2.6 ps and hold +6.0 ps on
 the views' netlist and SPEF).
+A second layout of the ECO (`runs/eco-route-gate.rst`), with the patch step's
+port-buffer rule (commit 16761b7) and the new counter's clock gate hung on
+a tap net (commit a3d21d1), met hold after its first routed round (+6.0 ps
+against -45.8 ps before), but its second round's route left one violation
+at a macro edge, and the retries of that route had not ended clean when
+this revision landed. It has no database, sign-off run or views yet; the
+figures above are the first layout's.
 
 The eleventh pass's database, built on the machine before, ended its whole
 sign-off run `SIGNOFF OPEN dtc (not signed off): 27 passed; open: slack`
@@ -122,7 +132,8 @@ Debian package `rumur`, `make eco-patch` needs `z3`, and the picture targets nee
 | `make check-floorplan`, `make check-vt` | floorplan, pin, chain and SLVT targets on the placed database |
 | `make eco-check`, `make eco-edit` | the frozen netlist with the patch compared with the patched synthesis (`eco-check-fault` is its bad input), and the patch step up to legalization |
 | `make eco-synth`, `make eco-patch` | the patched RTL synthesized, its netlist compared with the frozen one, and the changed cones taken into a copy of the frozen database (`build/eco/dtc/eco_1_patch.odb`) |
-| `make eco-route`, `make eco-gds` | repair on the global route, incremental detailed routing, repair on the extracted wires, fill, and the ECO's GDS |
+| `make eco-route`, `make eco-gds` | repair on the global route, incremental detailed routing, repair on the extracted wires, fill, and the ECO's GDS; a routed round whose route leaves violations goes to `eco/route_retry.sh`, which has not yet ended a round clean |
+| `make check-eco-equiv` | the ECO database against the patched synthesis: every register's next state, every output but `scan_out` and every macro input but the clock, proved as one miter by ABC's `iprove` (`scripts/eco_equiv.sh`); it stands in for sign-off's `equiv` on the ECO (pending sign-off items) |
 | `make placed-image`, `make routed-image` | the layout pictures in `runs/` (need `xvfb`) |
 | `make model` | the Murphi models of the context protocol |
 | `make size-table` | cells, flops and area per unit of the synthesized database, for the specification's size table |
@@ -132,6 +143,8 @@ Debian package `rumur`, `make eco-patch` needs `z3`, and the picture targets nee
 
 Each own check has a bad-input case: `make check-floorplan-fault`,
 `make check-vt-fault`, `make check-clock-tree-fault`, `make -j2 views-fault`,
+`make check-eco-equiv-fault` (one register's D pin inverted; it must fail by
+finding the difference),
 `tests/scan/break_chain.tcl` and the records in `runs/`.
 `build/` holds every generated file and is not committed.
 
@@ -164,9 +177,27 @@ latest routed run that measured it.
 | `dtc:size`, `dtc_eco:size` | size | 108,212 cells at synthesis against the planned 50,000 (sign-off allows 75,000); cause by unit in the specification's Size section; the ECO adds 457 cells |
 | `dtc:goals:bench_max_grant_queued_latency_cycles`, `dtc_eco:goals:...` | goals | 29 cycles against at most 9, with 32 own allocation structures in one BWmap (`test=grants`); the link offers one grant a cycle behind up to four structures a word; the ECO leaves the grant path as it is |
 | `dtc_eco:slack:*` | slack | ECO: setup -5.0 ps at SS (func and capture) on the frozen revision's `axis_tdata[222]` path; hold met |
-| `dtc_eco:electrical:port_buffers` | electrical | ECO: one gate of the patch's fragment reads the `core_rst_n` port net beside its input buffer, because `eco/fragment.map` names the port as its source; the patch step of commit 16761b7 takes the buffer's output, and the ECO has not been laid out again with it |
-| `dtc_eco:equiv:registers` | equiv | ECO: 508 registers' next states undecided after 3,009 s, the header error decoders of delineation and frame sync outside the patch; likely cause, not checked: the patched resynthesis builds their XOR networks differently; `rtl` proved them against the patched RTL |
+| `dtc_eco:electrical:port_buffers` | electrical | ECO: one gate of the patch's fragment reads the `core_rst_n` port net beside its input buffer, because `eco/fragment.map` names the port as its source; the patch step of commit 16761b7 takes the buffer's output, and the second layout with it stopped in its second routed round (`runs/eco-route-gate.rst`) |
+| `dtc_eco:equiv:registers` | equiv | `tool:` row. ECO: sign-off's `equiv` leaves 508 registers' next states undecided, the header error decoders of delineation and frame sync, XOR networks outside the patch that the patched resynthesis builds differently from the frozen synthesis whose gates the ECO keeps. Its ABC command, run again without a time-out on its own miter, ended after 94.7 minutes with the same points unproved, so a larger `patience` would not settle them. Sign-off's `rtl` check leaves the same registers undecided against the RTL, on both revisions, and rests them on its random runs. `make check-eco-equiv` stands in (below) |
 | `clock-tree` | own check | frozen: 222 core_clk port registers over 30 ps at FF and the 32 `apb_prdata` registers at SS; ECO: 390 and the same 32 |
+
+`make check-eco-equiv` (`scripts/eco_equiv.sh`, `scripts/eco_equiv.py`) is
+the own check that stands in for the ECO's `equiv`. It writes the final
+netlist from the database, cuts both netlists at every register and macro,
+and compares each register's next state (its D pin where every clock gate
+above it passes the clock, else its own value), every output but `scan_out`
+and every macro input but the clock, with `scan_en` and `test_mode` free,
+in one miter that ABC's `iprove` decides. Registers are matched by name;
+the 16 that synthesis leaves with a number are paired by the named
+registers that their outputs reach. What it leaves out: clock sources and
+edges, and resets (no register has an asynchronous one), which sign-off's
+`equiv` proves on the ECO (`clocks` and `resets` items); scan-mode
+behaviour; and any register that only one netlist holds (the eight spare
+flops of the layout). On the earlier ECO database (the layout of commit
+aba195b) it passed, `UNSATISFIABLE` after 879 s (17 min 29 s in all), and
+with the D pin of `u_delineate.check_key[0]` inverted
+(`make check-eco-equiv-fault`) it failed at once, by finding the difference. The second ECO layout
+has no final database yet, so the check has not run on it.
 
 The electrical row is gone: every slew, capacitance and fanout item passes
 on the eleventh pass, and sign-off asked for the row's removal. The drc,
@@ -263,8 +294,10 @@ every item.
   The new counter's 32 flops hang behind a new clock gate on a leaf of the
   frozen tree and are clocked about 100 ps after their scan neighbours at
   FF, which gave -98.0 ps of hold on their scan inputs before the routed
-  rounds filled it with hold buffers; a gate hung at a tap net, as the
-  frozen tree's gates are, was not tried. Why the first round's hold repair
+  rounds filled it with hold buffers. Commit a3d21d1 hangs the gate on a
+  tap net, as the frozen tree's gates are, beside its flops: the second
+  layout read hold -15.2 ps after its route and +6.0 ps after its first
+  round (`runs/eco-route-gate.rst`). Why the first layout's hold repair
   stopped at -47.7 ps, where the same repair alone reached +5.3 ps, is not
   traced.
 - The ECO's whole sign-off runs found three faults of the ECO steps, each
@@ -278,14 +311,21 @@ every item.
   pending row: the patch step wired a port source of `eco/fragment.map` to
   the port's own net. Since commit 16761b7 it takes the port's input buffer
   output, which the edit stage (`make eco-edit`) shows for that gate; the
-  ECO has not been laid out again with it, so the ECO database, sign-off
-  run, own checks and views on record come from the patch step before
-  that commit, and `make eco-route` now starts again from the patch. `equiv` left
-  508 registers undecided (pending row `dtc_eco:equiv:registers`): the
-  header error decoders of delineation and frame sync, outside the patch.
-  The likely cause, not checked, is that the patched resynthesis builds
-  their XOR networks differently from the frozen synthesis, whose gates the
-  ECO database keeps. No ECO
+  ECO database, sign-off run, own checks and views on record come from the
+  patch step before that commit. The second layout, with it and with the
+  new counter's gate on a tap net (commit a3d21d1), stopped in its second
+  routed round: the frozen flow's route from the guides left one M2
+  spacing violation at the edge of a ring macro, a route on the kept wires
+  stopped at DRT-1231 and then left 15 violations, and a session for those
+  15 nets stood in its guide preparation and was stopped
+  (`runs/eco-route-gate.rst`). `eco/route_retry.sh`, which the ECO's make
+  rule calls when a routed round stops on violations, has not yet ended a
+  round clean. `equiv` left 508 registers undecided (pending row
+  `dtc_eco:equiv:registers`, a `tool:` row): the header error decoders of
+  delineation and frame sync, outside the patch, whose XOR networks the
+  patched resynthesis builds differently from the frozen synthesis that
+  the ECO database keeps. `make check-eco-equiv` proves the whole database
+  equal to the patched synthesis and stands in for it. No ECO
   script or patch has been retired, so the tree has none that the layout
   no longer needs.
 - The hand-off views of both revisions read back with `views: PASS`
