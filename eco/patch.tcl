@@ -347,17 +347,21 @@ proc clock_root {net} {
   }
   return [set clock_roots($net) $root]
 }
-set leaves [dict create]
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm CLK] getNet]
-  if {$net eq "NULL"} continue
-  dict lappend leaves [clock_root $net] [list $net [location $inst] $inst]
+# clock nets by root: {root {{net location instance} ...}} for the instances whose master
+# matches pattern, and the entry nearest to a point
+proc clock_pins {pattern} {
+  set found [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $pattern [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} continue
+    dict lappend found [clock_root $net] [list $net [location $inst] $inst]
+  }
+  return $found
 }
-proc nearest_leaf {root point} {
-  global leaves
+proc nearest_entry {table root point} {
   set best ""
-  foreach entry [dict get $leaves $root] {
+  foreach entry [dict get $table $root] {
     lassign $entry net location inst
     set gap [distance $location $point]
     if {$best eq "" || $gap < $best_gap} {
@@ -366,6 +370,10 @@ proc nearest_leaf {root point} {
     }
   }
   return $best
+}
+set leaves [clock_pins SDFH*]
+proc nearest_leaf {root point} {
+  return [nearest_entry $::leaves $root $point]
 }
 
 # The frozen tree hangs each clock gate on a tap net, one level above the leaf buffers, and
@@ -373,25 +381,9 @@ proc nearest_leaf {root point} {
 # the ungated ones. A new gate hangs on the clock net of the nearest frozen gate under the same
 # root: on a leaf net, as in the ECO run before this rule, its flops were clocked about 200 ps
 # after their scan neighbours at FF on placement parasitics (hold -195.4 ps on their scan inputs).
-set gates [dict create]
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm CLK] getNet]
-  if {$net eq "NULL"} continue
-  dict lappend gates [clock_root $net] [list $net [location $inst] $inst]
-}
+set gates [clock_pins ICG*]
 proc nearest_gate_net {root point} {
-  global gates
-  set best ""
-  foreach entry [dict get $gates $root] {
-    lassign $entry net location inst
-    set gap [distance $location $point]
-    if {$best eq "" || $gap < $best_gap} {
-      set best $entry
-      set best_gap $gap
-    }
-  }
-  return $best
+  return [nearest_entry $::gates $root $point]
 }
 
 # New flops hang on the nearest leaf of their gate's tree or on their new gate, and the new
