@@ -21,14 +21,13 @@ foreach name $names {
   if {$net eq "NULL"} { set net [$block findNet [string map {"\[" "\\\[" "\]" "\\\]"} $name]] }
   if {$net eq "NULL"} { utl::error FLW 99 "no net $name in $::env(ECO_RETRY_GRT)" }
   if {[$net isSpecial]} continue
-  puts $out [$net getName]
-  puts $out "("
   foreach guide [$net getGuides] {
     set box [$guide getBox]
-    puts $out "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
+    set via [$guide getViaLayer]
+    puts $out [list [$net getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName] \
+      [expr {$via eq "NULL" ? "" : [$via getName]}] [$guide isCongested]]
     incr count
   }
-  puts $out ")"
 }
 close $out
 utl::info FLW 100 "guides written for the stripped nets: $count"

@@ -15,8 +15,12 @@
 # its timing report, as flow/routed_detail.tcl does.
 #
 # Not yet seen to end a round clean: on the ECO of commit a3d21d1 the first session left 15
-# violations, and the second, with guides read for those nets, stood in the router's guide
-# preparation for more than 8 minutes and was stopped (runs/eco-route-gate.rst).
+# violations, and the second, on its saved database with guides for those 14 nets (once by
+# read_guides, once created through the database), stood in the router's preparation for more
+# than 8 and 10 minutes and was stopped each time (runs/eco-route-gate.rst). A route after another
+# route of the same database, in its session or on its saved result, stood there every time;
+# the frozen flow's route on kept wires starts from a database that has had an incremental
+# global route since its last detailed route, which these sessions have not.
 source flow/common.tcl
 source flow/routed.tcl
 
@@ -60,9 +64,22 @@ foreach pin [split [string trim $::env(ECO_RETRY_PINS)]] {
   lappend stripped [$net getName]
 }
 # A routed database keeps no guides, so the stripped nets take theirs from the round's global
-# route, written by eco/route_guides.tcl.
+# route, written by eco/route_guides.tcl and created here through the database.
 if {[info exists ::env(ECO_RETRY_GUIDES)] && $::env(ECO_RETRY_GUIDES) ne ""} {
-  read_guides $::env(ECO_RETRY_GUIDES)
+  set tech [[ord::get_db] getTech]
+  set file [open $::env(ECO_RETRY_GUIDES)]
+  set guides 0
+  foreach line [split [read $file] "\n"] {
+    if {$line eq ""} continue
+    lassign $line name x0 y0 x1 y1 layer via congested
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { utl::error FLW 102 "$round retry: no net $name for its guides" }
+    set via_layer [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}]
+    odb::dbGuide_create $net [$tech findLayer $layer] $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+    incr guides
+  }
+  close $file
+  utl::info FLW 103 "$round retry $attempt: $guides guides read"
 }
 set open_nets 0
 foreach net [$block getNets] {

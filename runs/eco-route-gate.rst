@@ -103,14 +103,20 @@ Three attempts to route the round again followed, each on 12 threads:
      - the first route ended as the flow's had, with the same counts in every iteration (all 49 counts equal: 45,399 after the first iteration, 1 from the 8th count to the last), in about 45 min; the second route stood in routing data preparation (2 s in a fresh session) for 12 min at ten cores and was stopped; the session saved nothing
    * - a session of its own on top of the kept wires, with the wires of the DRT-1231 pin's net (``_026938_``) stripped; 1,698 nets to route
      - 8,217 violations after the first iteration, 15 after the 20th (7 end-of-line keep-out, 5 shorts, 3 spacing, on 14 signal nets); saved as ``5_4_eco_retry.odb`` about 20 min after the start
-   * - a session of its own on that database, with those 14 nets stripped and their guides from the round's global route (a routed database keeps none; without them the router stopped at DRT-0626, no guides)
-     - stood in the router's guide preparation for more than 8 min at ten cores and was stopped, to land this record
+   * - a session of its own on that database, with those 14 nets stripped and their guides from the round's global route (a routed database keeps none; without them the router stopped at DRT-0626, no guides), read by ``read_guides``
+     - stood in the router's preparation for more than 8 min at ten cores and was stopped
+   * - the same, with the 809 guides created through the database (``dbGuide`` with their via layers), on 8 threads
+     - stood in the router's preparation for more than 10 min and was stopped, to land this record
 
 ``eco/route_retry.sh`` and ``eco/route_retry.tcl`` hold the last two
 attempts as a step that the ECO's make rule calls when a routed round stops
 on FLW-0069 (``eco/route_guides.tcl`` writes the guides); the step has not
-yet ended a round clean. Why a route on a database with kept wires and few
-guided nets stands so long in its preparation is not traced. This layout
+yet ended a round clean. Every route that followed another route of the
+same database, in its session or on its saved result, stood in the
+router's preparation; the frozen flow's route on kept wires (``5_5_fix``)
+starts from a database that has had an incremental global route since its
+last detailed route, which these sessions had not. That difference is the
+next thing to try, and is not traced further here. This layout
 has no routed second round, no final database, sign-off run, own checks or
 views.
 
