@@ -316,8 +316,8 @@ every item.
   new counter's gate on a tap net (commit a3d21d1), stopped in its second
   routed round: the frozen flow's route from the guides left one M2
   spacing violation at the edge of a ring macro, a route on the kept wires
-  stopped at DRT-1231 and then left 15 violations, and a session for those
-  15 nets stood in its guide preparation and was stopped
+  stopped at DRT-1231 and then left 15 violations, and two sessions for
+  the 14 nets in them stood in the router's preparation and were stopped
   (`runs/eco-route-gate.rst`). `eco/route_retry.sh`, which the ECO's make
   rule calls when a routed round stops on violations, has not yet ended a
   round clean. `equiv` left 508 registers undecided (pending row
