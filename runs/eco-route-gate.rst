@@ -115,8 +115,12 @@ yet ended a round clean. Every route that followed another route of the
 same database, in its session or on its saved result, stood in the
 router's preparation; the frozen flow's route on kept wires (``5_5_fix``)
 starts from a database that has had an incremental global route since its
-last detailed route, which these sessions had not. That difference is the
-next thing to try, and is not traced further here. This layout
+last detailed route, which these sessions had not. A probe session that
+wrapped the stripping of the 14 nets on the saved database in
+``global_route -start_incremental`` and ``-end_incremental`` (each net's
+driver disconnected and connected again, so that the global router takes it
+as changed) gave none of them a guide, and was stopped before its detailed
+route. The difference is not traced further here. This layout
 has no routed second round, no final database, sign-off run, own checks or
 views.
 
