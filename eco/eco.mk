@@ -116,8 +116,8 @@ $(ECO_BUILD)/dtc/5_2_route.odb: $(ECO_BUILD)/dtc/eco_2_repair.odb eco/route.tcl 
 # extraction, the routed repair, its second round and fill by the frozen flow's own stages; -o keeps that make
 # from rebuilding the routed database by the frozen flow's rule. A round whose detailed route
 # left violations is routed again on top of its kept wires (eco/route_retry.sh), and the frozen
-# flow's make then goes on from the next stage; that step has not yet ended a round clean
-# (runs/eco-route-gate.rst).
+# flow's make then goes on from the next stage; on the ECO of commit a3d21d1 its three sessions,
+# run by hand with the step's inputs, routed the second round clean (runs/eco-route-gate.rst).
 # The event registers are then given the patched synthesis's names (eco/names.tcl), which
 # renames cells only, once.
 $(ECO_BUILD)/dtc/6_final.odb: $(ECO_BUILD)/dtc/5_2_route.odb flow/route_extract.tcl flow/route_repair.tcl flow/route_eco.tcl flow/route_fix.tcl flow/route_fix_procs.tcl flow/route_swap.tcl flow/routed.tcl flow/routed_detail.tcl flow/final.tcl \
@@ -129,6 +129,27 @@ $(ECO_BUILD)/dtc/6_final.odb: $(ECO_BUILD)/dtc/5_2_route.odb flow/route_extract.
 	  openroad -exit -no_init -threads 1 eco/names.tcl > $(ECO_BUILD)/flow/logs/eco_names.log 2>&1 || \
 	  { tail -n 5 $(ECO_BUILD)/flow/logs/eco_names.log; exit 1; }
 	grep '^names:' $(ECO_BUILD)/flow/logs/eco_names.log
+	$(MAKE) --no-print-directory check-eco-opens ECO_OPENS_DB=$@
+
+# Every signal net of two or more pins has a wire (eco/open_nets.tcl). The bad input is the
+# last-violation stage's database that a retry without every net's guides gave, kept by hand
+# outside the build (ECO_OPENS_FAULT_DB); it must fail.
+ECO_OPENS_DB ?= $(ECO_BUILD)/dtc/6_final.odb
+.PHONY: check-eco-opens check-eco-opens-fault
+check-eco-opens:
+	@mkdir -p $(ECO_BUILD)/flow/logs
+	ECO_OPENS_DB=$(ECO_OPENS_DB) openroad -exit -no_init -threads 1 eco/open_nets.tcl > $(ECO_BUILD)/flow/logs/eco_opens.log 2>&1 || \
+	  { tail -n 3 $(ECO_BUILD)/flow/logs/eco_opens.log; exit 1; }
+	grep 'FLW-0109' $(ECO_BUILD)/flow/logs/eco_opens.log
+
+check-eco-opens-fault:
+	@test -n "$(ECO_OPENS_FAULT_DB)" || { echo "ECO_OPENS_FAULT_DB is not set"; exit 1; }
+	@test -f "$(ECO_OPENS_FAULT_DB)" || { echo "no database $(ECO_OPENS_FAULT_DB)"; exit 1; }
+	if ECO_OPENS_DB=$(ECO_OPENS_FAULT_DB) openroad -exit -no_init -threads 1 eco/open_nets.tcl \
+	  > $(ECO_BUILD)/flow/logs/eco_opens_fault.log 2>&1; then \
+	  echo "the open-net check passed a database with open nets"; exit 1; \
+	fi
+	grep 'FLW-0108' $(ECO_BUILD)/flow/logs/eco_opens_fault.log
 
 # the frozen design's stream step on the ECO build; -o keeps make from rebuilding the ECO
 # database by the frozen flow's rule

@@ -1,11 +1,20 @@
 # The global-route guides of the nets in ECO_RETRY_NETS and on the pins in ECO_RETRY_PINS, from a round's database after its
 # incremental global route (ECO_RETRY_GRT), as a guide file for eco/route_retry.tcl (ECO_RETRY_GUIDES):
-# a routed database keeps no guides, so nets stripped of their wires there take these.
+# a retry session clears the guides of every net that keeps its wires, so its saved database has
+# none for them, and nets stripped there take these. With ECO_RETRY_NETS set to "*", the file
+# holds the guides of every signal net, which the retry gives back to the round's database
+# before it saves it (eco/route_restore.tcl).
 read_db $::env(ECO_RETRY_GRT)
 set block [ord::get_db_block]
 set out [open $::env(ECO_RETRY_GUIDES) w]
 set count 0
 set names [split [string trim $::env(ECO_RETRY_NETS)]]
+if {$names eq "*"} {
+  set names {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} { lappend names [$net getName] }
+  }
+}
 # and the nets on the pins in ECO_RETRY_PINS (INSTANCE/PIN)
 foreach pin [split [string trim $::env(ECO_RETRY_PINS)]] {
   if {$pin eq ""} continue
@@ -30,4 +39,4 @@ foreach name $names {
   }
 }
 close $out
-utl::info FLW 100 "guides written for the stripped nets: $count"
+utl::info FLW 100 "guides written for [llength $names] nets: $count"

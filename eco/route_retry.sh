@@ -20,6 +20,11 @@ for entry in 5_3_repair:route_repair 5_4_eco:route_eco 5_5_fix:route_fix; do
     exit 1
   fi
   echo "eco: $round left violations in its detailed route; routed again on top of its kept wires"
+  # every net's guides of the round's global route, which the clean retry gives back to its database
+  all_guides=$flow/${round}_all.guide
+  ECO_RETRY_GRT=$grt ECO_RETRY_NETS="*" ECO_RETRY_PINS="" ECO_RETRY_GUIDES=$all_guides \
+    openroad -exit -no_init -threads 1 -log "$flow/logs/${round}_guides_all.log" eco/route_guides.tcl > /dev/null 2>&1 ||
+    { tail -n 5 "$flow/logs/${round}_guides_all.log"; exit 1; }
   input=${round}_grt.odb
   nets=""
   pins=""
@@ -33,7 +38,7 @@ for entry in 5_3_repair:route_repair 5_4_eco:route_eco 5_5_fix:route_fix; do
         { tail -n 5 "$flow/logs/${round}_guides_$attempt.log"; exit 1; }
     fi
     DTC_BUILD=$dtc FLOW_BUILD=$flow ECO_RETRY_ROUND=$round ECO_RETRY_ATTEMPT=$attempt ECO_RETRY_IN=$input \
-      ECO_RETRY_NETS="$nets" ECO_RETRY_PINS="$pins" ECO_RETRY_GUIDES="$guides" \
+      ECO_RETRY_NETS="$nets" ECO_RETRY_PINS="$pins" ECO_RETRY_GUIDES="$guides" ECO_RETRY_ALL_GUIDES=$all_guides \
       openroad -exit -no_init -threads "$threads" -log "$log" eco/route_retry.tcl > /dev/null 2>&1
     status=$?
     grep -h "FLW-009[26]" "$log"

@@ -12,15 +12,18 @@
 # the nets on the pins in ECO_RETRY_PINS (a pin without access point, DRT-1231, in an earlier
 # session), and routes on top of the rest: only nets that have no wire keep their guides. It
 # saves ROUND_retry.odb, and, with no violation left, the round's database, its extraction and
-# its timing report, as flow/routed_detail.tcl does.
+# its timing report, as flow/routed_detail.tcl does, with every net's guides from the round's
+# global route (ECO_RETRY_ALL_GUIDES).
 #
-# Not yet seen to end a round clean: on the ECO of commit a3d21d1 the first session left 15
-# violations, and the second, on its saved database with guides for those 14 nets (once by
-# read_guides, once created through the database), stood in the router's preparation for more
-# than 8 and 10 minutes and was stopped each time (runs/eco-route-gate.rst). A route after another
-# route of the same database, in its session or on its saved result, stood there every time;
-# the frozen flow's route on kept wires starts from a database that has had an incremental
-# global route since its last detailed route, which these sessions have not.
+# On the ECO of commit a3d21d1 the second round (5_4_eco) was routed clean this way: the first
+# session on the kept wires stopped at DRT-1231, the second, with that pin's net stripped, left
+# 15 violations on 14 nets, and the third, on the second's saved database with those 14 nets
+# stripped and their guides created through the database, had 221 violations after its first
+# pass and 0 after its sixth, 21 min 31 s at 12 threads in all (runs/eco-route-gate.rst). Two
+# earlier starts of that third session were stopped by hand after 8 and 16 minutes, taken for
+# stalls: the log of the second shows pin access done after 5 min 10 s and the first pass ended,
+# so the session had not stood still. A session of this kind needs about 5 minutes of pin access
+# and 7 to 10 minutes for its first pass over the die before its log moves on.
 source flow/common.tcl
 source flow/routed.tcl
 
@@ -108,6 +111,14 @@ global_connect
 check_supplies
 check_placement -verbose
 
+# the round's database keeps every net's guides, as the frozen flow's session saves it, and no
+# signal net without its wire (eco/route_restore.tcl)
+source eco/route_restore.tcl
+eco_restore_guides $::env(ECO_RETRY_ALL_GUIDES)
+set open [eco_open_nets]
+if {[llength $open]} {
+  utl::error FLW 107 "$round retry $attempt: [llength $open] signal nets without a wire: [lrange $open 0 19]"
+}
 save_stage ${round}.odb
 extract_routed $flow_build/${round}.spef
 read_routed_constraints

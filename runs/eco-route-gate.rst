@@ -92,7 +92,7 @@ and the stage stopped (FLW-0069). A route of the same database on top of
 its kept wires then stopped in its second iteration at DRT-1231 (no access
 point for ``u_bwmap.match_hit[2]`` D; 391 violations after the first).
 
-Three attempts to route the round again followed, each on 12 threads:
+Attempts to route the round again followed, on 12 threads unless noted:
 
 .. list-table::
    :header-rows: 1
@@ -104,25 +104,26 @@ Three attempts to route the round again followed, each on 12 threads:
    * - a session of its own on top of the kept wires, with the wires of the DRT-1231 pin's net (``_026938_``) stripped; 1,698 nets to route
      - 8,217 violations after the first iteration, 15 after the 20th (7 end-of-line keep-out, 5 shorts, 3 spacing, on 14 signal nets); saved as ``5_4_eco_retry.odb`` about 20 min after the start
    * - a session of its own on that database, with those 14 nets stripped and their guides from the round's global route (a routed database keeps none; without them the router stopped at DRT-0626, no guides), read by ``read_guides``
-     - stood in the router's preparation for more than 8 min at ten cores and was stopped
+     - stopped by hand after more than 8 min at ten cores, taken for a stall in the router's preparation; its log was overwritten by the next start, so how far it had come is not known
    * - the same, with the 809 guides created through the database (``dbGuide`` with their via layers), on 8 threads
-     - stood in the router's preparation for more than 10 min and was stopped, to land this record
+     - stopped by hand after 16 min, again taken for a stall; its log (kept outside the repository) shows pin access done after 5 min 10 s and the first pass over the die ended with 221 violations after 9 min 26 s more, so the session had not stood still
+   * - the same session again, in the next working session, on 12 threads (``eco/route_retry.tcl`` run by hand with the step's inputs: ``ECO_RETRY_IN=5_4_eco_retry.odb``, the 14 nets, the 809 guides of ``eco/route_guides.tcl``)
+     - 35 nets to route; pin access 3 min 36 s; violations 221, 10, 8, 1, 1 and 0 after the first six passes (the first count equal to the stopped start's); detailed route 13 min 48 s, session 21 min 31 s with the save, extraction and timing report; antennas 0; saved as ``5_4_eco.odb`` with ``5_4_eco.spef``
 
-``eco/route_retry.sh`` and ``eco/route_retry.tcl`` hold the last two
-attempts as a step that the ECO's make rule calls when a routed round stops
-on FLW-0069 (``eco/route_guides.tcl`` writes the guides); the step has not
-yet ended a round clean. Every route that followed another route of the
-same database, in its session or on its saved result, stood in the
-router's preparation; the frozen flow's route on kept wires (``5_5_fix``)
-starts from a database that has had an incremental global route since its
-last detailed route, which these sessions had not. A probe session that
-wrapped the stripping of the 14 nets on the saved database in
-``global_route -start_incremental`` and ``-end_incremental`` (each net's
-driver disconnected and connected again, so that the global router takes it
-as changed) gave none of them a guide, and was stopped before its detailed
-route. The difference is not traced further here. This layout
-has no routed second round, no final database, sign-off run, own checks or
-views.
+``eco/route_retry.sh`` and ``eco/route_retry.tcl`` hold these sessions as a
+step that the ECO's make rule calls when a routed round stops on FLW-0069
+(``eco/route_guides.tcl`` writes the guides): a first session on the kept
+wires, a second with the DRT-1231 pin's net stripped, and a third with the
+nets of the second's violations stripped and given guides. The sessions
+above were run by hand with those inputs, not by the step in one go, and
+the first of them by hand outside the step. The record's earlier reading,
+that every route after another route of the same database stood in the
+router's preparation, rested on stopped sessions whose logs had not been
+read to the end; it does not hold for the third session. The in-session
+second route of the first row was not looked at again. A probe session that
+wrapped the stripping of the 14 nets in ``global_route -start_incremental``
+and ``-end_incremental`` gave none of them a guide, and was stopped before
+its detailed route; the step does not need it.
 
 Netlist equivalence
 -------------------

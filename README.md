@@ -132,7 +132,8 @@ Debian package `rumur`, `make eco-patch` needs `z3`, and the picture targets nee
 | `make check-floorplan`, `make check-vt` | floorplan, pin, chain and SLVT targets on the placed database |
 | `make eco-check`, `make eco-edit` | the frozen netlist with the patch compared with the patched synthesis (`eco-check-fault` is its bad input), and the patch step up to legalization |
 | `make eco-synth`, `make eco-patch` | the patched RTL synthesized, its netlist compared with the frozen one, and the changed cones taken into a copy of the frozen database (`build/eco/dtc/eco_1_patch.odb`) |
-| `make eco-route`, `make eco-gds` | repair on the global route, incremental detailed routing, repair on the extracted wires, fill, and the ECO's GDS; a routed round whose route leaves violations goes to `eco/route_retry.sh`, which has not yet ended a round clean |
+| `make eco-route`, `make eco-gds` | repair on the global route, incremental detailed routing, repair on the extracted wires, fill, and the ECO's GDS; a routed round whose route leaves violations goes to `eco/route_retry.sh`, which routes it again in up to three sessions and gives the round's database back every net's guides; then `make check-eco-opens` on the final database |
+| `make check-eco-opens` | every signal net of two or more pins in the ECO database has a wire (`eco/open_nets.tcl`); the detailed router's violation count leaves such nets out |
 | `make check-eco-equiv` | the ECO database against the patched synthesis: every register's next state, every output but `scan_out` and every macro input but the clock, proved as one miter by ABC's `iprove` (`scripts/eco_equiv.sh`); it stands in for sign-off's `equiv` on the ECO (pending sign-off items) |
 | `make placed-image`, `make routed-image` | the layout pictures in `runs/` (need `xvfb`) |
 | `make model` | the Murphi models of the context protocol |
@@ -145,6 +146,8 @@ Each own check has a bad-input case: `make check-floorplan-fault`,
 `make check-vt-fault`, `make check-clock-tree-fault`, `make -j2 views-fault`,
 `make check-eco-equiv-fault` (one register's D pin inverted; it must fail by
 finding the difference),
+`make check-eco-opens-fault ECO_OPENS_FAULT_DB=...` (a database with open nets, kept
+outside the build: the one of `runs/eco-route-gate.rst`, where it failed on 194 nets),
 `tests/scan/break_chain.tcl` and the records in `runs/`.
 `build/` holds every generated file and is not committed.
 
