@@ -74,10 +74,23 @@ Timing is the flow's: setup at SS, hold at FF, ``constraints/flow.sdc``.
    * - first routed round (``5_3_repair``)
      - 5 tie cells, 16 slew buffers in 11 nets; route from the guides 0 violations in 29 min; setup -27.2 ps (TNS -0.507 ns), hold +6.0 ps, 128,296 instances
    * - second routed round (``5_4_eco``)
-     - 9 slew buffers in 11 nets, 49 cells resized by the setup repair, and hold repair (stopped at RSZ-0064 under its 15 ps margin); 72 cells added and 41 resized in all, 1,601 wires removed for its route; the route from the guides ended its 64 iterations with one violation (below), and the stage stopped
+     - 9 slew buffers in 11 nets, 49 cells resized by the setup repair, and hold repair (stopped at RSZ-0064 under its 15 ps margin); 72 cells added and 41 resized in all, 1,601 wires removed for its route; the route from the guides ended its 64 iterations with one violation (below), and the stage stopped; the retry's third session routed it clean (below): setup -7.3 ps (TNS -53.6 ps), hold -3.2 ps, 128,368 instances
+   * - last-violation stage (``5_5_fix``), on the retry's database with every net's guides given back
+     - 4 buffers for 6 slew pins near the limit (one driver resized), the resizer's third pass to -2.4 ps without wires, 3 hold buffers; 7 cells added, 4 resized, 203 wires removed; route on the kept wires 833, 44, 9 and 0 violations in 11 min 24 s; setup -4.3 ps (``axis_tdata[222]``), hold +6.7 ps, 128,375 instances
+   * - swap stage (``5_6_swap``)
+     - 18 cells swapped on setup paths, none on hold; setup -4.3 ps on ``axis_tdata[222]`` (no cell of its path left to swap), hold +6.7 ps
+   * - final stage, names, GDS
+     - fill, 40 event registers renamed (42 of 42 patched names held), ``6_final.gds``; ``make check-eco-opens``: every one of 120,332 nets with two or more pins has a wire
 
 Hold after the route is -15.2 ps against -98.0 ps in the layout before,
 and the first round meets hold (+6.0 ps against -45.8 ps).
+
+The layout ran in two working sessions: to the stop of the second round in
+the first (06:47 to 08:43), and from the retry's third session to the GDS in
+the next (12:18 to 13:35), with ``make eco-route eco-gds ECO_THREADS=12
+ROUTE_THREADS=12 FLOW_THREADS=12`` and ``-o`` on the stages before the
+routed rounds; the frozen flow's make took each stage's inputs by content
+hash and began at ``5_5_fix``.
 
 The second round's route
 ------------------------
@@ -124,6 +137,32 @@ second route of the first row was not looked at again. A probe session that
 wrapped the stripping of the 14 nets in ``global_route -start_incremental``
 and ``-end_incremental`` gave none of them a guide, and was stopped before
 its detailed route; the step does not need it.
+
+Guides and open nets
+--------------------
+
+The retry clears the guides of every net that keeps its wires, so that the
+router leaves them as they are, and its saved database had guides for the
+14 stripped nets alone; a routed database of the frozen flow keeps every
+net's guides (119,586 nets in the twelfth pass's ``5_6_swap.odb``). The
+last-violation stage's incremental global route then gave guides to 16 more
+nets only, its route on the kept wires reported 0 violations, and its
+database had 194 signal nets without a wire: the router's violation count
+leaves out a net that it does not route. The stage read setup +2.4 ps and
+hold -9.9 ps on it (the swap stage -8.1 ps), and the final stage stopped at EST-0005 (no global route for its
+parasitics estimate). That database is kept outside the build as the bad
+input of ``make check-eco-opens-fault``, which fails on it (FLW-0108, 194
+nets).
+
+``eco/route_restore.tcl`` now gives the round's database, before the retry
+saves it, the guides of the round's global route for every net that has
+none (1,367,125 guides from ``eco/route_guides.tcl`` with every net; 21
+nets have no guide there either) and stops on any signal net of two or more
+pins without a wire. Here it was applied by hand to the saved ``5_4_eco.odb``
+(the retry's route is deterministic, and the step applies it after the same
+route), which took 22 s; ``make check-eco-opens`` passes on that database
+(120,325 nets) and on the final one. The last-violation stage, the swap
+stage and the final stage then ran from it as in the table above.
 
 Netlist equivalence
 -------------------
