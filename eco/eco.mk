@@ -3,20 +3,37 @@ ECO_CONFIG = signoff/dtc_eco.toml
 ECO_BUILD ?= build/eco
 ECO_JOBS ?= 2
 
+# Each ECO step is redone when the content of its inputs changes, not their dates, as the flow's
+# stages are (flow/flow.mk): a stamp holds the hashes of its inputs and is rewritten only when
+# they differ. Dated prerequisites made a fresh checkout redo the whole ECO, and once a check
+# that named the ECO database took the patch step up again beside a sign-off run.
+ECO_STAMPS = $(ECO_BUILD)/stamps
+define eco_hash
+	@mkdir -p $(ECO_STAMPS)
+	@{ sha256sum $(2) && echo '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
 .PHONY: eco-rtl eco-bench eco-synth
 
 eco-rtl: $(ECO_BUILD)/rtl/.patched $(ECO_BUILD)/tb/.patched
 
 # each copy is made afresh, so that a patch is never applied twice, and a patch that
 # no longer fits exactly stops the build
-$(ECO_BUILD)/rtl/.patched: $(wildcard rtl/*.sv) eco/rtl.patch
+$(ECO_STAMPS)/rtl.sum: FORCE
+	$(call eco_hash,$@,$(sort $(wildcard rtl/*.sv)) eco/rtl.patch)
+
+$(ECO_BUILD)/rtl/.patched: $(ECO_STAMPS)/rtl.sum
 	rm -rf $(ECO_BUILD)/rtl
 	mkdir -p $(ECO_BUILD)
 	cp -r rtl $(ECO_BUILD)/rtl
 	patch -p1 -s -F 0 --no-backup-if-mismatch -d $(ECO_BUILD) -i $(abspath eco/rtl.patch)
 	touch $@
 
-$(ECO_BUILD)/tb/.patched: $(wildcard tb/*.sv) eco/bench.patch
+$(ECO_STAMPS)/tb.sum: FORCE
+	$(call eco_hash,$@,$(sort $(wildcard tb/*.sv)) eco/bench.patch)
+
+$(ECO_BUILD)/tb/.patched: $(ECO_STAMPS)/tb.sum
 	rm -rf $(ECO_BUILD)/tb
 	mkdir -p $(ECO_BUILD)
 	cp -r tb $(ECO_BUILD)/tb
@@ -55,7 +72,10 @@ $(ECO_BUILD)/dtc/1_synth.v: $(ECO_BUILD)/rtl/.patched
 FRAGMENT_LIBERTY = $(foreach library,AO_RVT_SS_nldm_211120 OA_RVT_SS_nldm_211120 SIMPLE_RVT_SS_nldm_211120 \
   INVBUF_RVT_SS_nldm_220122,-liberty $(PLATFORM_LIBERTY)/asap7sc7p5t_$(library).lib.gz)
 
-$(ECO_BUILD)/flow/eco_fragment.v: eco/fragment.sv
+$(ECO_STAMPS)/fragment.sum: FORCE
+	$(call eco_hash,$@,eco/fragment.sv,$(FRAGMENT_LIBERTY))
+
+$(ECO_BUILD)/flow/eco_fragment.v: $(ECO_STAMPS)/fragment.sum
 	@mkdir -p $(ECO_BUILD)/flow/logs
 	yosys -q -l $(ECO_BUILD)/flow/logs/eco_fragment.log -p "read_verilog -sv eco/fragment.sv; \
 	  synth -flatten -top dtc_eco_fragment; abc $(FRAGMENT_LIBERTY) -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7*; \
@@ -69,8 +89,11 @@ ECO_LAST_TRY_S ?= 900
 COMPARE = python3 eco/compare.py --liberty $(PLATFORM_LIBERTY) --rtl-patch eco/rtl.patch --top-rtl rtl/dtc.sv \
   --timeout-ms $(ECO_SOLVER_MS) --last-try-s $(ECO_LAST_TRY_S)
 
-$(ECO_BUILD)/flow/eco_patch.tcl: $(ECO_BUILD)/dtc/1_synth.v $(ECO_START_NETLIST) $(ECO_BUILD)/flow/eco_fragment.v \
-  eco/fragment.map eco/compare.py eco/rtl.patch
+$(ECO_STAMPS)/compare.sum: $(ECO_BUILD)/dtc/1_synth.v $(ECO_START_NETLIST) $(ECO_BUILD)/flow/eco_fragment.v FORCE
+	$(call eco_hash,$@,$(ECO_BUILD)/dtc/1_synth.v $(ECO_START_NETLIST) $(ECO_BUILD)/flow/eco_fragment.v \
+	  eco/fragment.map eco/compare.py eco/rtl.patch,$(COMPARE))
+
+$(ECO_BUILD)/flow/eco_patch.tcl: $(ECO_STAMPS)/compare.sum
 	@mkdir -p $(ECO_BUILD)/flow/reports
 	$(COMPARE) --old $(ECO_START_NETLIST) --new $(ECO_BUILD)/dtc/1_synth.v \
 	  --fragment $(ECO_BUILD)/flow/eco_fragment.v --fragment-map eco/fragment.map \
@@ -91,7 +114,10 @@ eco-check-fault: $(ECO_BUILD)/dtc/1_synth.v
 	  echo "the netlist check passed the frozen netlist"; exit 1; \
 	fi
 
-$(ECO_BUILD)/dtc/eco_1_patch.odb: $(ECO_BUILD)/flow/eco_patch.tcl $(ECO_START) eco/patch.tcl eco/stage.tcl $(FLOW_COMMON)
+$(ECO_STAMPS)/patch.sum: $(ECO_BUILD)/flow/eco_patch.tcl $(ECO_START) FORCE
+	$(call eco_hash,$@,$(ECO_BUILD)/flow/eco_patch.tcl $(ECO_START) eco/patch.tcl eco/stage.tcl $(FLOW_COMMON),$(ECO_START_SPEF))
+
+$(ECO_BUILD)/dtc/eco_1_patch.odb: $(ECO_STAMPS)/patch.sum
 	@mkdir -p $(ECO_BUILD)/flow/logs
 	$(ECO_ENV) ECO_START=$(ECO_START) ECO_START_SPEF=$(ECO_START_SPEF) \
 	  $(ECO_OPENROAD) eco/patch.tcl > $(ECO_BUILD)/flow/logs/eco_1_patch.log 2>&1
@@ -103,13 +129,19 @@ eco-edit: $(ECO_BUILD)/flow/eco_patch.tcl $(ECO_START) eco/patch.tcl eco/stage.t
 	$(ECO_ENV) ECO_START=$(ECO_START) ECO_EDIT_ONLY=1 \
 	  $(ECO_OPENROAD) eco/patch.tcl > $(ECO_BUILD)/flow/logs/eco_1_edit.log 2>&1
 
-$(ECO_BUILD)/dtc/eco_2_repair.odb: $(ECO_BUILD)/dtc/eco_1_patch.odb eco/repair.tcl eco/stage.tcl
+$(ECO_STAMPS)/repair.sum: $(ECO_BUILD)/dtc/eco_1_patch.odb FORCE
+	$(call eco_hash,$@,$(ECO_BUILD)/dtc/eco_1_patch.odb eco/repair.tcl eco/stage.tcl)
+
+$(ECO_BUILD)/dtc/eco_2_repair.odb: $(ECO_STAMPS)/repair.sum
 	$(ECO_ENV) $(ECO_OPENROAD) eco/repair.tcl > $(ECO_BUILD)/flow/logs/eco_2_repair.log 2>&1
 
 # with the guides of routed nets cleared, the route of the sixth pass's patch ended with 1,857
 # violations; with them kept, with 45 and five nets that miss a pin (eco/route.tcl)
 ECO_CLEAR_GUIDES ?= 0
-$(ECO_BUILD)/dtc/5_2_route.odb: $(ECO_BUILD)/dtc/eco_2_repair.odb eco/route.tcl eco/stage.tcl
+$(ECO_STAMPS)/route.sum: $(ECO_BUILD)/dtc/eco_2_repair.odb FORCE
+	$(call eco_hash,$@,$(ECO_BUILD)/dtc/eco_2_repair.odb eco/route.tcl eco/stage.tcl,$(ECO_CLEAR_GUIDES))
+
+$(ECO_BUILD)/dtc/5_2_route.odb: $(ECO_STAMPS)/route.sum
 	$(ECO_ENV) ECO_CLEAR_GUIDES=$(ECO_CLEAR_GUIDES) ECO_ROUTE_LOG=$(ECO_BUILD)/flow/logs/eco_3_route.log \
 	  $(ECO_OPENROAD) eco/route.tcl > $(ECO_BUILD)/flow/logs/eco_3_route.log 2>&1
 
@@ -120,8 +152,14 @@ $(ECO_BUILD)/dtc/5_2_route.odb: $(ECO_BUILD)/dtc/eco_2_repair.odb eco/route.tcl 
 # run by hand with the step's inputs, routed the second round clean (runs/eco-route-gate.rst).
 # The event registers are then given the patched synthesis's names (eco/names.tcl), which
 # renames cells only, once.
-$(ECO_BUILD)/dtc/6_final.odb: $(ECO_BUILD)/dtc/5_2_route.odb flow/route_extract.tcl flow/route_repair.tcl flow/route_eco.tcl flow/route_fix.tcl flow/route_fix_procs.tcl flow/route_swap.tcl flow/routed.tcl flow/routed_detail.tcl flow/final.tcl \
+ECO_FINAL_INPUTS = $(ECO_BUILD)/dtc/5_2_route.odb flow/route_extract.tcl flow/route_repair.tcl flow/route_eco.tcl \
+  flow/route_fix.tcl flow/route_fix_procs.tcl flow/route_swap.tcl flow/routed.tcl flow/routed_detail.tcl flow/final.tcl \
+  eco/route_retry.sh eco/route_retry.tcl eco/route_guides.tcl eco/route_restore.tcl eco/open_nets.tcl \
   eco/names.tcl $(ECO_BUILD)/dtc/1_synth.v $(ECO_START_NETLIST)
+$(ECO_STAMPS)/final.sum: $(ECO_BUILD)/dtc/5_2_route.odb $(ECO_BUILD)/dtc/1_synth.v FORCE
+	$(call eco_hash,$@,$(ECO_FINAL_INPUTS))
+
+$(ECO_BUILD)/dtc/6_final.odb: $(ECO_STAMPS)/final.sum
 	$(MAKE) --no-print-directory -f flow/flow.mk $(ECO_ENV) $@ -o $< || \
 	  { eco/route_retry.sh $(ECO_BUILD)/dtc $(ECO_BUILD)/flow $(ROUTE_THREADS) && \
 	    $(MAKE) --no-print-directory -f flow/flow.mk $(ECO_ENV) $@ -o $<; }

@@ -164,6 +164,22 @@ route), which took 22 s; ``make check-eco-opens`` passes on that database
 (120,325 nets) and on the final one. The last-violation stage, the swap
 stage and the final stage then ran from it as in the table above.
 
+A check that took the ECO chain up again
+----------------------------------------
+
+At 13:38, beside the whole ECO sign-off run, the own floorplan check was
+started as ``make check-floorplan PLACED_DB=build/eco/dtc/6_final.odb``
+without ``-o``. The ECO's make rules then went by dates, and after the fresh
+checkout every script was newer than its outputs, so make copied and
+patched the RTL and bench again (13:38:18, with the sign-off run's ``rtl``
+and bench checks under way on that copy), ran the fragment's synthesis and
+the netlist comparison (``eco_patch.tcl`` and ``eco_netlist.v`` byte for
+byte equal to the saved copies of the earlier comparison) and the patch
+step, and was stopped in the repair step at 13:53, before it wrote any
+later database. The final database, GDS and routed stages were not touched.
+The copied RTL and bench have the same content as before. The ECO's steps
+now go by content hashes, as the flow's stages do (``eco/eco.mk``).
+
 Netlist equivalence
 -------------------
 
