@@ -1,5 +1,7 @@
 FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_HOME ?= /opt/orfs/flow
+# the Tcl stages read it from the environment, which a clean shell may not set
+export FLOW_HOME
 
 DESIGN_JSON ?= design.json
 FLOW_THREADS ?= 8
