@@ -164,6 +164,62 @@ route), which took 22 s; ``make check-eco-opens`` passes on that database
 (120,325 nets) and on the final one. The last-violation stage, the swap
 stage and the final stage then ran from it as in the table above.
 
+Sign-off, own checks and views of this layout
+---------------------------------------------
+
+``signoff run signoff/dtc_eco.toml -j 12 --record --out
+build/signoff/dtc_eco`` on ``build/eco/dtc/6_final.odb`` and its GDS ran from
+13:36 to 15:24 and ended::
+
+  SIGNOFF OPEN dtc_eco (not signed off): 25 passed; open: size, equiv, slack, goals
+
+Before it, the pending row of the port-buffer item was taken out, since the
+patch step's rule for it is in this layout; ``electrical`` passed 19 of 19
+items.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - open, 52 of 54 items: setup -2.2 ps at SS in func and capture, on ``u_egress.u_slice.read_copy[14][2]`` QN to ``axis_tdata[222]`` alone (first layout -5.0 ps, frozen revision -2.7 ps); hold met in every mode, worst +6.1 ps
+   * - equiv
+     - open, 5 of 6 items: the same 508 registers undecided as on the first layout (``tool:`` row)
+   * - size, goals
+     - open on their rows: 99,917 cells counted by sign-off (at most 75,000), the grant bound 29 cycles against 9
+   * - rtl, gatesim, bench, coverage, mutants, crossings, frozen
+     - pass (rtl 7 of 7, frozen 7 of 7)
+   * - drc, lvs, routing, placement, grid, ir, parasitics, electrical, macros, corners, clocks, sdc, constrained, exceptions
+     - pass
+   * - power
+     - pass, 103.76 mW (``runs/signoff.csv`` from ``--record``)
+
+Own checks on the same database, each run by hand after the flow, beside
+the sign-off run:
+
+- ``scripts/check_scan.sh``: PASS, 16 chains, 23,121 flops, core_clk chains
+  of 1,531 to 1,553, the apb_clk chain 96;
+- ``scripts/check_reset_x.sh`` on ``build/eco/rtl``: PASS;
+- ``make check-floorplan``: every check passes; ``scripts/check_vt_share.tcl``:
+  SLVT 8.8% of 117,086 cells;
+- ``make check-eco-opens``: every signal net of two or more pins has a wire
+  (120,332 nets);
+- ``make check-clock-tree`` on sign-off's SS and FF SPEF: fails, 209 core_clk
+  port registers more than 30 ps from the register mean at FF (-33.6 to
+  +33.4 ps, the late ones on the egress slice) and the 32 ``apb_prdata``
+  registers at SS (-35.3 to -34.1 ps); first layout 390 and the same 32;
+- ``make check-eco-equiv``: PASS, ``UNSATISFIABLE`` after 973 s, 19 min 33 s
+  in all; ``make check-eco-equiv-fault``: fails with ``SATISFIABLE`` in 0.1 s,
+  as it must. A first pair of these runs went on beside a second pair in the
+  same work folders (a check loop left running after its floorplan step was
+  stopped) and is not counted; the figures are from the pair that ran alone.
+
+``make -j2 views VIEWS_BUILD=build/eco/dtc VIEWS_NAME=dtc_eco`` with
+sign-off's parasitics: ``views: PASS``; on the views' netlist and SPEF func
+reads setup -4.3 ps and hold +6.7 ps, capture the same, shift +113.4 ps and
++12.3 ps. ``make -j2 views-fault`` was not run on these views.
+
 A check that took the ECO chain up again
 ----------------------------------------
 
@@ -177,8 +233,14 @@ the netlist comparison (``eco_patch.tcl`` and ``eco_netlist.v`` byte for
 byte equal to the saved copies of the earlier comparison) and the patch
 step, and was stopped in the repair step at 13:53, before it wrote any
 later database. The final database, GDS and routed stages were not touched.
-The copied RTL and bench have the same content as before. The ECO's steps
-now go by content hashes, as the flow's stages do (``eco/eco.mk``).
+The copied RTL and bench have the same content as before (a fresh copy
+compared equal with ``diff -r``). The ECO's steps now go by content hashes,
+as the flow's stages do (``eco/eco.mk``). The stamps of this build were
+written by hand from the build as it stood, step by step, with each step's
+output marked newer than its stamp; ``make eco-route eco-gds`` then did
+nothing. The patch step's database in the build is the one of the stopped
+run, from the same inputs as the one that the layout came from; whether the
+two are equal byte for byte was not checked.
 
 Netlist equivalence
 -------------------

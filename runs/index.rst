@@ -436,11 +436,11 @@ fakeram views and are estimates.
      - ``eco-route-twelfth.rst``
    * - ECO on the twelfth pass laid out again: the patch step's port-buffer rule (16761b7) and the new counter's gate on a tap net (a3d21d1)
      - 23f0ffb with ``eco/rtl.patch`` of 43ce0c2
-     - patch, repair, route and the first routed round; the second round's route left one violation at a macro edge, and its retries did not end clean (see the record)
-     - -397.8 after the patch (global route), +7.0 after its repair; -49.3 after the route, -27.2 after the first round (flow extraction)
-     - -2.682 after the route, -0.507 after the first round (flow extraction)
-     - -9.8 after the repair (placement parasitics); -15.2 after the route, +6.0 after the first round (flow extraction, FF)
+     - patch to GDS over two working sessions; the second round routed clean by the retry step's third session; whole ECO sign-off run (see the record)
+     - -397.8 after the patch (global route), +7.0 after its repair; -49.3 after the route, -27.2, -7.3 and -4.3 after the two rounds and the last-violation stage (flow extraction); -2.2 at SS (sign-off, 1 endpoint)
+     - -2.682 after the route, -0.507, -0.054 and -0.004 after the two rounds and the last-violation stage (flow extraction)
+     - -9.8 after the repair (placement parasitics); -15.2 after the route, +6.0, -3.2 and +6.7 after the two rounds and the last-violation stage (flow extraction, FF); met in sign-off
      - 0
-     - 93 after the ECO's route, 0 after the first round's; 1 after the second round's route from the guides, 15 after a route on its kept wires
-     - 128,296 instances after the first round
+     - 93 after the ECO's route, 0 after the first round's; 1 after the second round's route from the guides, 0 after the retry; 0 after the last-violation stage's route; sign-off drc and lvs pass
+     - 128,375 instances
      - ``eco-route-gate.rst``

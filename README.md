@@ -29,37 +29,38 @@ the grant bound for every grant are not met (see the table below).
 
 **ECO revision: not signed off.** The late change (the key check, with the
 key-drop rule of commit 43ce0c2) was taken as an ECO into a copy of the
-twelfth pass's routed database (`runs/eco-route-twelfth.rst`): 457 cells
-from the patched synthesis, 49 endpoints rewired, then the frozen flow's two
-routed repair rounds, its last-violation and swap stages, fill and GDS, and a
-step that gives the counters' event registers the patched synthesis's names
-(`eco/names.tcl`). Its whole sign-off run (`signoff run signoff/dtc_eco.toml
--j 12 --record`, commit aba195b's database, 03:46 to 05:35) ended `SIGNOFF
-FAIL dtc_eco (not signed off): 24 passed; failed: equiv, slack, electrical;
-open: size, goals`. The pending rows of the three failures were written
-while the run went on, and the run still counts them as failed. `equiv`
-left 508 registers undecided, the header error decoders of delineation and
-frame sync outside the patch. The `rtl` check leaves the same registers
-undecided against the RTL, on both revisions, and rests them on its random
-runs. The own check `make check-eco-equiv` proved that database equal to
-the patched synthesis (every register, output and macro input), and its
-pending row is now a `tool:` row (pending sign-off items). Frozen, rtl, gatesim, bench, coverage, mutants, crossings, drc,
-lvs, routing, placement, grid, ir, power (103.75 mW), parasitics, macros,
-corners, clocks, sdc, constrained and exceptions passed.
-Setup misses by 5.0 ps at SS on the frozen revision's output path
-(`axis_tdata[222]`), hold is met, and one new gate reads the `core_rst_n`
-port beside its input buffer (`electrical`, port buffers). The own scan,
-reset, floorplan and SLVT checks pass on the ECO, and the clock-tree check
-fails as on the frozen revision (390 port registers over 30 ps at FF). Its
-views read back with `views: PASS` (func setup -2.6 ps and hold +6.0 ps on
-the views' netlist and SPEF).
-A second layout of the ECO (`runs/eco-route-gate.rst`), with the patch step's
-port-buffer rule (commit 16761b7) and the new counter's clock gate hung on
-a tap net (commit a3d21d1), met hold after its first routed round (+6.0 ps
-against -45.8 ps before), but its second round's route left one violation
-at a macro edge, and the retries of that route had not ended clean when
-this revision landed. It has no database, sign-off run or views yet; the
-figures above are the first layout's.
+twelfth pass's routed database: 457 cells from the patched synthesis, 49
+endpoints rewired, then the frozen flow's two routed repair rounds, its
+last-violation and swap stages, fill and GDS, and a step that gives the
+counters' event registers the patched synthesis's names (`eco/names.tcl`).
+The layout on record is the second one (`runs/eco-route-gate.rst`), with
+the patch step's port-buffer rule (commit 16761b7) and the new counter's
+clock gate hung on a tap net (commit a3d21d1); its second routed round was
+routed clean by the retry step (`eco/route_retry.sh`), which now also gives
+the round's database back every net's guides (without them the next
+stage's route left 194 nets unwired while it reported 0 violations). Its
+whole sign-off run (`signoff run signoff/dtc_eco.toml -j 12 --record`,
+13:36 to 15:24) ended `SIGNOFF OPEN dtc_eco (not signed off): 25 passed;
+open: size, equiv, slack, goals`, every open item on its pending row. Setup misses by 2.2 ps at SS
+in func and capture on the frozen revision's output path
+(`u_egress.u_slice.read_copy[14][2]` to `axis_tdata[222]`; first layout
+-5.0 ps), hold is met in every mode, and `electrical` passes 19 of 19
+items, the port-buffer item among them. `equiv` leaves the same 508
+registers undecided as on the first layout, the header error decoders of
+delineation and frame sync outside the patch; its pending row is a `tool:`
+row, and the own check `make check-eco-equiv` proved the database equal to
+the patched synthesis (`UNSATISFIABLE` after 973 s) and failed on its bad
+input. Rtl passed 7 of 7 items. Frozen, gatesim, bench, coverage, mutants,
+crossings, drc, lvs, routing, placement, grid, ir, power (103.76 mW),
+parasitics, macros, corners, clocks, sdc, constrained and exceptions passed.
+The own scan, reset, floorplan, SLVT and open-net checks pass on the ECO,
+and the clock-tree check fails (209 core_clk port registers over 30 ps at
+FF, -33.6 to +33.4 ps, and the 32 `apb_prdata` registers at SS). Its views
+read back with `views: PASS` (func setup -4.3 ps and hold +6.7 ps, shift
++113.4 ps and +12.3 ps, on the views' netlist and sign-off's SPEF). The
+first layout (commit aba195b's database, `runs/eco-route-twelfth.rst`)
+ended `SIGNOFF FAIL` on equiv, slack (-5.0 ps) and electrical (the
+`core_rst_n` port read beside its buffer).
 
 The eleventh pass's database, built on the machine before, ended its whole
 sign-off run `SIGNOFF OPEN dtc (not signed off): 27 passed; open: slack`
@@ -78,25 +79,25 @@ earlier passes are in `runs/index.rst`.
 ## Targets and results
 
 The frozen revision's figures are from the twelfth pass (RTL 23f0ffb, flow
-ad951b1, `runs/route-twelfth.rst`), the ECO revision's from the ECO on that
-database (`runs/eco-route-twelfth.rst`); each sign-off figure is from the
+ad951b1, `runs/route-twelfth.rst`), the ECO revision's from the ECO's second
+layout on that database (`runs/eco-route-gate.rst`); each sign-off figure is from the
 configuration's whole run.
 
 | target | limit | frozen revision | ECO revision | run |
 |---|---|---|---|---|
-| clock | core_clk 1.0 GHz, apb_clk 100 MHz | not met by 2.7 ps on one output path at SS (eleventh pass: -0.69 ps on one endpoint; tenth: met) | not met by 5.0 ps on the same output path at SS | sign-off `slack` |
-| setup and hold in every mode | met at SS and FF with OCV | not met: setup -2.7 ps at SS in func and capture on one endpoint (`u_egress.u_slice.read_copy[14][2]` to `axis_tdata[222]`), hold -2.6 ps at FF in func, shift and capture on one endpoint (`u_delineate.hdr_data[81]` to `u_port_filter.g_stage[0].word_value[132]` D) | not met: setup -5.0 ps at SS in func and capture on the same endpoint, hold met in every mode | sign-off `slack` |
-| slew, capacitance | within Liberty limits | met: every slew, capacitance and fanout item passes in every mode at every corner | met; the port-buffer item fails, since one new gate reads `core_rst_n` beside its input buffer | sign-off `electrical` |
+| clock | core_clk 1.0 GHz, apb_clk 100 MHz | not met by 2.7 ps on one output path at SS (eleventh pass: -0.69 ps on one endpoint; tenth: met) | not met by 2.2 ps on the same output path at SS (first ECO layout: 5.0 ps) | sign-off `slack` |
+| setup and hold in every mode | met at SS and FF with OCV | not met: setup -2.7 ps at SS in func and capture on one endpoint (`u_egress.u_slice.read_copy[14][2]` to `axis_tdata[222]`), hold -2.6 ps at FF in func, shift and capture on one endpoint (`u_delineate.hdr_data[81]` to `u_port_filter.g_stage[0].word_value[132]` D) | not met: setup -2.2 ps at SS in func and capture on the same endpoint, hold met in every mode | sign-off `slack` |
+| slew, capacitance | within Liberty limits | met: every slew, capacitance and fanout item passes in every mode at every corner | met: every slew, capacitance, fanout and port-buffer item passes (19 of 19; the first ECO layout failed the port-buffer item) | sign-off `electrical` |
 | line rate on the workload | at least 42 Gb/s | 42.05 Gb/s | 42.05 Gb/s | bench `test=workload`, `runs/signoff.csv` |
 | allocation structure to grant | at most 9 cycles, every grant | not met: 6 cycles for a grant that finds none waiting, 18 with 16 structures in four words and 29 with 32 structures in one BWmap (figure `grant_queued_latency_cycles`); the link sends one grant a cycle behind four structures a word | not met, as the frozen revision: the ECO leaves the grant path as it is | bench `test=grants` |
 | header-position recurrence | 1 cycle | 1 cycle | 1 cycle | bench `test=headers` |
 | starting utilization | 54% | 54.0% at the floorplan of the frozen RTL; 54.66% for 23f0ffb in the same outline (sixth pass) | the frozen outline, pins and macros, kept (sign-off `frozen`) | `make check-floorplan` |
-| SLVT share | at most 25% of cells | 8.6% of 116,369 cells | 8.8% of 117,179 cells | `scripts/check_vt_share.tcl` |
-| port registers | within 30 ps of the mean arrival (sign-off limit 50 ps on core_clk, 500 ps on apb_clk) | not met (own check on sign-off's SPEF): 222 core_clk port registers over 30 ps at FF (-35.2 to +33.8 ps), the 32 apb_prdata registers over 30 ps at SS | not met: 390 core_clk port registers over 30 ps at FF (-33.8 to +35.7 ps), the 32 apb_prdata registers at SS | `make check-clock-tree` |
+| SLVT share | at most 25% of cells | 8.6% of 116,369 cells | 8.8% of 117,086 cells | `scripts/check_vt_share.tcl` |
+| port registers | within 30 ps of the mean arrival (sign-off limit 50 ps on core_clk, 500 ps on apb_clk) | not met (own check on sign-off's SPEF): 222 core_clk port registers over 30 ps at FF (-35.2 to +33.8 ps), the 32 apb_prdata registers over 30 ps at SS | not met: 209 core_clk port registers over 30 ps at FF (-33.6 to +33.4 ps), the 32 apb_prdata registers at SS | `make check-clock-tree` |
 | scan | 16 chains, no chain mixes clocks | 16 chains, 23,070 flops, shifted through | 16 chains, 23,121 flops (core_clk chains of 1,531 to 1,553), shifted through | `scripts/check_scan.sh` |
 | static IR drop | at most 2% per rail | met, `ir` 2 of 2 items | met, `ir` 2 of 2 items | sign-off `ir` |
-| power | the locked macro powers with the workload's activity | `power` 4 of 4 items: 103.92 mW | `power` 4 of 4 items: 103.75 mW | sign-off `power`, `runs/signoff.csv` |
-| DRC, LVS | clean | met (drc 3 of 3 items, lvs 7 of 7), as on the eleventh, tenth, eighth and seventh passes | met (drc 3 of 3, lvs 7 of 7) | sign-off `drc`, `lvs` |
+| power | the locked macro powers with the workload's activity | `power` 4 of 4 items: 103.92 mW | `power` 4 of 4 items: 103.76 mW | sign-off `power`, `runs/signoff.csv` |
+| DRC, LVS | clean | met (drc 3 of 3 items, lvs 7 of 7), as on the eleventh, tenth, eighth and seventh passes | met (drc 3 of 3, lvs 7 of 7) on both layouts | sign-off `drc`, `lvs` |
 | cells | about 50,000 | not met: 108,212 at synthesis of 23f0ffb, with the cause by unit in the specification's Size section | not met: 457 cells more in the patch | sign-off `size`, `make size-table` |
 
 Every figure that involves an SRAM rests on the abstract fakeram views with a
@@ -179,10 +180,9 @@ latest routed run that measured it.
 | `dtc:slack:*` | slack | twelfth pass: setup -2.7 ps at SS (func and capture, `axis_tdata[222]`), hold -2.6 ps at FF (func, shift and capture, one port filter register) |
 | `dtc:size`, `dtc_eco:size` | size | 108,212 cells at synthesis against the planned 50,000 (sign-off allows 75,000); cause by unit in the specification's Size section; the ECO adds 457 cells |
 | `dtc:goals:bench_max_grant_queued_latency_cycles`, `dtc_eco:goals:...` | goals | 29 cycles against at most 9, with 32 own allocation structures in one BWmap (`test=grants`); the link offers one grant a cycle behind up to four structures a word; the ECO leaves the grant path as it is |
-| `dtc_eco:slack:*` | slack | ECO: setup -5.0 ps at SS (func and capture) on the frozen revision's `axis_tdata[222]` path; hold met |
-| `dtc_eco:electrical:port_buffers` | electrical | ECO: one gate of the patch's fragment reads the `core_rst_n` port net beside its input buffer, because `eco/fragment.map` names the port as its source; the patch step of commit 16761b7 takes the buffer's output, and the second layout with it stopped in its second routed round (`runs/eco-route-gate.rst`) |
+| `dtc_eco:slack:*` | slack | ECO, second layout: setup -2.2 ps at SS (func and capture) on the frozen revision's `axis_tdata[222]` path; hold met (first layout -5.0 ps) |
 | `dtc_eco:equiv:registers` | equiv | `tool:` row. ECO: sign-off's `equiv` leaves 508 registers' next states undecided, the header error decoders of delineation and frame sync, XOR networks outside the patch that the patched resynthesis builds differently from the frozen synthesis whose gates the ECO keeps. Its ABC command, run again without a time-out on its own miter, ended after 94.7 minutes with the same points unproved, so a larger `patience` would not settle them. Sign-off's `rtl` check leaves the same registers undecided against the RTL, on both revisions, and rests them on its random runs. `make check-eco-equiv` stands in (below) |
-| `clock-tree` | own check | frozen: 222 core_clk port registers over 30 ps at FF and the 32 `apb_prdata` registers at SS; ECO: 390 and the same 32 |
+| `clock-tree` | own check | frozen: 222 core_clk port registers over 30 ps at FF and the 32 `apb_prdata` registers at SS; ECO, second layout: 209 and the same 32 |
 
 `make check-eco-equiv` (`scripts/eco_equiv.sh`, `scripts/eco_equiv.py`) is
 the own check that stands in for the ECO's `equiv`. It writes the final
@@ -199,11 +199,14 @@ behaviour; and any register that only one netlist holds (the eight spare
 flops of the layout). On the earlier ECO database (the layout of commit
 aba195b) it passed, `UNSATISFIABLE` after 879 s (17 min 29 s in all), and
 with the D pin of `u_delineate.check_key[0]` inverted
-(`make check-eco-equiv-fault`) it failed at once, by finding the difference. The second ECO layout
-has no final database yet, so the check has not run on it.
+(`make check-eco-equiv-fault`) it failed at once, by finding the difference. On the second
+layout's database it passed, `UNSATISFIABLE` after 973 s (19 min 33 s in all), and the
+fault case failed with `SATISFIABLE` in 0.1 s (`runs/eco-route-gate.rst`).
 
-The electrical row is gone: every slew, capacitance and fanout item passes
-on the eleventh pass, and sign-off asked for the row's removal. The drc,
+The electrical rows are gone: every slew, capacitance and fanout item passes
+on the eleventh pass, and sign-off asked for the row's removal; the ECO's
+port-buffer row went with its second layout, whose `electrical` passes 19 of
+19 items. The drc,
 lvs and routing rows went after the seventh and eighth passes. The clocks row went too (clock
 slew and port skew met on the eighth pass, every item but the row itself),
 and the record row, since that run wrote `runs/signoff.csv` (`--record`). The rtl row of the second pass is gone, because the rtl check of the sixth
@@ -288,56 +291,68 @@ every item.
   (`runs/eco-key-context.rst`). `make eco-check` passes on the twelfth pass's
   synthesis (27,232 endpoints, 0 differ) and `make eco-check-fault` fails on
   the frozen netlist as it should (53 endpoints).
-- The ECO on the twelfth pass's database (`runs/eco-route-twelfth.rst`):
-  the patch read -405.8 ps on global-route parasitics and its repair +7.0 ps;
-  the route on the kept wires ended with 81 violations, which the first
-  routed round's route from the guides took to 0. The flow's extraction
-  then read setup -27.3, -7.6 and -2.6 ps and hold -45.8, -5.7 and +6.0 ps
-  after the first round, the second round and the last-violation stage.
-  The new counter's 32 flops hang behind a new clock gate on a leaf of the
-  frozen tree and are clocked about 100 ps after their scan neighbours at
-  FF, which gave -98.0 ps of hold on their scan inputs before the routed
-  rounds filled it with hold buffers. Commit a3d21d1 hangs the gate on a
-  tap net, as the frozen tree's gates are, beside its flops: the second
-  layout read hold -15.2 ps after its route and +6.0 ps after its first
-  round (`runs/eco-route-gate.rst`). Why the first layout's hold repair
-  stopped at -47.7 ps, where the same repair alone reached +5.3 ps, is not
-  traced.
+- The ECO on the twelfth pass's database. First layout
+  (`runs/eco-route-twelfth.rst`): the patch read -405.8 ps on global-route
+  parasitics and its repair +7.0 ps; the flow's extraction read setup
+  -27.3, -7.6 and -2.6 ps and hold -45.8, -5.7 and +6.0 ps after the first
+  round, the second round and the last-violation stage. The new counter's
+  32 flops hung behind a new clock gate on a leaf of the frozen tree and
+  were clocked about 100 ps after their scan neighbours at FF. Commit
+  a3d21d1 hangs the gate on a tap net, as the frozen tree's gates are,
+  beside its flops. Second layout (`runs/eco-route-gate.rst`): hold -15.2 ps
+  after the route and +6.0 ps after the first round; setup -7.3 ps and hold
+  -3.2 ps after the second round, -4.3 ps and +6.7 ps after the
+  last-violation stage. Why the first layout's hold repair stopped at
+  -47.7 ps, where the same repair alone reached +5.3 ps, is not traced.
+- The second round's route of the second layout, from the guides alone,
+  left one M2 spacing violation at the edge of a ring macro in every run.
+  The retry step (`eco/route_retry.sh`) routed it on the kept wires: a
+  session stopped at DRT-1231, the next left 15 violations on 14 nets, and
+  the third, with those nets stripped and given their global-route guides,
+  routed clean in 21 min 31 s. Those sessions were run by hand with the
+  step's inputs; the step has not run end to end by itself. Two earlier
+  starts of the third session had been stopped as stalls while the router
+  was working (pin access about 5 min, first pass 7 to 10 min). The retry
+  cleared the guides of the nets that kept their wires, and the
+  last-violation stage that followed left 194 nets without a wire while its
+  route reported 0 violations; the retry now gives every net its guides
+  back before it saves (`eco/route_restore.tcl`, applied by hand to the
+  saved database this time), and `make check-eco-opens` fails on any
+  signal net without a wire. The frozen flow's route sessions count
+  violations only; on the frozen revision open nets are left to sign-off's
+  `routing` and `lvs`, which passed.
 - The ECO's whole sign-off runs found three faults of the ECO steps, each
   with its run in `runs/eco-route-twelfth.rst`. The `frozen` check counted
   11 cells that the routed rounds resize and re-make; they are named in the
   exceptions now. `equiv` and `rtl` failed on the counters, because each
   frozen event register holds the bit that the patched synthesis names three
-  places higher; `eco/names.tcl` renames them after the final stage, and
-  `rtl` then passed 7 of 7 items. One gate of the fragment reads the
-  `core_rst_n` port net (`electrical`, port buffers), which is open on its
-  pending row: the patch step wired a port source of `eco/fragment.map` to
-  the port's own net. Since commit 16761b7 it takes the port's input buffer
-  output, which the edit stage (`make eco-edit`) shows for that gate; the
-  ECO database, sign-off run, own checks and views on record come from the
-  patch step before that commit. The second layout, with it and with the
-  new counter's gate on a tap net (commit a3d21d1), stopped in its second
-  routed round: the frozen flow's route from the guides left one M2
-  spacing violation at the edge of a ring macro, a route on the kept wires
-  stopped at DRT-1231 and then left 15 violations, and two sessions for
-  the 14 nets in them stood in the router's preparation and were stopped
-  (`runs/eco-route-gate.rst`). `eco/route_retry.sh`, which the ECO's make
-  rule calls when a routed round stops on violations, has not yet ended a
-  round clean. `equiv` left 508 registers undecided (pending row
-  `dtc_eco:equiv:registers`, a `tool:` row): the header error decoders of
-  delineation and frame sync, outside the patch, whose XOR networks the
+  places higher; `eco/names.tcl` renames them after the final stage. One
+  gate of the fragment read the `core_rst_n` port net (`electrical`, port
+  buffers): the patch step wired a port source of `eco/fragment.map` to
+  the port's own net. Since commit 16761b7 it takes the port's input
+  buffer output, and the second layout's `electrical` passes 19 of 19
+  items. `equiv` leaves 508 registers undecided on both layouts (pending
+  row `dtc_eco:equiv:registers`, a `tool:` row): the header error decoders
+  of delineation and frame sync, outside the patch, whose XOR networks the
   patched resynthesis builds differently from the frozen synthesis that
   the ECO database keeps. `make check-eco-equiv` proves the whole database
-  equal to the patched synthesis and stands in for it. No ECO
-  script or patch has been retired, so the tree has none that the layout
-  no longer needs.
+  equal to the patched synthesis and stands in for it. No ECO script or
+  patch has been retired, so the tree has none that the layout no longer
+  needs.
+- The ECO's steps went by file dates until commit 2a9a731, so a fresh
+  checkout made them all out of date; a `make check-floorplan` that named
+  the ECO database, started beside the sign-off run without `-o`, took the
+  RTL copy, the comparison and the patch step up again before it was
+  stopped (`runs/eco-route-gate.rst`). They now go by content hashes, as
+  the flow's stages do.
 - The hand-off views of both revisions read back with `views: PASS`
   (`make -j2 views`, and `VIEWS_BUILD=build/eco/dtc VIEWS_NAME=dtc_eco` for
   the ECO), with sign-off's parasitics; every view describes the cell `dtc`.
   On the views' netlist and SPEF, the frozen revision reads func setup
-  -3.6 ps and hold -2.6 ps, shift +230.5 ps and +8.9 ps; the ECO func setup
-  -2.6 ps and hold +6.0 ps, shift +126.0 ps and +12.7 ps.
-  `make -j2 views-fault` on the ECO's views rejected each of its bad inputs.
+  -3.6 ps and hold -2.6 ps, shift +230.5 ps and +8.9 ps; the ECO's second
+  layout func setup -4.3 ps and hold +6.7 ps, shift +113.4 ps and +12.3 ps.
+  `make -j2 views-fault` rejected each of its bad inputs on the first
+  layout's views; it was not run on the second's.
   The frozen revision's views were built before commit 40764f4 named the
   cell by `VIEWS_CELL`, which leaves that revision's cell name `dtc`; they
   were not built again.
