@@ -218,7 +218,10 @@ the sign-off run:
 ``make -j2 views VIEWS_BUILD=build/eco/dtc VIEWS_NAME=dtc_eco`` with
 sign-off's parasitics: ``views: PASS``; on the views' netlist and SPEF func
 reads setup -4.3 ps and hold +6.7 ps, capture the same, shift +113.4 ps and
-+12.3 ps. ``make -j2 views-fault`` was not run on these views.
++12.3 ps. ``make -j2 views-fault`` on these views rejected each of its bad
+inputs (a fast model at the slow delays, a netlist with taps and fill, a
+constraint fault, a moved ``core_clk`` pin, a model written with
+``set_driving_cell``, a driver without parasitics), 15:27 to 15:31.
 
 A check that took the ECO chain up again
 ----------------------------------------

@@ -114,7 +114,11 @@ empty HOME on a machine with no other run and passed in 911 s (15 minutes).
 On commit 16613e2 a clean clone with an empty HOME passed (`ci: 4 passed,
 0 failed`) in 26 minutes beside the ninth pass's global routing stage.
 Under the load of other flow runs the same steps took 43 minutes (commit
-7404cb2, `runs/ci-time.rst`).
+7404cb2, `runs/ci-time.rst`). On commit 758c8a4 `.ci/run` in a clean clone, in a shell
+with only PATH and an empty HOME, passed (`ci: 4 passed, 0 failed`) in
+825 s beside the end of a sign-off run; the same run on the commit before
+it failed at the floorplan stage, which read FLOW_HOME from an environment
+that did not set it, so the flow's make now exports it.
 
 Tools needed: the installed `signoff` command (the project's sign-off),
 OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys with
@@ -351,8 +355,8 @@ every item.
   On the views' netlist and SPEF, the frozen revision reads func setup
   -3.6 ps and hold -2.6 ps, shift +230.5 ps and +8.9 ps; the ECO's second
   layout func setup -4.3 ps and hold +6.7 ps, shift +113.4 ps and +12.3 ps.
-  `make -j2 views-fault` rejected each of its bad inputs on the first
-  layout's views; it was not run on the second's.
+  `make -j2 views-fault` rejected each of its bad inputs on the views of
+  both ECO layouts.
   The frozen revision's views were built before commit 40764f4 named the
   cell by `VIEWS_CELL`, which leaves that revision's cell name `dtc`; they
   were not built again.
