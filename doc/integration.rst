@@ -185,7 +185,10 @@ queues and drops the traffic in flight, while the APB side stays usable. An
 APB access whose request is in ``core_clk`` when a core reset arrives, or
 arrives while the core logic is in reset, completes with ``apb_pslverr`` set
 and no effect, so a core reset too short for ``apb_clk`` to see still ends an
-access whose request it meets. An access whose request arrives after the
+access whose request it meets. The exception is an access that the core has
+already acknowledged (the last four ``apb_clk`` cycles of the access at most):
+it completes without an error, and a write made by it is undone by the
+reset. An access whose request arrives after the
 logic has left reset is performed as usual, the first one after the reset
 included. An APB reset alone leaves the core and its traffic running. After a
 core reset the block clears the port bitmaps in 256 ``core_clk`` cycles, and an

@@ -35,11 +35,7 @@ last-violation and swap stages, fill and GDS, and a step that gives the
 counters' event registers the patched synthesis's names (`eco/names.tcl`).
 The layout on record is the second one (`runs/eco-route-gate.rst`), with
 the patch step's port-buffer rule (commit 16761b7) and the new counter's
-clock gate hung on a tap net (commit a3d21d1); its second routed round was
-routed clean by the retry step (`eco/route_retry.sh`), which now also gives
-the round's database back every net's guides (without them the next
-stage's route left 194 nets unwired while it reported 0 violations). Its
-whole sign-off run (`signoff run signoff/dtc_eco.toml -j 12 --record`,
+clock gate hung on a tap net (commit a3d21d1). Its whole sign-off run (`signoff run signoff/dtc_eco.toml -j 12 --record`,
 13:36 to 15:24) ended `SIGNOFF OPEN dtc_eco (not signed off): 25 passed;
 open: size, equiv, slack, goals`, every open item on its pending row. Setup misses by 2.2 ps at SS
 in func and capture on the frozen revision's output path
@@ -284,17 +280,17 @@ every item.
   every core reset of both kinds and fails on the RTL before each fix. No
   bench check covers `apb_prdata`, whose value outside an access the
   interface does not give.
-- The late change (the key check, ECO revision) has its specification, the
-  RTL and bench patches in `eco/` (`make eco-rtl`), `designs/dtc_eco.json` and
-  `signoff/dtc_eco.toml`. The key check's first patch dropped a header
-  through the lane keep bit, so a continuation that it dropped left its
-  context open and a later frame of the port was joined to the stored first
-  fragment. The mended patch (commit 43ce0c2) carries a key-drop bit to
-  reassembly, where admission refuses the lane as a double match, so the
-  context turns stale or block by the context rules
-  (`runs/eco-key-context.rst`). `make eco-check` passes on the twelfth pass's
-  synthesis (27,232 endpoints, 0 differ) and `make eco-check-fault` fails on
-  the frozen netlist as it should (53 endpoints).
+- The late change (the key check, ECO revision): its specification, the RTL
+  and bench patches in `eco/` (`make eco-rtl`), `designs/dtc_eco.json` and
+  `signoff/dtc_eco.toml`. Key-drop rule (commit 43ce0c2): a key-dropped lane
+  keeps its keep bit and takes part in the context match, and admission
+  refuses it, so the context it matches turns stale (LF = 1) or block
+  (LF = 0) and the frame counts in `KEY_DROP` alone. `make eco-check`
+  passes on the twelfth pass's synthesis (27,232 endpoints) and
+  `make eco-check-fault` fails on the frozen netlist (53 endpoints). Its
+  second ECO layout ended sign-off `SIGNOFF OPEN` (open: size, equiv as a
+  `tool:` row, slack -2.2 ps on the frozen revision's `axis_tdata[222]`
+  path, goals), `runs/eco-route-gate.rst`.
 - The ECO on the twelfth pass's database. First layout
   (`runs/eco-route-twelfth.rst`): the patch read -405.8 ps on global-route
   parasitics and its repair +7.0 ps; the flow's extraction read setup
@@ -308,23 +304,14 @@ every item.
   -3.2 ps after the second round, -4.3 ps and +6.7 ps after the
   last-violation stage. Why the first layout's hold repair stopped at
   -47.7 ps, where the same repair alone reached +5.3 ps, is not traced.
-- The second round's route of the second layout, from the guides alone,
-  left one M2 spacing violation at the edge of a ring macro in every run.
-  The retry step (`eco/route_retry.sh`) routed it on the kept wires: a
-  session stopped at DRT-1231, the next left 15 violations on 14 nets, and
-  the third, with those nets stripped and given their global-route guides,
-  routed clean in 21 min 31 s. Those sessions were run by hand with the
-  step's inputs; the step has not run end to end by itself. Two earlier
-  starts of the third session had been stopped as stalls while the router
-  was working (pin access about 5 min, first pass 7 to 10 min). The retry
-  cleared the guides of the nets that kept their wires, and the
-  last-violation stage that followed left 194 nets without a wire while its
-  route reported 0 violations; the retry now gives every net its guides
-  back before it saves (`eco/route_restore.tcl`, applied by hand to the
-  saved database this time), and `make check-eco-opens` fails on any
-  signal net without a wire. The frozen flow's route sessions count
-  violations only; on the frozen revision open nets are left to sign-off's
-  `routing` and `lvs`, which passed.
+- The ECO's retry step (`eco/route_retry.sh`), which routes a round again
+  when its route leaves violations, has routed the second layout's second
+  round clean only in sessions run by hand with its inputs, not end to end
+  by itself (`runs/eco-route-gate.rst`). A session needs about 5 min of pin
+  access and 7 to 10 min for its first pass before its log moves. The
+  frozen flow's route sessions count violations only; `make check-eco-opens`
+  catches unwired nets on the ECO, and on the frozen revision sign-off's
+  `routing` and `lvs` do.
 - The ECO's whole sign-off runs found three faults of the ECO steps, each
   with its run in `runs/eco-route-twelfth.rst`. The `frozen` check counted
   11 cells that the routed rounds resize and re-make; they are named in the
@@ -343,12 +330,6 @@ every item.
   equal to the patched synthesis and stands in for it. No ECO script or
   patch has been retired, so the tree has none that the layout no longer
   needs.
-- The ECO's steps went by file dates until commit 2a9a731, so a fresh
-  checkout made them all out of date; a `make check-floorplan` that named
-  the ECO database, started beside the sign-off run without `-o`, took the
-  RTL copy, the comparison and the patch step up again before it was
-  stopped (`runs/eco-route-gate.rst`). They now go by content hashes, as
-  the flow's stages do.
 - The hand-off views of both revisions read back with `views: PASS`
   (`make -j2 views`, and `VIEWS_BUILD=build/eco/dtc VIEWS_NAME=dtc_eco` for
   the ECO), with sign-off's parasitics; every view describes the cell `dtc`.
