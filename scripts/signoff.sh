@@ -75,7 +75,9 @@ step views make -j2 views
 eco=build/eco/dtc/6_final.odb
 eco_own=$own/eco
 mkdir -p "$eco_own"
-step eco-flow make eco-rtl eco-synth eco-route eco-gds ECO_START_SPEF="$spef_slow"
+# the patch step reads the flow's extraction of the frozen database (ECO_START_SPEF in eco/eco.mk),
+# as the ECO layout on record did
+step eco-flow make eco-rtl eco-synth eco-route eco-gds
 step eco-check make eco-check
 step eco-check-fault make eco-check-fault
 step eco-sign-off signoff run signoff/dtc_eco.toml -j "$jobs" --out build/signoff/dtc_eco ${SIGNOFF_ARGS:-}
