@@ -15,15 +15,12 @@
 # its timing report, as flow/routed_detail.tcl does, with every net's guides from the round's
 # global route (ECO_RETRY_ALL_GUIDES).
 #
-# On the ECO of commit a3d21d1 the second round (5_4_eco) was routed clean this way: the first
-# session on the kept wires stopped at DRT-1231, the second, with that pin's net stripped, left
-# 15 violations on 14 nets, and the third, on the second's saved database with those 14 nets
-# stripped and their guides created through the database, had 221 violations after its first
-# pass and 0 after its sixth, 21 min 31 s at 12 threads in all (runs/eco-route-gate.rst). Two
-# earlier starts of that third session were stopped by hand after 8 and 16 minutes, taken for
-# stalls: the log of the second shows pin access done after 5 min 10 s and the first pass ended,
-# so the session had not stood still. A session of this kind needs about 5 minutes of pin access
-# and 7 to 10 minutes for its first pass over the die before its log moves on.
+# On the ECO of commit a3d21d1, run by eco/route_retry.sh, the second round (5_4_eco) was routed
+# clean in two sessions: the first, on the kept wires, left 15 violations on 14 nets, and the
+# second, with those nets stripped and given their guides, had 221 violations after its first
+# pass and 0 after its sixth (runs/eco-route-gate.rst). A session of this kind needs about
+# 5 minutes of pin access and 7 to 10 minutes for its first pass over the die before its log
+# moves on.
 source flow/common.tcl
 source flow/routed.tcl
 

@@ -164,6 +164,33 @@ route), which took 22 s; ``make check-eco-opens`` passes on that database
 (120,325 nets) and on the final one. The last-violation stage, the swap
 stage and the final stage then ran from it as in the table above.
 
+The retry step end to end
+-------------------------
+
+After the sign-off run, the second round was run again in a folder of its
+own outside the build (a copy of ``5_3_repair.odb`` and its SPEF), as the
+ECO's make rule runs it: the frozen flow's make for ``5_4_eco.odb`` on 12
+threads, then ``eco/route_retry.sh`` with 12 threads, 15:52 to 17:07.
+
+- The round's global route gave a ``5_4_eco_grt.odb`` byte for byte equal to
+  the build's, and its route from the guides again ended with 1 violation
+  (FLW-0069), 40 min after the start.
+- The step's first session, on the kept wires with no net stripped (1,697
+  nets to route), left 15 violations on the same 14 nets (8,231, 482, 257
+  and down to 15 over its 20 passes); it did not stop at DRT-1231, as the
+  session by hand had, which had also stripped ``_026938_``.
+- Its second session, with those 14 nets stripped and their 809 guides,
+  ended with 0 violations (221, 10, 8, 1, 1, 0, as before), gave 1,367,125
+  guides back (21 nets without one) and found no net without a wire.
+
+Its ``5_4_eco.odb`` is not byte for byte the build's, since its first
+session differed from the one by hand; the flow's extraction reads setup
+-7.8 ps (TNS -53.5 ps) and hold -3.0 ps on it, against -7.3 ps and -3.2 ps
+on the build's, with the same 128,368 instances. The stages after it were
+not run on that database, so a rebuild by ``make eco-route`` from the patch
+would reach a layout close to, but not the same as, the one signed off
+above.
+
 Sign-off, own checks and views of this layout
 ---------------------------------------------
 

@@ -305,10 +305,14 @@ every item.
   last-violation stage. Why the first layout's hold repair stopped at
   -47.7 ps, where the same repair alone reached +5.3 ps, is not traced.
 - The ECO's retry step (`eco/route_retry.sh`), which routes a round again
-  when its route leaves violations, has routed the second layout's second
-  round clean only in sessions run by hand with its inputs, not end to end
-  by itself (`runs/eco-route-gate.rst`). A session needs about 5 min of pin
-  access and 7 to 10 min for its first pass before its log moves. The
+  when its route leaves violations, routed the second round clean end to
+  end in two sessions (`runs/eco-route-gate.rst`). The database on record
+  came from sessions run by hand, whose first session differed, so a
+  rebuild by `make eco-route` reaches a second round that differs slightly
+  (setup -7.8 ps against -7.3 ps on the flow's extraction); the later
+  stages and sign-off have not run on it. A retry session needs about
+  5 min of pin access and 7 to 10 min for its first pass before its log
+  moves. The
   frozen flow's route sessions count violations only; `make check-eco-opens`
   catches unwired nets on the ECO, and on the frozen revision sign-off's
   `routing` and `lvs` do.
