@@ -148,8 +148,8 @@ $(ECO_BUILD)/dtc/5_2_route.odb: $(ECO_STAMPS)/route.sum
 # extraction, the routed repair, its second round and fill by the frozen flow's own stages; -o keeps that make
 # from rebuilding the routed database by the frozen flow's rule. A round whose detailed route
 # left violations is routed again on top of its kept wires (eco/route_retry.sh), and the frozen
-# flow's make then goes on from the next stage; on the ECO of commit a3d21d1 its three sessions,
-# run by hand with the step's inputs, routed the second round clean (runs/eco-route-gate.rst).
+# flow's make then goes on from the next stage; on the ECO of commit a3d21d1 it routed the
+# second round clean in two sessions (runs/eco-route-gate.rst).
 # The event registers are then given the patched synthesis's names (eco/names.tcl), which
 # renames cells only, once.
 ECO_FINAL_INPUTS = $(ECO_BUILD)/dtc/5_2_route.odb flow/route_extract.tcl flow/route_repair.tcl flow/route_eco.tcl \
